@@ -1,0 +1,476 @@
+Interface of egc_top
+====================
+
+egc_top is the endcap electron and photon clusterer of one 120-degree sector.
+It takes the calorimeter cells of an event from the west edge, two cells a
+cycle, and returns one 128-bit cluster word for each seed on the east edge.
+Thresholds and layer tables are written through a request and acknowledge
+register port on its own clock.
+This page gives everything that can be seen at the ports and registers.
+The algorithm that turns cells into clusters is in the specification
+(`Clusterer specification`, section `Cluster algorithm`).
+
+All times below are rising edges of the named clock.
+A cycle of clk_core is 0.89285 ns (1.12 GHz).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 1.12 GHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 4 clk_core cycles
+   * - cell_valid
+     - in
+     - 2
+     - clk_core
+     - lane valids; bit 1 may be set only with bit 0
+   * - cell_data
+     - in
+     - 128
+     - clk_core
+     - lane 0 cell in bits 63:0, lane 1 cell in bits 127:64
+   * - cell_first
+     - in
+     - 1
+     - clk_core
+     - first beat of an event
+   * - cell_last
+     - in
+     - 1
+     - clk_core
+     - last beat of an event
+   * - clus_valid
+     - out
+     - 1
+     - clk_core
+     - a cluster word is on clus_data
+   * - clus_data
+     - out
+     - 128
+     - clk_core
+     - cluster word; 0 while clus_valid is low
+   * - clus_last
+     - out
+     - 1
+     - clk_core
+     - last word of an event, only with clus_valid
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz, asynchronous to clk_core
+   * - rst_cfg_n
+     - in
+     - 1
+     - async
+     - register port reset, active low, at least 4 clk_cfg cycles
+   * - cfg_req
+     - in
+     - 1
+     - clk_cfg
+     - request level of the four-phase handshake
+   * - cfg_we
+     - in
+     - 1
+     - clk_cfg
+     - 1 for a write, 0 for a read
+   * - cfg_addr
+     - in
+     - 8
+     - clk_cfg
+     - register address
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     - write data
+   * - cfg_ack
+     - out
+     - 1
+     - clk_cfg
+     - acknowledge level
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - read data while cfg_ack is high after a read, and 0 at every other
+       time
+   * - scan_en
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - scan_in
+     - in
+     - 40
+     - both
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 40
+     - both
+     - scan chain outputs
+
+Scan chains 0 to 31 run through the tiles (tile t holds chains 2t and
+2t+1), chains 32 to 38 through the top's clk_core registers and chain 39
+through its clk_cfg registers.
+scan_out is 0 in functional mode as long as scan_en is 0 and the chains are
+not stitched, and is only defined in the shift mode after stitching.
+
+Cell stream
+-----------
+
+A beat is one cycle of clk_core in which cell_valid, cell_first or cell_last
+is set.
+An event is the beats from a beat with cell_first to the beat with
+cell_last, and occupies at most 512 cycles.
+Lane 0 carries the earlier cell of a beat, and lane 1 the later one.
+Cells of an event arrive in non-decreasing layer order, and the first cell
+of a new layer arrives at least 16 cycles after the first cell of the layer
+before.
+A beat may hold the last cell of one layer in lane 0 and the first cell of
+the next in lane 1, so that 1,024 cells fit in 512 beats.
+Consecutive events start at least 560 cycles apart.
+An event with no cells is one beat with cell_first and cell_last set and
+cell_valid at 00.
+
+Cell word, 64 bits, one for each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - energy
+     - unsigned, LSB 1/16 GeV
+   * - 20:16
+     - layer
+     - layer number 0 to 31
+   * - 34:21
+     - xz
+     - x/z, signed two's complement, LSB 2^-13
+   * - 48:35
+     - yz
+     - y/z, signed two's complement, LSB 2^-13
+   * - 49
+     - masked
+     - the channel is dead: the cell counts for layer order and its place
+       in the event, and is never a seed, a linked cell, a cylinder cell or
+       a pileup cell
+   * - 63:50
+     - reserved
+     - ignored
+
+Cluster stream
+--------------
+
+Every accepted event returns at least one word, and its last word has
+clus_last set.
+Words of an event leave in seed order, and events leave in the order that
+they arrived.
+An event with no seed returns one word with the empty flag set.
+The words of one event leave in consecutive cycles.
+There is no backpressure: the receiving side must take a word in every
+cycle in which clus_valid is high.
+
+Cluster word, 128 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - bits
+     - field
+     - meaning
+   * - 25:0
+     - energy
+     - pileup-subtracted energy in the cylinder, unsigned, LSB 1/16 GeV
+   * - 41:26
+     - x0
+     - x intercept of the axis at z = 0, signed, LSB 0.25 mm
+   * - 57:42
+     - y0
+     - y intercept of the axis at z = 0, signed, LSB 0.25 mm
+   * - 75:58
+     - dxdz
+     - x slope of the axis, signed, LSB 2^-17
+   * - 93:76
+     - dydz
+     - y slope of the axis, signed, LSB 2^-17
+   * - 99:94
+     - depth
+     - number of layers whose pileup-subtracted energy is above zero
+   * - 103:100
+     - seed
+     - seed index k within the event, 0 to 15
+   * - 111:104
+     - sequence
+     - event sequence number, modulo 256, from 0 after a core reset
+   * - 112
+     - empty
+     - the event had no seed; every field but sequence and flags is 0
+   * - 113
+     - malformed
+     - the event broke a stream rule (see Errors)
+   * - 114
+     - config_changed
+     - a register write was made while the event was in flight
+   * - 115
+     - seed_overflow
+     - the event had more seeds than tiles
+   * - 116
+     - fit_held
+     - a fit of this cluster left its range and the previous axis was kept
+   * - 117
+     - fitted
+     - the axis was fitted from at least two layers of different z
+   * - 127:118
+     - reserved
+     - 0
+
+Where malformed is set, only the flags, sequence and framing are defined.
+Where config_changed is set and malformed is not, only the flags, the seed
+index, the sequence and the framing are defined.
+
+Register port
+-------------
+
+The port is a four-phase handshake on clk_cfg:
+
+1. The requester sets cfg_we, cfg_addr and cfg_wdata and raises cfg_req,
+   and holds all four until it sees cfg_ack high.
+2. The block makes the access in the clk_core domain and raises cfg_ack.
+   After a read, cfg_rdata is valid from the cycle in which cfg_ack is
+   first seen high until cfg_req falls.
+3. The requester drops cfg_req.
+4. The block drops cfg_ack. The requester may raise cfg_req again in the
+   cycle after it sees cfg_ack low.
+
+An access takes at most 12 clk_cfg cycles from cfg_req to cfg_ack and
+at most 8 from cfg_req falling to cfg_ack falling, with clk_core running.
+A write takes effect in the clk_core domain before cfg_ack rises.
+A request raised while cfg_ack is still high is not taken until cfg_ack has
+fallen and cfg_req has been seen low.
+
+Registers
+---------
+
+Each register is 32 bits wide. Bits not listed read as 0 and ignore writes.
+Addresses that are not listed read as 0, ignore writes, and are still
+acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 10 14 32
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset value
+     - function
+   * - 0x00
+     - STATUS
+     - 7:0
+     - R/W1C
+     - 0
+     - sticky stream errors (see Errors); writing 1 clears a bit
+   * - 0x01
+     - SEED_THRESH
+     - 15:0
+     - R/W
+     - 160
+     - a seed has energy above this
+   * - 0x02
+     - LINK_THRESH
+     - 15:0
+     - R/W
+     - 16
+     - a linked cell has energy above this
+   * - 0x03
+     - PILEUP_THRESH
+     - 15:0
+     - R/W
+     - 8
+     - a pileup cell has energy below this
+   * - 0x04
+     - SEED_LAYERS
+     - 5:0
+     - R/W
+     - 4
+     - seeds come from layers below this number (F)
+   * - 0x05
+     - SEED_EXCL
+     - 13:0
+     - R/W
+     - 164
+     - exclusion window around earlier seeds, in x/z and y/z, LSB 2^-13
+   * - 0x20 + L
+     - LAYER_Z[L]
+     - 12:0
+     - R/W
+     - 3200 + 40 L
+     - z of layer L, unsigned, LSB 1 mm
+   * - 0x40 + L
+     - LINK_WINDOW[L]
+     - 9:0
+     - R/W
+     - 80
+     - half-width of the square link window of layer L, LSB 0.25 mm
+   * - 0x60 + L
+     - CYL_RADIUS[L]
+     - 7:0
+     - R/W
+     - 30
+     - cylinder radius of layer L, LSB 1 mm
+   * - 0x80 + L
+     - CYL_AREA[L]
+     - 15:0
+     - R/W
+     - 256
+     - cylinder area of layer L, scaled as in the specification
+   * - 0xA0 + L
+     - INV_AREA[L]
+     - 15:0
+     - R/W
+     - 256
+     - reciprocal of the area of layer L, scaled as in the specification
+
+L runs from 0 to 31.
+
+Errors
+------
+
+The receiver records each rule that a stream breaks in STATUS, and marks
+every word of the event in which it happened as malformed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - bit
+     - rule broken
+     - what the receiver does
+   * - 0
+     - a cell's layer is lower than the previous cell's in the event
+     - keeps the cell
+   * - 1
+     - a new layer starts fewer than 16 cycles after the previous layer
+     - keeps the cell
+   * - 2
+     - more than 1,024 cells in the event
+     - drops the cells from the 1,025th on
+   * - 3
+     - a beat with a cell, or with cell_last, while no event is open;
+       or cell_valid = 10
+     - drops the beat, or the lane 1 cell; a beat outside an event marks no
+       event
+   * - 4
+     - no cell_last within 512 cycles of cell_first
+     - closes the event after the beat 511 cycles after cell_first
+   * - 5
+     - cell_first fewer than 560 cycles after the previous accepted event's
+       cell_first
+     - discards the event: no cells are stored or streamed and no seed is
+       taken; the event returns one word, empty and malformed
+   * - 6
+     - more seeds than tiles
+     - keeps the first N_TILES seeds; only the word flag seed_overflow is
+       set, not malformed
+   * - 7
+     - cell_first while an event is open
+     - closes the open event at the previous beat, as if it had ended there
+
+Bit 6 does not make an event malformed.
+Up to four events can wait for their replay.
+A discarded event that finds the queue full returns no word, and only bit 5
+records it.
+An event closed by bit 7 keeps its cells.
+
+Resets
+------
+
+Both resets act through a two-stage synchronizer in their own domain and are
+then synchronous.
+Let edge 0 be the first rising edge of a clock at which its reset input is
+sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - rst_core_n
+     - Drops every event in flight and every word not yet sent, returns all
+       registers to their reset values, clears STATUS and restarts the
+       sequence number at 0.
+       clus_valid is 0 from two edges after rst_core_n is sampled low until
+       the first word of a new event.
+       Beats at edges 0 and 1 are ignored; a beat at edge 2 or later is
+       taken.
+       A register request seen high during the reset is served once after
+       it; the acknowledge and the held read data are cleared by the reset
+       only while the synchronized request is low, so a transfer that was
+       acknowledged before the reset completes normally.
+       A write acknowledged before the reset does not survive it.
+   * - rst_cfg_n
+     - Drops cfg_ack and clears the register port's clk_cfg side. A request
+       that the core side had not yet seen is not made. One that it had seen
+       is made exactly once, and its acknowledge is not returned.
+       The core side then drops its acknowledge once the request is seen
+       low. cfg_req is taken from edge 2 on, once cfg_ack is low.
+
+A transfer is never made twice.
+Where a request meets a reset of either side, it is made once or not at
+all, and a read of the register afterwards tells which.
+At power-up, and after scan, hold rst_core_n low until rst_cfg_n has been
+low for at least 4 clk_cfg cycles and for 3 clk_core cycles after that, so
+that a request flop that powered up high is cleared before the core side
+can serve it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a register write while an event is in flight
+     - The write takes effect at once. Every word of every event that was
+       in flight during the write has config_changed set. An event is in
+       flight from its cell_first beat at the west pins until its replay
+       has left the replay unit; after that its words depend on no register.
+   * - a read and a write of the same register
+     - Only one request is open at a time, so they are ordered by the
+       handshake: a read after a write's acknowledge returns the written
+       value.
+   * - a write of STATUS in the cycle in which a stream error sets a bit
+     - The new error wins: the bit stays set.
+   * - a write to a read-only or unmapped address
+     - Acknowledged, no effect.
+   * - a request around a reset of either side
+     - See Resets.
+   * - two seeds at equal energy and position
+     - The earlier in stream order is the seed; the later is excluded.

@@ -1,0 +1,644 @@
+Clusterer specification
+=======================
+
+egc_top finds pileup-subtracted electron and photon clusters in one endcap
+sector of the Level-1 trigger.
+An event of up to 1,024 calorimeter cells arrives on the west edge, two
+cells a cycle, in layer order.
+The top stores the event in one half of a ping-pong cell map, measures the
+pileup density of each layer, and picks up to N_TILES seed cells from the
+front layers.
+The same cells stream at once through two rows of hardened tiles
+(egc_tile).
+The tile that owns a seed follows its shower layer by layer and refits the
+shower axis after each layer (pass 1).
+When the map replays the event, the tile sums the energy inside a cylinder
+around the final axis, subtracts the pileup, and emits one cluster word
+(pass 2).
+The words leave on the east edge in seed order.
+
+The ports, registers, word formats and error rules are in
+`Interface of egc_top`.
+This document gives the algorithm, the units and their pipeline, the
+floorplan and the clocking.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - name
+     - value
+     - meaning
+   * - N_TILES
+     - 16
+     - tiles, in two rows of N_TILES/2; even, 12 to 16
+   * - cells per event
+     - 1,024
+     - stored in 256 rows of four banks
+   * - layers
+     - 32
+     - layer numbers 0 to 31
+   * - event interval
+     - 560
+     - clk_core cycles, at least, between cell_first beats
+   * - replay gap
+     - 32
+     - cycles, at least, from the end of one replay to the start of the next
+   * - replay delay
+     - 48
+     - cycles from an event's close to the earliest start of its replay
+
+Number formats
+--------------
+
+Energies are unsigned integers with an LSB of 1/16 GeV.
+Positions in a layer's plane (x, y) are signed integers with an LSB of
+0.25 mm.
+z is unsigned with an LSB of 1 mm.
+Projective coordinates (xz = x/z, yz = y/z) are signed with an LSB of
+2^-13, as in the cell word.
+Slopes (dxdz, dydz) are signed 18-bit with an LSB of 2^-17.
+Intercepts (x0, y0) at z = 0 are signed 16-bit positions.
+
+``floor`` is rounding toward minus infinity (an arithmetic right shift), and
+``trunc`` is rounding toward zero.
+Every sum is exact: the widths below are chosen so that nothing can
+overflow.
+
+Cluster algorithm
+-----------------
+
+This section defines the result bit for bit. The reference model
+(``model/egc_model.py``) implements exactly this section.
+
+Position of a cell
+~~~~~~~~~~~~~~~~~~
+
+For a cell of layer L, with z_L = LAYER_Z[L]::
+
+   x = floor(xz * z_L / 2^11)        16-bit signed
+   y = floor(yz * z_L / 2^11)
+
+Because |xz| < 2^13 and z_L < 2^13, x fits in 16 bits.
+
+Cells of the event
+~~~~~~~~~~~~~~~~~~
+
+The cells of an event are numbered i = 0, 1, ... in stream order: by beat,
+and lane 0 before lane 1.
+Only the first 1,024 are kept.
+A layer run is a maximal run of consecutive cells with the same layer
+number; in a well-formed event each layer number forms one run.
+Layer runs are numbered n = 0, 1, ... in arrival order (the layer ordinal),
+so that n counts the layers present in the event and not the layer number.
+Masked cells count for cell numbers and layer runs, and take part in
+nothing else.
+
+Seeds
+~~~~~
+
+A cell is a seed candidate when it is not masked, its layer is below
+SEED_LAYERS and its energy is above SEED_THRESH.
+Candidates are taken in stream order.
+A candidate is excluded when, for some seed j already accepted in the
+event, ``|xz - xz_j| <= SEED_EXCL`` and ``|yz - yz_j| <= SEED_EXCL``.
+The first N_TILES candidates that are not excluded become seeds 0 to
+N_TILES - 1, in order.
+A candidate that is not excluded by those seeds after all N_TILES are taken
+sets the event's seed_overflow flag and is otherwise ignored.
+Seed k is owned by the tile in row ``k mod 2``, column ``k div 2``.
+
+Pass 1: following the shower
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the seed be in layer run s.
+The axis is four numbers (x0, dxdz, y0, dydz), with the position of the
+axis at z::
+
+   xc(z) = x0 + floor(dxdz * z / 2^15)
+   yc(z) = y0 + floor(dydz * z / 2^15)
+
+The seed line is x0 = y0 = 0, dxdz = 16 xz_seed, dydz = 16 yz_seed, which
+passes exactly through the seed cell's own x and y.
+
+A(m) denotes the axis after layer run m, for m >= s.
+A(s) is the seed line, and the seed cell is the linked cell of run s.
+Cells of run s other than the seed are ignored by the tile.
+
+For each later run n > s, the window axis is A(max(n - 3, s)).
+A cell of run n is a link candidate when it is not masked, its energy is
+above LINK_THRESH, and with W = LINK_WINDOW[L] and z = LAYER_Z[L] of its
+layer L::
+
+   |x - xc(z)| <= W   and   |y - yc(z)| <= W
+
+The linked cell of run n is the candidate with the highest energy, the
+earliest in stream order winning a tie.
+A run may have no linked cell.
+
+The fit sums are taken over the linked cells of runs s to n, with E the
+energy, z the layer's z, and x, y the cell's position::
+
+   S   = sum E             21 bits
+   Sz  = sum E z           34 bits
+   Szz = sum E z^2         47 bits
+   Sx  = sum E x           37 bits signed
+   Sxz = sum E x z         50 bits signed
+   Sy, Syz                 as Sx, Sxz
+
+A well-formed event has at most 32 runs, so at most 32 linked cells, and
+these widths hold them exactly.
+In a malformed event the sums wrap at these widths.
+
+After run n, the tile computes::
+
+   D   = S Szz - Sz^2                       (never negative)
+   Nbx = S Sxz - Sz Sx
+   Nax = Szz Sx - Sz Sxz
+   Nby, Nay                                 likewise with y
+
+and, if run n has a linked cell and D > 0::
+
+   dxdz = trunc(Nbx * 2^15 / D)
+   x0   = trunc(Nax / D)
+   dydz = trunc(Nby * 2^15 / D)
+   y0   = trunc(Nay / D)
+
+If any of the four lies outside its signed range (dxdz and dydz in
+[-2^17, 2^17 - 1], x0 and y0 in [-2^15, 2^15 - 1]), all four keep the
+values of A(n - 1) and the cluster's fit_held flag is set.
+Otherwise A(n) is the new axis and the cluster's fitted flag is set.
+If run n has no linked cell, or D = 0, A(n) = A(n - 1).
+D is 0 exactly while every linked cell lies at one z.
+
+The final axis is A of the event's last run.
+
+Pileup density
+~~~~~~~~~~~~~~
+
+For each layer number L, P_L is the sum of the energies of the event's
+cells of layer L that are not masked and whose energy is below
+PILEUP_THRESH (26 bits).
+Then::
+
+   density_L = floor(P_L * INV_AREA[L] / 2^16)         26 bits
+   pileup_L  = floor(density_L * CYL_AREA[L] / 2^16)   26 bits
+
+Pass 2: energy in the cylinder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the final axis, and for each layer L with R = 4 CYL_RADIUS[L] (a
+radius in position units, at most 1,020) and z = LAYER_Z[L], a cell of the
+event that is not masked is inside the cylinder when::
+
+   dx = x - xc(z),  dy = y - yc(z)
+   |dx| <= 1023 and |dy| <= 1023 and dx^2 + dy^2 <= R^2
+
+A cell on the radius is inside.
+Offsets beyond 1,023 are never clipped into range, so a far cell can't
+appear inside.
+Let E_L be the summed energy of the inside cells of layer L, taken per
+layer run (a malformed event can have two runs of one layer; each is a
+layer of its own here, with the same pileup_L).
+Its contribution is ``C = max(0, E_L - pileup_L)``.
+The cluster energy is the sum of C over the runs (26 bits), and depth is
+the number of runs with C > 0.
+Runs with no inside cell contribute 0.
+
+Cluster word
+~~~~~~~~~~~~
+
+The word of seed k carries the energy, the final axis (x0, y0, dxdz, dydz),
+depth, k, the event's sequence number, and the flags of
+`Interface of egc_top`, section `Cluster stream`.
+An event with no seed gives one word with only sequence and flags.
+Words of one event leave in order of k.
+
+Architecture
+------------
+
+The data path runs west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - unit
+     - module
+     - function
+   * - synchronizers
+     - egc_sync
+     - reset synchronizers and the register port's level crossings
+   * - receiver
+     - egc_receiver
+     - registers the west ports, applies the stream rules, numbers the
+       cells, converts xz and yz to x and y (four multipliers) and attaches
+       each lane's z and link window
+   * - cell map
+     - egc_cell_map, egc_sram_256x64
+     - eight 256x64 SRAMs, two sets of four banks
+   * - pileup
+     - egc_pileup
+     - per-layer pileup sums and the two truncated products, double
+       buffered
+   * - seed dispatch
+     - egc_seed_dispatch
+     - seed choice and exclusion, tags on each row's live stream
+   * - replay
+     - egc_replay
+     - reads a set back, four cells a cycle, converts positions (eight
+       multipliers) and attaches each slot's z, squared radius and pileup
+   * - register file
+     - egc_regfile, egc_cfg_port
+     - the register port's two sides and the registers
+   * - merger
+     - egc_merger
+     - takes the two rows' words in seed order and drives the east ports
+   * - tile
+     - egc_tile
+     - pass 1 and pass 2 of one seed, and the three chained streams
+
+Event flow
+~~~~~~~~~~
+
+The receiver opens an event on cell_first and closes it on cell_last, on a
+new cell_first, or 512 cycles after cell_first.
+Accepted events alternate between cell map set A (banks 0 to 3) and set B
+(banks 4 to 7).
+Cell i is written to row i div 4 of bank i mod 4 of the set.
+The stored word holds energy, layer, xz, yz, masked and a layer-end bit,
+which is set when cell i is the last of its layer run.
+The receiver delays each cell by one beat before it writes it, so that it
+knows the layer-end bit from the next cell.
+The event's cell count is kept with the set, and the replay masks every
+cell at or beyond it, so a row that was half written never replays stale
+data.
+
+The live stream leaves the receiver for both tile rows at once.
+The seed dispatch adds the seed tags, which differ between the rows.
+
+A replay starts at the later of the event's close plus 48 cycles and the
+previous replay's end plus 32 cycles.
+Replays never overlap, and the gap of 32 lets every tile's word of the
+previous event leave before the next event's words are packed.
+The replay reads row r of all four banks of the set in one cycle.
+A row whose present cells span more than two layer runs is sent as two
+beats, cells 0 and 1 first, then cells 2 and 3, so every beat carries at
+most two runs (slots).
+The replay then sends one end beat without cells, which carries the
+event's sequence number and flags, and which every tile takes as the end of
+pass 2.
+An event that was discarded or had no cells replays as the end beat alone.
+
+Tile chain
+~~~~~~~~~~
+
+Each row is a chain of N_TILES/2 tiles.
+A tile passes its west inputs to its east outputs through exactly two
+register stages, one at each edge, so a hop is two cycles.
+The core reset rides the chain the same way, so every tile leaves reset
+in step with its data, and the merger takes its reset from the last
+column.
+
+Chain buses (all LSB first; widths set in ``rtl/pkg/egc_pkg.sv``):
+
+Live beat, 203 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - first
+     - first beat of the event
+   * - 1
+     - last
+     - last beat of the event; ends its last layer run
+   * - 3:2
+     - valid
+     - lane valids
+   * - 4
+     - seed_valid
+     - a seed tag is on this beat
+   * - 5
+     - seed_lane
+     - lane of the seed cell
+   * - 8:6
+     - seed_column
+     - column that owns the seed; each tile takes a tag that arrives with
+       0 and forwards others decremented by one
+   * - 12:9
+     - seed_index
+     - k
+   * - 26:13
+     - seed_xz
+     - xz of the seed cell
+   * - 40:27
+     - seed_yz
+     - yz of the seed cell
+   * - 56:41
+     - link_thresh
+     - LINK_THRESH, sampled on this beat
+   * - 57 + 73 j ...
+     - lane j (j = 0, 1)
+     - energy 16, x 16, y 16, z 13, window 10, new_run 1, masked 1,
+       in that order from the LSB
+
+new_run is set on the first cell of a layer run.
+
+Replay beat, 333 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - first
+     - first beat of an event's replay (the end beat for an event with no
+       rows)
+   * - 1
+     - last
+     - the end beat; carries no cells
+   * - 5:2
+     - valid
+     - cell valids; a masked cell is not valid
+   * - 9:6
+     - slot
+     - slot of each cell, 0 or 1
+   * - 10 + 48 c ...
+     - cell c (c = 0 to 3)
+     - energy 16, x 16, y 16
+   * - 202 + 60 s ...
+     - slot s (s = 0, 1)
+     - close 1, z 13, r2 20, pileup 26; close is set when the slot's layer
+       run ends in this beat
+   * - 329:322
+     - sequence
+     - on the end beat
+   * - 330
+     - malformed
+     - on the end beat
+   * - 331
+     - config_changed
+     - on the end beat
+   * - 332
+     - seed_overflow
+     - on the end beat
+
+r2 is (4 CYL_RADIUS[L])^2.
+
+Cluster beat, 130 bits: valid (bit 0) for a word, token (bit 1) for the end
+token of an event, and the 128-bit word in bits 129:2.
+A token carries the event's sequence and flags in the word's positions,
+and zeros elsewhere.
+
+The top sends a token into each row 16 cycles after the replay's end beat.
+Tile c forwards the words of columns below c, and when the token arrives
+it puts its own word for that event (if it has one) in the token's cycle
+and sends the token one cycle later.
+A tile's word is ready at most 12 cycles after the end beat reaches it, so
+the token never waits.
+
+The merger keeps the words of each row until both tokens of the event have
+arrived, then sends them alternately, row 0 first, which is seed order.
+It sets clus_last on the last word, or sends the empty word when both rows
+had none.
+
+Tile
+----
+
+Pass 1 holds the state of one seed: the seed index, the fit sums, a queue
+of three axes that advances at each new layer run, and the flags.
+It takes a seed tag with seed_column 0 and starts at that beat.
+For every later run it computes each lane's window centre from that lane's
+z, compares, and keeps the best candidate of the run.
+When the run ends (a cell with new_run, or the last beat), the linked cell
+enters the fit.
+
+The refit must be ready before the run three runs later begins, which is
+32 cycles at the minimum spacing of 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - window centre (dxdz z + x0), compare and best-cell choice
+     - 4
+   * - product terms of the linked cell
+     - 5
+   * - sums
+     - 1
+   * - determinant and four numerators
+     - 6
+   * - four divides in parallel, two quotient bits a cycle
+     - 12
+   * - margin
+     - 4
+   * - total
+     - 32
+
+Two fits meet at the divider only when the event's last run ends early.
+That fit waits at most 12 cycles, and only the replay depends on it, which
+starts 48 cycles after the close.
+
+At the end of pass 1 the final axis and flags are copied to a hold
+register, and pass 2 loads them when the event's first replay beat arrives.
+Pass 1 of the next event can then start at once.
+
+Pass 2 computes, for each beat, the axis centre at both slots' z (four
+multipliers), for each cell the offsets, their range check, their squares
+(eight squarers) and the compare with r2, and sums the inside energy of the
+open run.
+At a slot's close it subtracts that slot's pileup, clamps at zero, and adds
+to the cluster energy and depth.
+Two runs can close in one beat, and no more, since the replay splits every
+row that spans more than two runs.
+After the end beat it packs the word and waits for the token.
+
+Schedule and latency
+--------------------
+
+Cycles are counted from the first beat of a full event at the west pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - point
+     - cycle
+   * - last beat at the west pins
+     - 511
+   * - last beat at the last column (receiver 6, route 2, seven hops of 2)
+     - 533
+   * - final axis ready in the last column, with the last fit's wait
+     - 573
+   * - replay starts (close plus 48)
+     - 559
+   * - last replay beat at the last column, with 16 split rows
+     - 852
+   * - end beat at the last column
+     - 853
+   * - last cluster word ready in the last column
+     - 865
+   * - token at the last column, after up to 7 inserted words
+     - 883
+   * - last word at the east pins (merger)
+     - about 900
+   * - requirement
+     - 1,120
+
+A set is busy from cycle 0 to about 832 and is next written at 1,120.
+Pass 1 of one event ends in column c by 573 + 2c, before the next event
+reaches that column at 568 + 2c plus the time to its first seed layer run.
+A short event that follows a full one waits for that replay to end and the
+gap of 32.
+
+Clocks, resets and scan
+-----------------------
+
+clk_core clocks everything but the register port's request side.
+clk_cfg clocks the request registers of the register port and its
+synchronizers.
+
+Each reset input passes a two-stage egc_sync of plain scan flops, then acts
+synchronously, because ASAP7's scan flops have no asynchronous reset.
+The clocks run during reset.
+
+Every flop is a scan flop. Every clock gate is egc_clock_gate on the kit's
+integrated clock gate, with scan_en on its test enable.
+Chains never mix clock domains. Each tile has two balanced chains on its
+south edge.
+In the shift mode every clock runs at 10 ns and scan_en is 1.
+A reset is needed before functional use after shifting.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request, address, write flag and data are registered in clk_cfg.
+The request level is synchronized into clk_core, the access is made there,
+and the acknowledge level is synchronized back.
+The address and data are held stable from the request's rise until the
+acknowledge is seen, so the core side samples them as qualified data.
+The read data is held in clk_core until the request falls, and sampled by
+clk_cfg when the synchronized acknowledge rises.
+
+Verification
+------------
+
+The reference model (``model/egc_model.py``) takes a test's stimulus and
+returns the words that the block must send.
+``tests/gen_cases.py`` writes each test's stimulus and expected words into
+``tests/cases/`` with the model; both files are generated, and say so in
+their first line.
+The self-checking testbench (``tb/egc_tb.sv``) drives the stimulus into
+egc_top, compares every word with the expected one, and applies the rule of
+`Interface of egc_top`, section `Cluster stream`, on which fields a
+malformed or config_changed word must match.
+
+Case files
+~~~~~~~~~~
+
+A stimulus file ``NAME.stim`` has one record a line, run in order.
+Fields are separated by one space, numbers are hexadecimal without a
+prefix, and a line that starts with ``#`` is a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - record
+     - action
+   * - ``B valid first last data``
+     - drive one beat in the next clk_core cycle; valid is 0 to 3, data is
+       32 hex digits (lane 1 first)
+   * - ``I n``
+     - drive n idle cycles (all cell inputs 0)
+   * - ``W addr data``
+     - a register write through the port; the cell inputs stay idle until
+       cfg_ack has fallen
+   * - ``R addr data``
+     - a register read, whose data must equal the given value
+   * - ``WB addr data``
+     - start a register write and go on with the next records at once, in
+       the same cycle; the write's handshake runs beside them
+   * - ``D n``
+     - wait until every expected word so far has arrived, then n idle
+       cycles; fails after 4,000 cycles
+   * - ``RA addr a b``
+     - a register read, whose data must equal a or b (a write that met a
+       reset)
+   * - ``X core n`` or ``X cfg n``
+     - hold rst_core_n or rst_cfg_n low for n cycles of its own clock,
+       from the next edge, with the other records paused; the beat after
+       it comes in the first cycle that the reset allows
+   * - ``T name``
+     - a test step's name, printed as the bench reaches it
+
+An expected file ``NAME.exp`` has one line a word, in order:
+``word last``, with the word as 32 hex digits and last as 0 or 1.
+A line ``X`` stands where a core reset falls: the expected words before it
+that have not arrived when the reset is asserted are dropped, and a word
+that arrives after it must be one of the words after it.
+A test places a ``WB`` write at least 100 cycles away from an event's
+first beat and from the end of any replay, so that the model and the block
+agree on which events it meets.
+
+The testbench also checks, in every run, that clus_last comes only with
+clus_valid, that no word arrives when none is expected, and that every
+expected word has arrived at the end.
+
+Test plan
+---------
+
+Each run of the bench is one plusarg set, kept under 40 seconds for all
+runs together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - workload
+     - eight full events back to back, 1,024 cells and 16 seeds each;
+       prints ``FIGURE latency_cycles``, ``FIGURE cycles_per_event``,
+       ``FIGURE cells_per_event`` and ``FIGURE clusters_per_event``
+   * - findings
+     - a named step for each review finding F1 to F10 that the stream can
+       show (see the design review)
+   * - fits
+     - one-layer and equal-z fits, a fit out of range, the cylinder's edge
+       and a far cell on an axis line, an event with no seed, seed
+       overflow, empty events, tiny events after full ones, two single-cell
+       runs in the last replay row
+   * - malformed
+     - missing cell_last, cell_first inside an event, beats outside an
+       event, lane 1 without lane 0, beats past 511 cycles, more than 1,024
+       cells, layer order and spacing faults, an early event
+   * - registers
+     - reads and writes of every register and of unmapped addresses, a
+       write during an event
+   * - reset_core
+     - rst_core_n alone in mid-traffic, in mid-transfer and during cluster
+       output, then a beat and a register access in the first cycle that
+       the reset allows
+   * - reset_cfg
+     - rst_cfg_n alone in mid-transfer and in mid-traffic, then an access
+       in the first cycle that the reset allows
+   * - random
+     - events of random size, layers and seeds, with random idle gaps
