@@ -424,7 +424,9 @@ sampled high.
      - Drops every event in flight and every word not yet sent, returns all
        registers to their reset values, clears STATUS and restarts the
        sequence number at 0.
-       clus_valid is 0 from two edges after rst_core_n is sampled low until
+       Because the merger takes its reset from the end of the tile chain,
+       words of earlier events can still leave during the first 24 cycles
+       after rst_core_n is sampled low. After that clus_valid is 0 until
        the first word of a new event.
        Beats at edges 0 and 1 are ignored; a beat at edge 2 or later is
        taken.

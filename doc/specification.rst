@@ -592,8 +592,8 @@ prefix, and a line that starts with ``#`` is a comment.
 An expected file ``NAME.exp`` has one line a word, in order:
 ``word last``, with the word as 32 hex digits and last as 0 or 1.
 A line ``X`` stands where a core reset falls: the expected words before it
-that have not arrived when the reset is asserted are dropped, and a word
-that arrives after it must be one of the words after it.
+that have not arrived 24 cycles after the reset is asserted are dropped,
+and a word that arrives later must be one of the words after it.
 A test places a ``WB`` write at least 100 cycles away from an event's
 first beat and from the end of any replay, so that the model and the block
 agree on which events it meets.
