@@ -130,8 +130,9 @@ Ports
 Scan chains 0 to 31 run through the tiles (tile t holds chains 2t and
 2t+1), chains 32 to 38 through the top's clk_core registers and chain 39
 through its clk_cfg registers.
-scan_out is 0 in functional mode as long as scan_en is 0 and the chains are
-not stitched, and is only defined in the shift mode after stitching.
+After the chains are stitched, each scan_out shows the last flop of its
+chain in every mode; it carries no functional meaning, and is only used in
+the shift mode.
 
 Cell stream
 -----------
@@ -402,8 +403,8 @@ every word of the event in which it happened as malformed.
 
 Bit 6 does not make an event malformed.
 Up to four events can wait for their replay.
-A discarded event that finds the queue full returns no word, and only bit 5
-records it.
+A discarded event that finds the queue full returns no word, takes no
+sequence number, and only bit 5 records it.
 An event closed by bit 7 keeps its cells.
 
 Resets

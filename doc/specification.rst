@@ -19,8 +19,10 @@ The words leave on the east edge in seed order.
 
 The ports, registers, word formats and error rules are in
 `Interface of egc_top`.
-This document gives the algorithm, the units and their pipeline, the
-floorplan and the clocking.
+This document gives the algorithm, the units and their pipeline, and the
+clocking.
+The floorplan, the power estimate, the static IR split and the budgets
+are derived in `Floorplan, power and budgets`.
 
 .. contents::
    :local:
@@ -286,6 +288,11 @@ The seed dispatch adds the seed tags, which differ between the rows.
 
 A replay starts at the later of the event's close plus 48 cycles and the
 previous replay's end plus 32 cycles.
+Both are counted where the live and replay streams leave the top for the
+rows, so the first replay beat trails the event's last live beat by at
+least 48 cycles at every column.
+A tile's last fit needs at most 44 cycles, so the final axis is always
+ready before the replay reaches it.
 Replays never overlap, and the gap of 32 lets every tile's word of the
 previous event leave before the next event's words are packed.
 The replay reads row r of all four banks of the set in one cycle.
@@ -485,10 +492,10 @@ Cycles are counted from the first beat of a full event at the west pins.
      - 511
    * - last beat at the last column (receiver 6, route 2, seven hops of 2)
      - 533
-   * - final axis ready in the last column, with the last fit's wait
-     - 573
    * - replay starts (close plus 48)
      - 559
+   * - final axis ready in the last column, with the last fit's wait
+     - 573
    * - last replay beat at the last column, with 16 split rows
      - 852
    * - end beat at the last column
@@ -619,8 +626,9 @@ runs together.
        prints ``FIGURE latency_cycles``, ``FIGURE cycles_per_event``,
        ``FIGURE cells_per_event`` and ``FIGURE clusters_per_event``
    * - findings
-     - a named step for each review finding F1 to F10 that the stream can
-       show (see the design review)
+     - a named step for each review finding from F1 to F7 (see the design
+       review), and the back-to-back replays of a short event after a full
+       one; F8 and F10 are in the reset runs and F9 in the malformed run
    * - fits
      - one-layer and equal-z fits, a fit out of range, the cylinder's edge
        and a far cell on an axis line, an event with no seed, seed
