@@ -248,7 +248,8 @@ Cluster word, 128 bits.
      - reserved
      - 0
 
-Where malformed is set, only the flags, sequence and framing are defined.
+Where malformed is set, only the sequence, the flags empty, malformed,
+config_changed and seed_overflow, and the framing are defined.
 Where config_changed is set and malformed is not, only the flags, the seed
 index, the sequence and the framing are defined.
 

@@ -437,27 +437,40 @@ enters the fit.
 
 The refit must be ready before the run three runs later begins, which is
 32 cycles at the minimum spacing of 16 cycles.
+Cycle 0 below is the live beat that ends run n, whose last cell may be in
+lane 0 of that beat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 20 80
 
-   * - step
-     - cycles
-   * - window centre (dxdz z + x0), compare and best-cell choice
-     - 4
-   * - product terms of the linked cell
-     - 5
-   * - sums
-     - 1
-   * - determinant and four numerators
-     - 6
-   * - four divides in parallel, two quotient bits a cycle
-     - 12
-   * - margin
-     - 4
-   * - total
-     - 32
+   * - cycles
+     - step
+   * - 0
+     - run tracking; the window axis of the new run is multiplied by its z
+       once for the run
+   * - 1
+     - window centre and square window test
+   * - 2
+     - best cell, run end, one-run queue
+   * - 3 to 8
+     - products of the linked cell into the sums, one multiply-add a cycle
+   * - 5 to 19
+     - twelve passes of one 50 x 34 multiplier: D ready at 8, Nbx at 10,
+       Nax at 13, Nby at 15, Nay at 18
+   * - 11 to 28
+     - four dividers, two quotient bits a cycle, each loaded the cycle after
+       its numerator
+   * - 29
+     - axis written, and readable from cycle 30
+
+The first cell of run n + 3 arrives no earlier than cycle 32, which leaves
+two cycles of margin.
+The schedule accepts a new run every 12 cycles without overwriting a
+register that an earlier run still needs.
+The pass-1 result of an event is handed to pass 2 exactly 43 cycles after
+the event's last live beat, which covers a last run that waits 12 cycles
+behind the one before it.
 
 Two fits meet at the divider only when the event's last run ends early.
 That fit waits at most 12 cycles, and only the replay depends on it, which
