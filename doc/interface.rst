@@ -234,7 +234,7 @@ Cluster word, 128 bits.
      - the event broke a stream rule (see Errors)
    * - 114
      - config_changed
-     - a register write was made while the event was in flight
+     - a configuration register was written while the event was in flight
    * - 115
      - seed_overflow
      - the event had more seeds than tiles
@@ -462,8 +462,10 @@ Requests that meet
    * - case
      - outcome
    * - a register write while an event is in flight
-     - The write takes effect at once. Every word of every event that was
-       in flight during the write has config_changed set. An event is in
+     - The write takes effect at once. A write to a configuration register
+       (any mapped address but STATUS) sets config_changed on every word
+       of every event that was in flight during the write. Writes to
+       STATUS and to unmapped addresses change no result and set nothing. An event is in
        flight from its cell_first beat at the west pins until its replay
        has left the replay unit; after that its words depend on no register.
    * - a read and a write of the same register

@@ -302,7 +302,12 @@ most two runs (slots).
 The replay then sends one end beat without cells, which carries the
 event's sequence number and flags, and which every tile takes as the end of
 pass 2.
-An event that was discarded or had no cells replays as the end beat alone.
+An event that had no cells replays as the end beat alone.
+A discarded event keeps its place in the replay order but sends no beat
+to the rows, only its token, 16 cycles after the time its end beat would
+have left.
+Its end beat would otherwise reach a tile that already holds the next
+event's final axis, and move that axis into pass 2 for the wrong event.
 
 Tile chain
 ~~~~~~~~~~

@@ -720,6 +720,16 @@ def run_malformed():
     case.idle_until(start + 560 + 560)
     status_check(case)
 
+    case.step("short_event_after_a_discarded_one")
+    start = case.now
+    case.event([cell_word(800, 0, 1600, 800)])
+    case.idle_until(start + 300)
+    case.event([], last=False)
+    case.idle_until(start + 560)
+    case.event([cell_word(800, 0, 1600, 800)])
+    case.idle_until(start + 560 + 560)
+    status_check(case)
+
     case.step("discarded_events_fill_the_queue")
     start = case.now
     case.event([cell_word(600, 0, 1000, 0)])
