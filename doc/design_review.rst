@@ -137,7 +137,7 @@ A second pass over the revised plan raised six more cases.
      - what the design does
      - planned test
    * - C1
-     - A short event with 16 seeds straight after a full event could
+     - A short event with N_TILES seeds straight after a full event could
        overwrite the previous event's axis and its waiting word.
      - Each tile holds the final axis in a register until the replay's
        first beat. A replay starts at least 32 cycles after the previous

@@ -118,18 +118,19 @@ Ports
      - scan shift enable, 0 in functional mode
    * - scan_in
      - in
-     - 40
+     - 36
      - both
      - scan chain inputs
    * - scan_out
      - out
-     - 40
+     - 36
      - both
      - scan chain outputs
 
-Scan chains 0 to 31 run through the tiles (tile t holds chains 2t and
-2t+1), chains 32 to 38 through the top's clk_core registers and chain 39
-through its clk_cfg registers.
+The block has 14 tiles (N_TILES), so 2 N_TILES + 8 = 36 scan chains.
+Chains 0 to 27 run through the tiles (tile t holds chains 2t and 2t+1),
+chains 28 to 34 through the top's clk_core registers and chain 35 through
+its clk_cfg registers.
 After the chains are stitched, each scan_out shows the last flop of its
 chain in every mode; it carries no functional meaning, and is only used in
 the shift mode.
@@ -222,7 +223,7 @@ Cluster word, 128 bits.
      - number of layers whose pileup-subtracted energy is above zero
    * - 103:100
      - seed
-     - seed index k within the event, 0 to 15
+     - seed index k within the event, 0 to N_TILES - 1
    * - 111:104
      - sequence
      - event sequence number, modulo 256, from 0 after a core reset

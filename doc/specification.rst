@@ -39,8 +39,8 @@ Parameters
      - value
      - meaning
    * - N_TILES
-     - 16
-     - tiles, in two rows of N_TILES/2; even, 12 to 16
+     - 14
+     - tiles, in two rows of N_TILES/2; even, 12 to 16 (see Size)
    * - cells per event
      - 1,024
      - stored in 256 rows of four banks
@@ -56,6 +56,53 @@ Parameters
    * - replay delay
      - 48
      - cycles from an event's close to the earliest start of its replay
+
+Size
+----
+
+The tile count is set from the first synthesis of each level, so that the
+whole block comes nearest the planned 430,000 placed cells.
+Both counts below are every cell of the synthesized netlist (logic,
+flops, clock gates, inverters and ties; no SRAM), from the first synthesis
+of the complete RTL of each level with the tile as a black box at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - cells at first synthesis
+     - planned
+   * - egc_tile
+     - 29,744
+     - about 26,000
+   * - egc_top, own logic
+     - 30,734
+     - about 14,000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - N_TILES
+     - block cells
+     - from 430,000
+   * - 12
+     - 387,662
+     - -42,338
+   * - 14
+     - 447,150
+     - +17,150
+   * - 16
+     - 506,638
+     - +76,638
+
+N_TILES is therefore 14, in two rows of seven, and an event has at most 14
+clusters, above the lowest accepted 12.
+The top is over its plan mostly because every flop of the kit's scan
+library drives only an inverted output, so each register bit brings an
+inverter, and because its register file, pileup tables and merger buffers
+hold about 6,500 bits.
 
 Number formats
 --------------
@@ -498,7 +545,8 @@ After the end beat it packs the word and waits for the token.
 Schedule and latency
 --------------------
 
-Cycles are counted from the first beat of a full event at the west pins.
+Cycles are counted from the first beat of a full event at the west pins,
+with seven columns.
 
 .. list-table::
    :header-rows: 1
@@ -508,28 +556,28 @@ Cycles are counted from the first beat of a full event at the west pins.
      - cycle
    * - last beat at the west pins
      - 511
-   * - last beat at the last column (receiver 6, route 2, seven hops of 2)
-     - 533
+   * - last beat at the last column (receiver 6, route 2, six hops of 2)
+     - 531
    * - replay starts (close plus 48)
      - 559
-   * - final axis ready in the last column, with the last fit's wait
-     - 573
+   * - final axis ready in the last column (43 after its last beat)
+     - 574
    * - last replay beat at the last column, with 16 split rows
-     - 852
+     - 851
    * - end beat at the last column
-     - 853
+     - 852
    * - last cluster word ready in the last column
-     - 865
-   * - token at the last column, after up to 7 inserted words
-     - 883
+     - 864
+   * - token at the last column, after up to six inserted words
+     - 874
    * - last word at the east pins (merger)
      - about 900
    * - requirement
      - 1,120
 
 A set is busy from cycle 0 to about 832 and is next written at 1,120.
-Pass 1 of one event ends in column c by 573 + 2c, before the next event
-reaches that column at 568 + 2c plus the time to its first seed layer run.
+Pass 1 of one event ends in column c by 562 + 2c, before the next event
+reaches that column at 568 + 2c.
 A short event that follows a full one waits for that replay to end and the
 gap of 32.
 
@@ -640,7 +688,7 @@ runs together.
    * - run
      - content
    * - workload
-     - eight full events back to back, 1,024 cells and 16 seeds each;
+     - eight full events back to back, 1,024 cells and N_TILES seeds each;
        prints ``FIGURE latency_cycles``, ``FIGURE cycles_per_event``,
        ``FIGURE cells_per_event`` and ``FIGURE clusters_per_event``
    * - findings

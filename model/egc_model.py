@@ -3,7 +3,7 @@
 import bisect
 import sys
 
-N_TILES = 16
+N_TILES = 14
 N_LAYERS = 32
 MAX_CELLS = 1024
 EVENT_CYCLES = 512

@@ -263,7 +263,7 @@ def shower_layers(rng, sizes, showers, z_of, masked_rate=0.01, spread=0.3,
     return layers
 
 
-def full_event_cells(rng, allowed=range(29, 37), seeds=16, z_of=default_z):
+def full_event_cells(rng, allowed=range(29, 37), seeds=model.N_TILES, z_of=default_z):
     sizes = dense_sizes(rng, list(allowed))
     showers = make_showers(rng, seeds, z_of)
     return [word for layer in shower_layers(rng, sizes, showers, z_of) for word in layer]
@@ -361,8 +361,8 @@ def last_row_event(rng):
     return cells
 
 
-def sixteen_seed_cells(rng, layer=0, layer_count=4):
-    showers = make_showers(rng, 16, default_z, seed_layers=(layer,),
+def one_layer_seed_cells(rng, layer=0, layer_count=4):
+    showers = make_showers(rng, model.N_TILES, default_z, seed_layers=(layer,),
                            last_layer=layer_count - 1)
     layers = shower_layers(rng, [20] * layer_count, showers, default_z, spread=0)
     return [word for cells in layers for word in cells]
@@ -428,7 +428,7 @@ def run_findings():
     case.idle_until(start + 560)
     case.step("sixteen_seeds_in_one_layer_replays_back_to_back")
     start = case.now
-    case.event(sixteen_seed_cells(rng))
+    case.event(one_layer_seed_cells(rng))
     case.idle_until(start + 560)
 
     case.step("event_with_no_cells")

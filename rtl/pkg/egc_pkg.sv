@@ -9,7 +9,6 @@ package egc_pkg;
   localparam int REPLAY_DELAY = 48;
   localparam int REPLAY_GAP = 32;
   localparam int TOKEN_DELAY = 16;
-  localparam int SCAN_CHAINS = 40;
 
   // number formats
   localparam int E_W = 16;

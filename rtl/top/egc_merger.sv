@@ -3,7 +3,7 @@
 module egc_merger
   import egc_pkg::*;
 #(
-  parameter int N_TILES = 16
+  parameter int N_TILES = 14
 ) (
   input  logic              clk,
   input  logic              rst,

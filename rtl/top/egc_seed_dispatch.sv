@@ -3,7 +3,7 @@
 module egc_seed_dispatch
   import egc_pkg::*;
 #(
-  parameter int N_TILES = 16
+  parameter int N_TILES = 14
 ) (
   input  logic                        clk,
   input  logic                        rst,

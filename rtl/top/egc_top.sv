@@ -3,7 +3,8 @@
 module egc_top
   import egc_pkg::*;
 #(
-  parameter int N_TILES = 16
+  parameter int N_TILES = 14,
+  localparam int SCAN_CHAINS = 2 * N_TILES + 8
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,
