@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+"""Floorplan and scan target check of a placed design."""
+
+import argparse
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+SCAN_FLOP = re.compile(r"^SDF")
+
+
+def read_settings(path):
+    """The 'set name value' lines of a Tcl settings file."""
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            if not match:
+                continue
+            value = match.group(2)
+            if value.startswith("{") and value.endswith("}"):
+                settings[match.group(1)] = value[1:-1].split()
+            else:
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_macros(paths):
+    """Size and class of every macro in the LEF files, in um."""
+    macros = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"class": "", "size": (0.0, 0.0)}
+                elif name and words[0] == "CLASS":
+                    macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return macros
+
+
+def sections(def_path):
+    """The DEF's statements, one string each, by section."""
+    found = defaultdict(list)
+    header = {}
+    current = None
+    statement = []
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if current is None:
+                if words[0] in ("PINS", "COMPONENTS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                    current = words[0]
+                    found[current]
+                elif words[0] in ("UNITS", "DIEAREA", "ROW"):
+                    header.setdefault(words[0], []).append(line.strip())
+                continue
+            if words[:2] == ["END", current]:
+                current = None
+                continue
+            statement.extend(words)
+            if words[-1] == ";":
+                found[current].append(" ".join(statement))
+                statement = []
+    return header, found
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, ok, detail):
+        print(f"check_floorplan: {'ok  ' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failures += 1
+
+
+def layer_number(name):
+    match = re.match(r"^M(\d+)$", name)
+    if not match:
+        raise ValueError(f"unknown layer {name}")
+    return int(match.group(1))
+
+
+def stream_of(name):
+    bus = re.sub(r"\[\d+\]$", "", name)
+    return "_".join(word for word in bus.split("_") if word not in ("in", "out", "i", "o", "west", "east"))
+
+
+def bit_of(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    print(f"check_floorplan: reading {args.def_file}, {args.settings} and {args.limits}")
+    settings = read_settings(args.settings)
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    macros = read_lef_macros(args.lef)
+    header, found = sections(args.def_file)
+    report = Report()
+
+    for section in ("PINS", "COMPONENTS", "NETS", "SPECIALNETS"):
+        if section not in found:
+            print(f"check_floorplan: FAIL, the DEF has no {section} section")
+            return 1
+    dbu = float(header["UNITS"][0].split()[3])
+    die = [int(value) / dbu for value in re.findall(r"-?\d+", header["DIEAREA"][0])]
+    die_x0, die_y0, die_x1, die_y1 = die[0], die[1], die[2], die[3]
+
+    # core from the rows
+    row_boxes = []
+    for row in header.get("ROW", []):
+        words = row.split()
+        site = macros.get(words[2])
+        x, y, count = int(words[3]) / dbu, int(words[4]) / dbu, int(words[7])
+        step = int(words[11]) / dbu
+        height = 0.27 if site is None else site["size"][1]
+        row_boxes.append((x, y, x + count * step, y + height))
+    if not row_boxes:
+        print("check_floorplan: FAIL, the DEF has no rows")
+        return 1
+    core_x0 = min(box[0] for box in row_boxes)
+    core_y0 = min(box[1] for box in row_boxes)
+    core_x1 = max(box[2] for box in row_boxes)
+    core_y1 = max(box[3] for box in row_boxes)
+    core_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in row_boxes)
+
+    # components
+    components = {}
+    for statement in found["COMPONENTS"]:
+        match = re.match(r"^- (\S+) (\S+) .*?\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", statement)
+        if not match:
+            report.item("components", False, f"unparsed statement: {statement[:80]}")
+            continue
+        name, master, status = match.group(1), match.group(2), match.group(3)
+        if master not in macros:
+            report.item("components", False, f"{name} is a {master}, which no LEF holds")
+            continue
+        x = int(match.group(4)) / dbu if match.group(4) else None
+        y = int(match.group(5)) / dbu if match.group(5) else None
+        components[name] = {"master": master, "status": status, "x": x, "y": y, "orient": match.group(6)}
+
+    # utilization: cells, taps and macros over the core
+    cell_area = sum(macros[part["master"]]["size"][0] * macros[part["master"]]["size"][1]
+                    for part in components.values() if not macros[part["master"]]["class"].startswith("CORE SPACER"))
+    utilization = cell_area / core_area
+    start = float(settings["utilization"])
+    most = float(settings["max_utilization"])
+    report.item("utilization setting", abs(start - 0.60) < 0.005,
+                f"the core is sized for {100 * start:.1f}% at the start, against 60%")
+    report.item("utilization", start - 0.01 <= utilization <= most,
+                f"{100 * utilization:.1f}% of the core ({cell_area:.0f} of {core_area:.0f} um2), "
+                f"between {100 * (start - 0.01):.0f}% and {100 * most:.0f}%")
+
+    # keep-outs: every cell placed inside the core, none in a blockage
+    unplaced = [name for name, part in components.items() if part["status"] == "UNPLACED" or part["x"] is None]
+    report.item("placed", not unplaced, f"{len(unplaced)} unplaced cells" + (f", such as {unplaced[0]}" if unplaced else ""))
+    outside = []
+    for name, part in components.items():
+        if part["x"] is None or macros[part["master"]]["class"] == "BLOCK":
+            continue
+        width, height = macros[part["master"]]["size"]
+        if part["x"] < core_x0 - 1e-6 or part["y"] < core_y0 - 1e-6 or \
+           part["x"] + width > core_x1 + 1e-6 or part["y"] + height > core_y1 + 1e-6:
+            outside.append(name)
+    report.item("core keep-out", not outside,
+                f"{len(outside)} cells outside the core ({core_x0:.2f} {core_y0:.2f} {core_x1:.2f} {core_y1:.2f})"
+                + (f", such as {outside[0]}" if outside else ""))
+    blocked = []
+    for statement in found.get("BLOCKAGES", []):
+        if "PLACEMENT" not in statement:
+            continue
+        numbers = [int(value) / dbu for pair in re.findall(r"\( (-?\d+) (-?\d+) \)", statement) for value in pair]
+        if len(numbers) < 4:
+            continue
+        bx0, by0, bx1, by1 = numbers[0], numbers[1], numbers[2], numbers[3]
+        for name, part in components.items():
+            if part["x"] is None:
+                continue
+            width, height = macros[part["master"]]["size"]
+            if part["x"] < bx1 and part["x"] + width > bx0 and part["y"] < by1 and part["y"] + height > by0:
+                blocked.append(name)
+    report.item("placement blockages", not blocked, f"{len(blocked)} cells in placement blockages")
+
+    # macros: orientation
+    allowed = settings.get("macro_orientations", ["N", "FN", "S", "FS"])
+    block_parts = {name: part for name, part in components.items() if macros[part["master"]]["class"] == "BLOCK"}
+    wrong = [name for name, part in block_parts.items() if part["orient"] not in allowed]
+    report.item("macro orientation", not wrong,
+                f"{len(block_parts)} macros" + (f", {len(wrong)} not in {' '.join(allowed)}: {wrong[0]}" if wrong else ""))
+
+    # pins
+    pins = {}
+    for statement in found["PINS"]:
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) / dbu if place else None,
+            "y": int(place.group(2)) / dbu if place else None,
+            "direction": direction.group(1) if direction else "",
+            "use": use.group(1) if use else "SIGNAL",
+            "layers": re.findall(r"\+ LAYER (\S+)", statement),
+        }
+    unplaced_pins = [name for name, pin in pins.items() if pin["x"] is None]
+    report.item("pins placed", not unplaced_pins, f"{len(pins)} pins, {len(unplaced_pins)} unplaced")
+
+    tolerance = 0.5
+    chain_layers = settings["chain_layers"]
+    south_layer = settings["south_layer"]
+    scan_in, scan_out = settings["scan_in_port"], settings["scan_out_port"]
+    south_names = {settings["clock_port"], settings["scan_enable_port"]}
+    west, east = {}, {}
+    wrong_side = []
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        is_scan = name.startswith(scan_in + "[") or name.startswith(scan_out + "[")
+        if name in south_names or is_scan:
+            if abs(pin["y"] - die_y0) > tolerance or pin["layer"] != south_layer:
+                wrong_side.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) on {pin['layer']}")
+            continue
+        if pin["direction"] == "INPUT":
+            if abs(pin["x"] - die_x0) > tolerance or pin["layer"] not in chain_layers:
+                wrong_side.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) on {pin['layer']}")
+            west[(stream_of(name), bit_of(name))] = pin
+        else:
+            if abs(pin["x"] - die_x1) > tolerance or pin["layer"] not in chain_layers:
+                wrong_side.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) on {pin['layer']}")
+            east[(stream_of(name), bit_of(name))] = pin
+    report.item("pin sides and layers", not wrong_side,
+                f"{len(west)} west, {len(east)} east, {len(south_names) + 2 * int(settings['scan_chains'])} south"
+                + (f"; {len(wrong_side)} misplaced, such as {wrong_side[0]}" if wrong_side else ""))
+    unmatched = [key for key in west if key in east and
+                 (abs(west[key]["y"] - east[key]["y"]) > 1e-6 or west[key]["layer"] != east[key]["layer"])]
+    unpaired = sorted(set(west) ^ set(east))
+    paired = len([key for key in west if key in east])
+    report.item("chain pin heights", paired > 0 and not unmatched and not unpaired,
+                f"{paired} west inputs with an east output of the same bit, {len(unmatched)} at another height or layer, "
+                f"{len(unpaired)} without a partner"
+                + (f", such as {unmatched[0][0]}[{unmatched[0][1]}]" if unmatched else "")
+                + (f", such as {unpaired[0][0]}[{unpaired[0][1]}]" if unpaired else ""))
+
+    # corner keep-outs of the pins
+    clearance = float(settings["edge_clearance"]) - 0.05
+    crowded = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND") and pin["x"] is not None
+               and ((abs(pin["y"] - die_y0) <= tolerance and not die_x0 + clearance <= pin["x"] <= die_x1 - clearance)
+                    or (abs(pin["y"] - die_y0) > tolerance and not die_y0 + clearance <= pin["y"] <= die_y1 - clearance))]
+    report.item("pin corner keep-out", not crowded,
+                f"{len(crowded)} pins within {clearance + 0.05:.1f} um of a corner" + (f", such as {crowded[0]}" if crowded else ""))
+    clock = pins.get(settings["clock_port"])
+    middle = (die_x0 + die_x1) / 2
+    report.item("clock pin", clock is not None and abs(clock["x"] - middle) <= 2.0 and abs(clock["y"] - die_y0) <= tolerance,
+                f"{settings['clock_port']} at x = {clock['x']:.2f} against the middle {middle:.2f}" if clock else "no clock pin")
+    supply_layer = settings["supply_pin_layer"]
+    supply_wrong = [name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")
+                    and set(pin["layers"]) != {supply_layer}]
+    supply_count = len([pin for pin in pins.values() if pin["use"] in ("POWER", "GROUND")])
+    report.item("supply pins", supply_count == 2 and not supply_wrong,
+                f"{supply_count} supply pins, on {supply_layer}" + (f"; {supply_wrong[0]} elsewhere" if supply_wrong else ""))
+
+    # routing layers against the limits
+    top_layer = limits["routing"]["top_layer"]
+    top_supply = limits["routing"]["top_supply_layer"]
+    report.item("routing layer setting", settings["max_routing_layer"] == top_layer and supply_layer == top_supply,
+                f"signals up to {settings['max_routing_layer']} (limit {top_layer}), supply pins on {supply_layer} (limit {top_supply})")
+    high_pins = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")
+                 and any(layer_number(layer) > layer_number(top_layer) for layer in pin["layers"])]
+    special_layers = set(re.findall(r"\b(M\d+)\b", " ".join(found["SPECIALNETS"])))
+    high_supply = [layer for layer in special_layers if layer_number(layer) > layer_number(top_supply)]
+    signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", " ".join(found["NETS"])))
+    high_signal = [layer for layer in signal_layers if layer_number(layer) > layer_number(top_layer)]
+    report.item("routing layers", not high_pins and not high_supply and not high_signal,
+                f"signal pins and wires up to {top_layer}, supply wires up to {top_supply}"
+                + (f"; over it: {high_pins[:1] + high_supply + high_signal}" if high_pins or high_supply or high_signal else ""))
+
+    # nets: pins of each net, and the net of each instance pin
+    net_pins = {}
+    pin_net = {}
+    instance_outputs = defaultdict(list)
+    for statement in found["NETS"]:
+        name = statement.split()[1]
+        members = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+        net_pins[name] = members
+        for instance, pin in members:
+            pin_net[(instance, pin)] = name
+            if pin in ("Y", "Z", "QN", "Q"):
+                instance_outputs[instance].append(name)
+
+    # a net's loads: cell inputs and output ports
+    def loads(net):
+        return [(instance, pin) for instance, pin in net_pins.get(net, [])
+                if (instance != "PIN" and net not in instance_outputs.get(instance, []))
+                or (instance == "PIN" and pins.get(pin, {}).get("direction") == "OUTPUT")]
+
+    def pass_through(instance, pin):
+        return instance in components and pin == "A" and PASS_THROUGH.match(components[instance]["master"])
+
+    # the SI pins and scan outputs that a net reaches, across buffers and inverters
+    def chain_steps(start):
+        steps = []
+        frontier = [start]
+        visited = set()
+        while frontier:
+            net = frontier.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for instance, pin in net_pins.get(net, []):
+                if instance == "PIN" and pin.startswith(scan_out + "["):
+                    steps.append((instance, pin))
+                elif instance in flops and pin == "SI":
+                    steps.append((instance, pin))
+                elif pass_through(instance, pin):
+                    frontier.extend(instance_outputs.get(instance, []))
+        return steps
+
+    # chains: from each scan_in through SI and QN, across buffers, to its scan_out
+    flops = {name for name, part in components.items() if SCAN_FLOP.match(part["master"])}
+    chains = int(settings["scan_chains"])
+    lengths = []
+    seen = set()
+    chain_faults = []
+    for chain in range(chains):
+        start = f"{scan_in}[{chain}]"
+        net = pin_net.get(("PIN", start))
+        length = 0
+        last = None
+        end = None
+        while True:
+            if net is None:
+                chain_faults.append(f"chain {chain} breaks after {length} flops")
+                break
+            steps = chain_steps(net)
+            if len(steps) != 1:
+                chain_faults.append(f"chain {chain} has {len(steps)} ways on after {length} flops, at net {net}")
+                break
+            instance, pin = steps[0]
+            if instance == "PIN":
+                end = pin
+                break
+            if instance in seen:
+                chain_faults.append(f"{instance} is in two chains, or twice in one")
+                break
+            seen.add(instance)
+            length += 1
+            last = instance
+            net = pin_net.get((instance, "QN"))
+        if end != f"{scan_out}[{chain}]":
+            chain_faults.append(f"chain {chain} ends at {end} instead of {scan_out}[{chain}]")
+        pattern = settings["sync_first_stage"].replace("*", ".*").replace("?", ".")
+        if last and re.fullmatch(pattern, last.replace("\\", "")):
+            chain_faults.append(f"chain {chain} ends on a synchronizer's first stage, {last}")
+        lengths.append(length)
+    missing = len(flops - seen)
+    balanced = lengths and max(lengths) - min(lengths) <= 1
+    report.item("scan chains", not chain_faults and missing == 0 and balanced,
+                f"{chains} chains of {' and '.join(str(length) for length in lengths)} flops, {missing} of {len(flops)} flops outside them"
+                + (f"; {chain_faults[0]}" if chain_faults else ""))
+
+    # scan_en: every SE pin behind a buffer tree, none on the port's own net
+    enable_net = pin_net.get(("PIN", settings["scan_enable_port"]))
+    reached = 0
+    widest = 0
+    frontier = [enable_net] if enable_net else []
+    visited = set()
+    port_fanout = len(loads(enable_net)) if enable_net else 0
+    while frontier:
+        net = frontier.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        members = loads(net)
+        widest = max(widest, len(members))
+        for instance, pin in members:
+            if instance in flops and pin == "SE":
+                reached += 1
+            elif pass_through(instance, pin):
+                frontier.extend(instance_outputs.get(instance, []))
+    most_fanout = int(settings["scan_enable_fanout"])
+    report.item("scan_en tree", reached == len(flops) and widest <= most_fanout,
+                f"{reached} of {len(flops)} SE pins reached, the port drives {port_fanout} loads, "
+                f"the widest net {widest} (at most {most_fanout})")
+
+    if report.failures:
+        print(f"check_floorplan: FAIL, {report.failures} checks failed")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

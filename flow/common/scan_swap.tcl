@@ -1,0 +1,34 @@
+# Scan flop swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+# Each plain flop becomes the scan flop of its size and Vt, under its own name,
+# with SE on scan_en. The masters differ in their pins, so the instance is made anew.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} continue
+  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} { error "scan_swap: no scan twin of $master_name" }
+  set name [$inst getName]
+  set scan_flop [odb::dbInst_create $block $scan_master "${name}_scan_swap"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    [$scan_flop findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  [$scan_flop findITerm SE] connect $scan_enable_net
+  incr swapped
+}
+global_connect
+
+# check that no plain flop is left
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFF* $master_name]} { error "scan_swap: [$inst getName] is a $master_name, which has no scan twin" }
+}
+puts "scan_swap: $swapped flops now scan flops"

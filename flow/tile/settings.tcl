@@ -1,0 +1,55 @@
+# egc_tile layout settings
+
+# floorplan
+set design egc_tile
+set utilization 0.60
+# Placement may add up to 12 points for ports, repair and the scan_en tree.
+set max_utilization 0.72
+# The height is 380 rows, set so that two rows of seven tiles give the top
+# its 3:1 outline, and the width
+# grows in steps of 8 sites (9 M5 tracks).
+set die_height 104.76
+set width_step 0.432
+set core_margin 1.08
+# Taps every 25 um keep every cell well within the kit's 30 um.
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# chain pins on the west and east edges, north to south by stream
+set chain_layers {M4 M6}
+set chain_order {live replay clus rst}
+set edge_clearance 2.0
+
+# south pins
+set south_layer M5
+set clock_port clk_core
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# power grid
+set rail_layer M1
+set supply_pin_layer M6
+set strap_m5_pitch 2.7
+set strap_m6_pitch 5.4
+
+# scan
+set scan_chains 2
+set sync_first_stage *stage1*
+set scan_strip_width 3.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_fanout 64
+
+# placement; flops and clock cells stay RVT, and SLVT waits for the last repair
+set place_density 0.68
+set port_buffer BUFx2_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL DHL* DLL*}
+set slvt_cells *_ASAP7_75t_SL
+# Hold SLVT one point under the 28% limit, for the repairs after the clock tree.
+set slvt_cap 0.27
+set slvt_guards {40 20 0 -20 -40 -1e9}
