@@ -67,7 +67,7 @@ TILE_SDC := constraints/egc_tile.func.sdc
 TILE_SHIFT_SDC := constraints/egc_tile.shift.sdc
 TILE_STAMPS := $(TILE)/stamps
 TILE_SETTINGS := flow/tile/settings.tcl
-TILE_COMMON := flow/common/read_kit.tcl flow/common/open_stage.tcl $(TILE_SETTINGS) $(TILE_SDC)
+TILE_COMMON := flow/common/read_kit.tcl flow/common/open_stage.tcl flow/common/guard_queries.tcl $(TILE_SETTINGS) $(TILE_SDC)
 TILE_ENV = LIB_FILES="$(SS_LIBS)" SDC_FUNC=$(TILE_SDC) REPORTS=$(TILE)/reports
 
 synth-tile: $(TILE)/1_synth.v
@@ -98,7 +98,7 @@ $(TILE)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha
 
 # global placement with scan stitching
 $(TILE_STAMPS)/gplace.sha: $(TILE)/2_floorplan.odb FORCE
-	$(call stamp,$(TILE)/2_floorplan.odb $(TILE_COMMON) flow/tile/place_global.tcl flow/common/scan_stitch.tcl)
+	$(call stamp,$(TILE)/2_floorplan.odb $(TILE_COMMON) flow/tile/place_global.tcl flow/common/scan_stitch.tcl flow/common/guard.tcl flow/common/guard_queries.tcl)
 
 $(TILE)/3_1_gplace.odb: $(TILE_STAMPS)/gplace.sha
 	$(call logged,3_1_gplace,$(TILE),env $(TILE_ENV) IN_DB=$(TILE)/2_floorplan.odb OUT_DB=$@ \

@@ -8,6 +8,7 @@ read_db $::env(IN_DB)
 
 # The scan enable stays free in the layout, so that shift paths are repaired too.
 set ::scan_en_free 1
+source $::env(FLOW_DIR)/common/guard_queries.tcl
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use

@@ -13,4 +13,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# stop on a gap in the constraints, a stray macro or a loose supply
+source $::env(FLOW_DIR)/common/guard.tcl
+
 write_db $::env(OUT_DB)
