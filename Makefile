@@ -30,6 +30,7 @@ kit_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.li
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
 SS_LIBS := $(call kit_libs,RVT LVT SLVT,SS)
 FF_LIBS := $(call kit_libs,RVT LVT SLVT,FF)
+TT_LIBS := $(call kit_libs,RVT LVT SLVT,TT)
 
 # Synthesis takes RVT and LVT only, with flops on RVT cells that have a scan twin.
 SYNTH_LIBS := $(call kit_libs,RVT LVT,SS)
@@ -73,7 +74,7 @@ TILE_ENV = LIB_FILES="$(SS_LIBS)" SDC_FUNC=$(TILE_SDC) REPORTS=$(TILE)/reports
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
-abstract-tile: $(TILE)/egc_tile.lef $(TILE)/egc_tile_ss.lib $(TILE)/egc_tile_ff.lib
+abstract-tile: $(TILE)/egc_tile.lef $(TILE)/egc_tile_ss.lib $(TILE)/egc_tile_tt.lib $(TILE)/egc_tile_ff.lib
 tile: place-tile abstract-tile check-tile vt-tile
 
 # synthesis
@@ -136,6 +137,10 @@ $(TILE)/egc_tile_ss.lib: $(TILE_STAMPS)/abstract.sha
 	$(call logged,4_abstract_ss,$(TILE),env $(TILE_ENV) IN_DB=$(TILE)/3_place.odb VIEW=SS OUT_VIEW=$@ \
 	  $(call PNR_RUN,$(TILE)/logs/4_abstract_ss.tool.log,flow/tile/abstract.tcl))
 
+$(TILE)/egc_tile_tt.lib: $(TILE_STAMPS)/abstract.sha
+	$(call logged,4_abstract_tt,$(TILE),env $(TILE_ENV) LIB_FILES="$(TT_LIBS)" IN_DB=$(TILE)/3_place.odb VIEW=TT OUT_VIEW=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/4_abstract_tt.tool.log,flow/tile/abstract.tcl))
+
 $(TILE)/egc_tile_ff.lib: $(TILE_STAMPS)/abstract.sha
 	$(call logged,4_abstract_ff,$(TILE),env $(TILE_ENV) LIB_FILES="$(FF_LIBS)" IN_DB=$(TILE)/3_place.odb VIEW=FF OUT_VIEW=$@ \
 	  $(call PNR_RUN,$(TILE)/logs/4_abstract_ff.tool.log,flow/tile/abstract.tcl))
@@ -172,3 +177,19 @@ bench:
 	SIM="$(SIM_CMD)" bash tests/run_bench.sh
 
 FORCE:
+
+# ---------------------------------------------------------------- continuous integration
+# The test command: model self-test, the bench and its sign-off groups at
+# both levels, the tile's flow through placement with its guard, the
+# equivalence proof of its placed netlist, the floorplan and Vt checks,
+# and the early sign-off of each level.
+.PHONY: ci model-test signoff-function
+ci: model-test signoff-function place-tile check-tile vt-tile equiv-tile early-tile ci-top
+	@echo "ci: all steps passed"
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+signoff-function:
+	signoff run signoff/egc_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/egc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function

@@ -22,7 +22,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "egc_tile"
 lef = "build/egc_tile/egc_tile.lef"
-lib = { slow = "build/egc_tile/egc_tile_ss.lib", fast = "build/egc_tile/egc_tile_ff.lib" }
+lib = { slow = "build/egc_tile/egc_tile_ss.lib", typical = "build/egc_tile/egc_tile_tt.lib", fast = "build/egc_tile/egc_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

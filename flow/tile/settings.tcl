@@ -21,7 +21,9 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # chain pins on the west and east edges, north to south by stream
-set chain_layers {M4 M6}
+# Every chain pin is on M4: M4 and M6 tracks start at different offsets,
+# so pins on both can never all stay on track in the mirrored row.
+set chain_layers {M4}
 set chain_order {live replay clus rst}
 set edge_clearance 2.0
 
