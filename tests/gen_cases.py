@@ -516,12 +516,43 @@ def offset_cells(layer, seed_xz, seed_yz, offsets, energy=2000):
     return cells
 
 
+def reachable_xz(start, step, z):
+    """Return the xz of the first position start + n step (n = 1, 2, ...)
+    that a cell at z can have."""
+    for multiple in range(1, 40):
+        try:
+            return exact_xz(start + multiple * step, z)
+        except ValueError:
+            continue
+    raise ValueError("no reachable position from %d by %d at z %d" % (start, step, z))
+
+
+def exact_fit_cells():
+    """A seed for every tile, two a beat, each with one linked cell a layer
+    later whose line has an integer intercept and slope, so that every
+    divider ends on a zero remainder; intercepts of both signs."""
+    z0, z1 = default_z(0), default_z(1)
+    seeds, linked = [], []
+    for k in range(model.N_TILES):
+        xz = -2800 + 400 * k
+        yz = 1200 - 200 * k
+        x0 = model.position(xz, z0)
+        y0 = model.position(yz, z0)
+        seeds.append(cell_word(1000, 0, xz, yz))
+        linked.append(cell_word(1000, 1, reachable_xz(x0, 5 * ((k % 9) - 4 or 3), z1),
+                                reachable_xz(y0, -5 * ((k % 7) - 3 or 2), z1)))
+    return seeds + linked
+
+
 def run_fits():
     case = Case("fits", 3003)
     rng = case.rng
 
     case.step("one_layer_event")
     paced(case, line_cells([1] * 6, 30, -20, 0.2, -0.1, [900, 40, 30, 20, 10, 5]))
+
+    case.step("exact_fits_in_every_tile")
+    paced(case, exact_fit_cells())
 
     case.step("two_layer_fit_known_slope")
     paced(case, [cell_word(200, 0, 1024, 0), cell_word(100, 1, 1037, 0)])
