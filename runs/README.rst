@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one flow run that reached the stage shown, on the scripts of
+the commit named.
+Timing is at SS with 5% derates and 30 ps setup uncertainty; before the
+clock tree it is with ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - tile-place-1
+     - egc_tile
+     - 81b923f
+     - placement
+     - +20.8 ps
+     - 0
+     - +22.4 ps
+     - not routed
+     - not run
+     - 83.4 x 96.7 um, 62.9%
+   * - tile-place-2
+     - egc_tile
+     - 5c669ca
+     - placement
+     - +20.0 ps
+     - 0
+     - +19.2 ps
+     - not routed
+     - not run
+     - 76.9 x 104.8 um, 62.7%
+   * - top-place-1
+     - egc_top
+     - 5c669ca
+     - placement
+     - +61.9 ps
+     - 0
+     - -19.8 ps
+     - not routed
+     - not run
+     - 680.8 x 216.3 um
+
+Records of runs that decided something:
+
+- tile-place-1: SLVT held under its cap by a swap step after repair.
+- tile-place-2: the tile outline for a 3:1 top, chain pins on M4 only.
+- top-place-1: fences and repair order for the top's placement.
+- bench-discarded-event: a lost word found in simulation, and the replay
+  change that fixed it.
