@@ -193,3 +193,11 @@ model-test:
 signoff-function:
 	signoff run signoff/egc_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
 	signoff run signoff/egc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
+
+# ---------------------------------------------------------------- documentation
+# The README's picture: the newest top layout picture, scaled down.
+.PHONY: readme-picture
+readme-picture:
+	@picture=$$(ls -t $(BUILD)/egc_top/*.png | head -n 1); \
+	echo "readme-picture: doc/egc_top.png from $$picture"; \
+	convert "$$picture" -resize 1000x doc/egc_top.png

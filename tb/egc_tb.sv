@@ -12,8 +12,9 @@ module egc_tb;
   localparam int CFG_GIVE_UP = 64;
   localparam int MAX_ERRORS = 10;
 
-  // cluster word fields
-  localparam logic [127:0] MASK_MALFORMED = {10'b0, 6'h3f, 8'hff, 104'b0};
+  // defined fields: sequence and flags 115:112 of a malformed word, and
+  // sequence, every flag and the seed index of a config_changed word
+  localparam logic [127:0] MASK_MALFORMED = {12'b0, 4'hf, 8'hff, 104'b0};
   localparam logic [127:0] MASK_CHANGED = {10'b0, 6'h3f, 8'hff, 4'hf, 100'b0};
   localparam int MALFORMED_BIT = 113;
   localparam int CHANGED_BIT = 114;
@@ -67,16 +68,20 @@ module egc_tb;
   );
 
   int cfg_errors;
+  int slowest_ack;
+  int slowest_drop;
 
   egc_tb_cfg_check u_cfg_check (
-    .clk_cfg    (clk_cfg),
-    .rst_cfg_n  (rst_cfg_n),
-    .rst_core_n (rst_core_n),
-    .cfg_req    (cfg_req),
-    .cfg_we     (cfg_we),
-    .cfg_ack    (cfg_ack),
-    .cfg_rdata  (cfg_rdata),
-    .errors     (cfg_errors)
+    .clk_cfg      (clk_cfg),
+    .rst_cfg_n    (rst_cfg_n),
+    .rst_core_n   (rst_core_n),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .errors       (cfg_errors),
+    .slowest_ack  (slowest_ack),
+    .slowest_drop (slowest_drop)
   );
 
   // run state
@@ -138,7 +143,7 @@ module egc_tb;
 
   string fields[$];
 
-  // clocks
+  // make the clocks
   initial begin
     int half_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -152,7 +157,7 @@ module egc_tb;
     forever #5 clk_cfg = ~clk_cfg;
   end
 
-  // errors and verdict
+  // count errors, give the verdict
   task automatic fail(input string text);
     errors = errors + 1;
     $display("[cycle %0d] ERROR in step %s: %s", cycle, step, text);
@@ -183,7 +188,7 @@ module egc_tb;
         finish_run();
     end
 
-  // text helpers
+  // split and convert text
   function automatic string trim_end(input string line);
     int n;
     n = line.len();
@@ -231,7 +236,7 @@ module egc_tb;
     return 1'b1;
   endfunction
 
-  // parse one stimulus record into the queues
+  // parse one stimulus record
   function automatic bit parse_record(input string line, input int line_number);
     logic [127:0] v0, v1, v2, v3;
     string kind;
@@ -293,7 +298,7 @@ module egc_tb;
     return 1'b1;
   endfunction
 
-  // read a case file; kind 0 is the stimulus, 1 the expected words
+  // read a case file (kind 0 stimulus, 1 expected words)
   task automatic load_file(input string path, input int kind);
     int fd, line_number, bad;
     string line;
@@ -321,7 +326,7 @@ module egc_tb;
     $display("read %0d lines of %s", line_number, path);
   endtask
 
-  // cell inputs
+  // drive the cell inputs idle
   task automatic drive_idle();
     cell_valid = 2'b00;
     cell_first = 1'b0;
@@ -343,7 +348,7 @@ module egc_tb;
     end
   endtask
 
-  // cfg side timing seen by the driver
+  // track cfg edges after a cfg reset
   always @(posedge clk_cfg) begin
     if (rst_cfg_n !== 1'b1)
       cfg_edge = -1;
@@ -361,7 +366,8 @@ module egc_tb;
     rdata = 'x;
     done = 1'b0;
 
-    // raise from cfg edge 2 on, and only after cfg_ack was seen low
+    // Raise after edge 1, so that edge 2 samples the request, and only once
+    // cfg_ack was seen low.
     do begin
       @(negedge clk_cfg);
       if (cfg_reset_count != resets_at_start)
@@ -404,7 +410,7 @@ module egc_tb;
     done = 1'b1;
   endtask
 
-  // background writes (WB)
+  // run background writes (WB)
   initial forever begin
     logic [31:0] unused_rdata;
     bit done;
@@ -433,7 +439,7 @@ module egc_tb;
                   : $sformatf("read of 0x%h returned %h, expected %h", addr, rdata, first));
   endtask
 
-  // cluster word compare; the expected word's flags decide which fields count
+  // pick the compared fields from the expected word's flags
   function automatic logic [127:0] word_mask(input logic [127:0] expected);
     if (expected[MALFORMED_BIT])
       return MASK_MALFORMED;
@@ -467,14 +473,15 @@ module egc_tb;
     words_in_event = 0;
   endtask
 
-  // core side monitor
+  // watch the core side
   always @(posedge clk_core) begin
     int lanes;
     cycle = cycle + 1;
 
-    // reset edges
+    // number the edges after a core reset
     if (rst_core_n !== 1'b1) begin
       if (core_edge >= 0) begin
+        // Words of earlier events may still leave up to this edge plus 24.
         window_end.push_back(cycle + RESET_WINDOW);
         opened_since_reset = 0;
         counting_cells = 1'b0;
@@ -490,7 +497,7 @@ module egc_tb;
       close_reset_window(window_end.pop_front() - RESET_WINDOW);
     end
 
-    // west beats taken from edge 2 on
+    // count the beats taken from edge 2 on
     if (core_edge >= 2) begin
       lanes = (cell_valid === 2'b11) ? 2 : (cell_valid[0] === 1'b1) ? 1 : 0;
       if (cell_first === 1'b1) begin
@@ -509,7 +516,7 @@ module egc_tb;
       end
     end
 
-    // east words
+    // check the east words
     if (outputs_live && !finished) begin
       if (clus_valid === 1'b1) begin
         last_word_cycle = cycle;
@@ -584,7 +591,7 @@ module egc_tb;
     idle_cycles(n);
   endtask
 
-  // watchdog bound from the records
+  // bound the run from its records
   function automatic longint watchdog_cycles();
     longint total, per_cfg;
     per_cfg = longint'($rtoi((2 * CFG_GIVE_UP + 8) * 10.0 / period_ns)) + 2;
@@ -616,7 +623,7 @@ module egc_tb;
     finish_run();
   end
 
-  // figures of the workload run
+  // print the workload figures
   task automatic report_figures();
     int spread, intervals;
     intervals = last_word_cycles.size() - 1;
@@ -625,6 +632,8 @@ module egc_tb;
       return;
     end
     spread = last_word_cycles[intervals] - last_word_cycles[0];
+
+    // Round the mean interval up, so that the figure never flatters the design.
     $display("FIGURE latency_cycles %0d", worst_latency);
     $display("FIGURE cycles_per_event %0d", (spread + intervals - 1) / intervals);
     $display("FIGURE cells_per_event %0d", fewest_cells);
@@ -633,9 +642,9 @@ module egc_tb;
       fail($sformatf("latency %0d cycles is above %0d", worst_latency, LATENCY_LIMIT));
   endtask
 
-  // stimulus
+  // run the records
   initial begin : run
-    int pass_count;
+    int drain_start;
     logic [31:0] unused_rdata;
     bit done;
 
@@ -656,7 +665,7 @@ module egc_tb;
     $display("%0d records, %0d expected lines", rec_kind.size(), exp_word.size());
     records_loaded = 1'b1;
 
-    // release rst_cfg_n first, then rst_core_n
+    // release rst_cfg_n, then rst_core_n
     repeat (10) @(negedge clk_cfg);
     rst_cfg_n = 1'b1;
     repeat (4) @(negedge clk_core);
@@ -702,6 +711,7 @@ module egc_tb;
         REC_RA: cfg_read_check(rec_a[i][7:0], rec_b[i], rec_c[i], 1'b1);
         REC_D: drain(rec_a[i]);
         REC_X_CORE: begin
+          // hold for n edges, then idle at edge 1 so the next beat lands on edge 2
           @(negedge clk_core);
           drive_idle();
           rst_core_n = 1'b0;
@@ -710,6 +720,7 @@ module egc_tb;
           @(negedge clk_core);
         end
         REC_X_CFG: begin
+          // reset the requester with the port, dropping any open request
           @(negedge clk_core);
           drive_idle();
           @(negedge clk_cfg);
@@ -731,9 +742,9 @@ module egc_tb;
     @(negedge clk_core);
     drive_idle();
     wait_port_free();
-    pass_count = cycle;
+    drain_start = cycle;
     while (window_end.size() > 0 || exp_index < exp_word.size()) begin
-      if (cycle - (last_word_cycle > pass_count ? last_word_cycle : pass_count) >= DRAIN_LIMIT) begin
+      if (cycle - (last_word_cycle > drain_start ? last_word_cycle : drain_start) >= DRAIN_LIMIT) begin
         if (exp_index < exp_word.size())
           fail($sformatf("%0d expected lines never arrived, the first on line %0d",
                          exp_word.size() - exp_index, exp_line[exp_index]));
@@ -744,12 +755,13 @@ module egc_tb;
       @(negedge clk_core);
     end
 
-    // catch late extra words
+    // watch for late extra words
     idle_cycles(QUIET_CYCLES);
 
     if (test_name == "workload")
       report_figures();
     $display("[cycle %0d] %0d of %0d expected lines consumed", cycle, exp_index, exp_word.size());
+    $display("register port: slowest cfg_ack %0d, slowest drop %0d clk_cfg cycles", slowest_ack, slowest_drop);
     finish_run();
   end
 
