@@ -18,3 +18,6 @@ EQUIV_RUN = $(PYTHON) tools/equivalence.py --threads $(THREADS)
 
 # simulation
 SIM_CMD = $(SIM) sim
+
+# the simulator's Verilator front end, for the testbench build
+SIM_VERILATE = $(SIM) verilate
