@@ -4,8 +4,8 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all FORCE synth-tile floorplan-tile place-tile abstract-tile early-tile \
-        check-tile vt-tile equiv-tile image-tile tile bench clean-tile
+.PHONY: all FORCE synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile \
+        abstract-tile early-tile check-tile vt-tile equiv-tile image-tile tile bench clean-tile
 
 all: place-tile
 
@@ -74,6 +74,10 @@ TILE_ENV = LIB_FILES="$(SS_LIBS)" SDC_FUNC=$(TILE_SDC) REPORTS=$(TILE)/reports
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
+cts-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/5_2_route.odb
+final-tile: $(TILE)/6_final.odb
+gds-tile: $(TILE)/6_final.gds
 abstract-tile: $(TILE)/egc_tile.lef $(TILE)/egc_tile_ss.lib $(TILE)/egc_tile_tt.lib $(TILE)/egc_tile_ff.lib
 tile: place-tile abstract-tile check-tile vt-tile
 
@@ -125,31 +129,96 @@ $(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/3_place.v &: $(TILE_STAMPS)/dpla
 	  $(call PNR_RUN,$(TILE)/logs/3_3_place.tool.log,flow/tile/place_detail.tcl))
 	@grep -h "^worst slack\|^tns\|^Design area" $(TILE)/logs/3_3_place.log
 
-# abstract: LEF, and a timing model a corner, each in a session of its own
-$(TILE_STAMPS)/abstract.sha: $(TILE)/3_place.odb FORCE
-	$(call stamp,$(TILE)/3_place.odb $(TILE_COMMON) flow/tile/abstract.tcl)
+# Stages behind the tree time the slow and the fast corner together.
+TILE_CORNER_ENV = $(TILE_ENV) FAST_LIB_FILES="$(FF_LIBS)"
+TILE_LATE := $(TILE_COMMON) flow/common/report_corners.tcl
+
+# clock tree, with setup and hold repair at both corners
+$(TILE_STAMPS)/cts.sha: $(TILE)/3_place.odb FORCE
+	$(call stamp,$(TILE)/3_place.odb $(TILE_LATE) flow/tile/cts.tcl flow/common/vt_cap.tcl,$(FF_LIBS))
+
+$(TILE)/4_cts.odb: $(TILE_STAMPS)/cts.sha
+	$(call logged,4_cts,$(TILE),env $(TILE_CORNER_ENV) IN_DB=$(TILE)/3_place.odb OUT_DB=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/4_cts.tool.log,flow/tile/cts.tcl))
+	@grep -h "^4_cts: \(slow\|fast\|[0-9]* cells\)\|^vt_cap:\|^Design area\|CTS-0901" $(TILE)/logs/4_cts.log
+
+# global routing, with repair on the global routes
+$(TILE_STAMPS)/grt.sha: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$(TILE)/4_cts.odb $(TILE_LATE) flow/tile/route_global.tcl flow/common/vt_cap.tcl,$(FF_LIBS))
+
+$(TILE)/5_1_grt.odb: $(TILE_STAMPS)/grt.sha
+	$(call logged,5_1_grt,$(TILE),env $(TILE_CORNER_ENV) IN_DB=$(TILE)/4_cts.odb OUT_DB=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/5_1_grt.tool.log,flow/tile/route_global.tcl))
+	@grep -h "^5_1_grt.*: \(slow\|fast\|[0-9]* cells\)\|^vt_cap:\|^Design area\|[Oo]verflow" $(TILE)/logs/5_1_grt.log
+
+# detailed routing and fill
+$(TILE_STAMPS)/route.sha: $(TILE)/5_1_grt.odb FORCE
+	$(call stamp,$(TILE)/5_1_grt.odb $(TILE_COMMON) flow/tile/route_detail.tcl,$(FF_LIBS))
+
+$(TILE)/5_2_route.odb: $(TILE_STAMPS)/route.sha
+	$(call logged,5_2_route,$(TILE),env $(TILE_CORNER_ENV) IN_DB=$(TILE)/5_1_grt.odb OUT_DB=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/5_2_route.tool.log,flow/tile/route_detail.tcl))
+	@grep -h "^5_2_route:\|DRT-9903\|DRT-9906\|DPL-0001" $(TILE)/logs/5_2_route.log
+
+# final database, DEF, netlist and parasitics, and the tile's timing on them
+$(TILE_STAMPS)/final.sha: $(TILE)/5_2_route.odb FORCE
+	$(call stamp,$(TILE)/5_2_route.odb $(TILE_LATE) flow/tile/final.tcl,$(FF_LIBS))
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE_STAMPS)/final.sha
+	$(call logged,6_final,$(TILE),env $(TILE_CORNER_ENV) IN_DB=$(TILE)/5_2_route.odb OUT_DB=$(TILE)/6_final.odb \
+	  OUT_DEF=$(TILE)/6_final.def OUT_NETLIST=$(TILE)/6_final.v OUT_SPEF=$(TILE)/6_final.spef \
+	  $(call PNR_RUN,$(TILE)/logs/6_final.tool.log,flow/tile/final.tcl))
+	@grep -h "^6_final: \(slow\|fast\|[0-9]* cells\)\|^Design area" $(TILE)/logs/6_final.log
+
+# GDS from the final DEF, with the kit's cell layouts as instances
+TILE_CELL_GDS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/common/def2gds.py
+	$(call logged,6_gds,$(TILE),$(PYTHON) flow/common/def2gds.py --def $< --top egc_tile \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) --gds $(TILE_CELL_GDS) --out $@)
+	@grep -h "^def2gds: wrote" $(TILE)/logs/6_gds.log
+
+# abstract: LEF, and a timing model a corner, each in a session of its own.
+# The views come from the routed tile with its extracted wires once that
+# exists, else from the placed tile; TILE_VIEWS=place or final picks one.
+TILE_VIEWS ?= $(if $(wildcard $(TILE)/6_final.odb),final,place)
+ifeq ($(TILE_VIEWS),final)
+TILE_VIEW_DB := $(TILE)/6_final.odb
+TILE_VIEW_SPEF := $(TILE)/6_final.spef
+else
+TILE_VIEW_DB := $(TILE)/3_place.odb
+TILE_VIEW_SPEF :=
+endif
+TILE_VIEW_ENV = $(TILE_ENV) IN_DB=$(TILE_VIEW_DB) SPEF=$(TILE_VIEW_SPEF)
+
+$(TILE_STAMPS)/abstract.sha: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) FORCE
+	$(call stamp,$(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_COMMON) flow/tile/abstract.tcl)
 
 $(TILE)/egc_tile.lef: $(TILE_STAMPS)/abstract.sha
-	$(call logged,4_abstract_lef,$(TILE),env $(TILE_ENV) IN_DB=$(TILE)/3_place.odb VIEW=lef OUT_VIEW=$@ \
-	  $(call PNR_RUN,$(TILE)/logs/4_abstract_lef.tool.log,flow/tile/abstract.tcl))
+	$(call logged,7_abstract_lef,$(TILE),env $(TILE_VIEW_ENV) VIEW=lef OUT_VIEW=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/7_abstract_lef.tool.log,flow/tile/abstract.tcl))
 
 $(TILE)/egc_tile_ss.lib: $(TILE_STAMPS)/abstract.sha
-	$(call logged,4_abstract_ss,$(TILE),env $(TILE_ENV) IN_DB=$(TILE)/3_place.odb VIEW=SS OUT_VIEW=$@ \
-	  $(call PNR_RUN,$(TILE)/logs/4_abstract_ss.tool.log,flow/tile/abstract.tcl))
+	$(call logged,7_abstract_ss,$(TILE),env $(TILE_VIEW_ENV) VIEW=SS OUT_VIEW=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/7_abstract_ss.tool.log,flow/tile/abstract.tcl))
 
 $(TILE)/egc_tile_tt.lib: $(TILE_STAMPS)/abstract.sha
-	$(call logged,4_abstract_tt,$(TILE),env $(TILE_ENV) LIB_FILES="$(TT_LIBS)" IN_DB=$(TILE)/3_place.odb VIEW=TT OUT_VIEW=$@ \
-	  $(call PNR_RUN,$(TILE)/logs/4_abstract_tt.tool.log,flow/tile/abstract.tcl))
+	$(call logged,7_abstract_tt,$(TILE),env $(TILE_VIEW_ENV) LIB_FILES="$(TT_LIBS)" VIEW=TT OUT_VIEW=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/7_abstract_tt.tool.log,flow/tile/abstract.tcl))
 
 $(TILE)/egc_tile_ff.lib: $(TILE_STAMPS)/abstract.sha
-	$(call logged,4_abstract_ff,$(TILE),env $(TILE_ENV) LIB_FILES="$(FF_LIBS)" IN_DB=$(TILE)/3_place.odb VIEW=FF OUT_VIEW=$@ \
-	  $(call PNR_RUN,$(TILE)/logs/4_abstract_ff.tool.log,flow/tile/abstract.tcl))
+	$(call logged,7_abstract_ff,$(TILE),env $(TILE_VIEW_ENV) LIB_FILES="$(FF_LIBS)" VIEW=FF OUT_VIEW=$@ \
+	  $(call PNR_RUN,$(TILE)/logs/7_abstract_ff.tool.log,flow/tile/abstract.tcl))
 
-# picture of the placed tile, drawn from the DEF
-image-tile: $(TILE)/3_place.png
+# pictures of the placed and the routed tile, drawn from the DEF
+image-tile: $(TILE)/3_place.png $(TILE)/6_final.png
 
 $(TILE)/3_place.png: $(TILE)/3_place.odb
 	$(call logged,3_image,$(TILE),env QT_QPA_PLATFORM=offscreen IN_DEF=$(TILE)/3_place.def OUT_IMAGE=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/tile/image.tcl)
+
+$(TILE)/6_final.png: $(TILE)/6_final.def
+	$(call logged,6_image,$(TILE),env QT_QPA_PLATFORM=offscreen IN_DEF=$(TILE)/6_final.def OUT_IMAGE=$@ \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/tile/image.tcl)
 
 # checks of the placed tile
@@ -174,7 +243,7 @@ clean-tile:
 
 # ---------------------------------------------------------------- bench
 bench:
-	SIM="$(SIM_CMD)" bash tests/run_bench.sh
+	VERILATE="$(SIM_VERILATE)" bash tests/run_bench.sh
 
 FORCE:
 

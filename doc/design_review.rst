@@ -1,28 +1,33 @@
 Design review
 =============
 
-The plan of egc_top was reviewed, and the specification and the interface
-now carry the fixes.
-Each finding below is a case in which the plan, as first written, gave a
-wrong result or no result.
-The table gives the change that the design now carries and the test that
-is to cover it.
-The tests are still being written.
-The last column names the planned test, and no row has a result yet.
-Each row gets its result when its run has been made.
+Each finding below is a case in which the plan of egc_top, as first
+written, gave a wrong result or no result.
+The specification and the interface now carry the fixes.
+The tables give the change that the design carries, the testbench run and
+step that exercise it, and the result.
+
+A result of pass means that the run ended with BENCH PASS on the RTL of
+commit 17e15ce, with every cluster word compared bit for bit against the
+reference model.
+All eight runs of the test plan (workload, findings, fits, malformed,
+registers, reset_core, reset_cfg and random) pass there.
+Checks that need a layout, a four-state simulation or the sign-off command
+have not run yet, and their rows say so.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 28 9 31 26
+   :widths: 5 24 8 25 26 12
 
    * - id
      - failing case
      - severity
      - fix in the design
-     - planned test
+     - test
+     - result
    * - F1
      - With one layer a beat, 32 layers that alternate between 33 and 31
        cells need 528 beats, so 1,024 cells can't arrive in 512 cycles.
@@ -31,17 +36,19 @@ Findings
      - Each lane carries its own layer. The map is addressed by cell
        index, row i div 4 of bank i mod 4. A replay row that spans more
        than two layer runs is sent as two beats.
-     - findings, step F1 (a dense event of 1,024 cells in 32 layers of
-       odd sizes, bit-exact), and fits (a replay row holding several
-       single-cell layers)
+     - findings, step F1_dense_event_odd_layers (1,024 cells in 32 layers
+       of odd sizes), and fits, step two_single_cell_runs_in_last_row
+       (replay rows that span more than two runs)
+     - pass
    * - F2
      - A 3-beat event written into a set that last held a full event
        replays the old cells left in its half-written row.
      - high
      - The set keeps the event's cell count, and the replay masks every
        cell at or beyond it.
-     - findings, step F2, and later the simulator's four-state reset
-       check with no event written
+     - findings, step F2_three_beat_event_in_used_set, and the four-state
+       reset check with no event written
+     - step passes, and the four-state check has not run
    * - F3
      - A short event that follows a full one starts its replay while the
        full one is still replaying, and overwrites the pass-2 axis.
@@ -49,21 +56,24 @@ Findings
      - Replays run one at a time. A replay starts at the later of the
        close plus 48 cycles and the previous replay's end plus 32. Each
        tile holds the final axis until the event's replay reaches it.
-     - findings, step F3
+     - findings, step F3_full_event_then_one_cell_event
+     - pass
    * - F4
      - With one pass-1 context, an event whose last beat comes after cycle
        527 is still linking when the next event arrives.
      - high
      - The beats of an event must lie within 512 cycles of cell_first.
        Later beats are dropped and the error is flagged.
-     - findings, step F4 (beats at 511 and 512)
+     - findings, step F4_beats_511_and_512_cycles_after_first
+     - pass
    * - F5
      - A single axis register can't give run n the fit of run n - 3 when
        the runs are spaced unevenly.
      - medium
      - A queue of three axes, which advances in the order in which the
        runs arrive.
-     - findings, step F5
+     - findings, step F5_layer_spacings_16_and_40
+     - pass
    * - F6
      - With layer 30 full and layer 31 a single cell at cycle 496, two
        fits reach the divider at once.
@@ -71,19 +81,24 @@ Findings
      - A run ends when the next one begins. Only the event's last fit can
        wait, by at most 12 cycles, and the replay starts 48 cycles after
        the close.
-     - findings, step F6, which prints the latency figure
+     - findings, step F6_two_fits_meet_at_the_end, and the workload's
+       latency
+     - pass, latency 872 cycles against 1,120
    * - F7
      - Cells of the seed's layer that come before the seed never reach the
        tile.
      - medium
      - The seed cell is taken as the linked cell of its run.
-     - findings, step F7
+     - findings, step F7_close_seeds_after_stronger_neighbours
+     - pass
    * - F8
      - A reset of either side of the register port in mid-transfer hangs
        the port, or loses or repeats a write.
      - high
      - The handshake rules of `Interface of egc_top`, section `Resets`.
-     - reset_core and reset_cfg
+     - reset_core and reset_cfg, step reset_in_mid_transfer of each and
+       their other reset steps
+     - pass
    * - F9
      - An event without cell_last, or cut short by a new cell_first,
        leaves the receiver waiting.
@@ -91,14 +106,18 @@ Findings
      - A cell_first closes an open event, an event closes 512 cycles after
        its cell_first, and an event that starts too early is discarded and
        returns one empty, malformed word.
-     - malformed
+     - malformed (missing_cell_last, cell_first_inside_an_event,
+       early_event and the other steps), and the F9 steps of findings
+     - pass
    * - F10
      - A core reset of 5 cycles during cluster output leaves the merger
        and the last tiles out of step.
      - medium
      - The reset travels along the tile chain, the merger takes it from
        the last column, and a reset lasts at least 4 cycles.
-     - reset_core (a 5-cycle reset during output, then a clean event)
+     - reset_core, step F10_reset_during_cluster_output (a 5-cycle reset
+       during output, then a clean event)
+     - pass
    * - F11
      - A single 2% drop budget, with each bump fed at one point, puts the
        top over its share.
@@ -106,14 +125,16 @@ Findings
      - The top is fed along the M9 strap segments under each bump pad, and
        the budget is split 0.4% for a tile and 1.6% for the top, as
        derived in `Floorplan, power and budgets`, section `Static drop`.
-     - sign-off IR check at both levels, which needs the first full
-       layout (not run)
+     - sign-off IR check at both levels, which needs routed layouts
+     - not run, and the estimate for the top's grid as built is over
+       1.6%
    * - F12
      - SRAMs clocked 60 ps early meet hold at SS, but the offset shrinks
        at FF.
      - low
      - Hold at the SRAM inputs is measured at FF and mended with buffers.
-     - sign-off hold at FF on the top (not run)
+     - sign-off hold at FF on the top, after the clock tree
+     - not run
    * - F13
      - Two-flop reset synchronizers built on flops with asynchronous reset
        can't be scan flops in ASAP7.
@@ -121,46 +142,59 @@ Findings
      - The synchronizers use plain flops, and the reset acts synchronously
        after them.
      - scan shift simulation of every chain, and the four-state reset
-       check (not run)
+       check
+     - not run
 
 Second review
 -------------
 
-A second pass over the revised plan raised six more cases.
+A second pass over the revised plan raised six more cases (C1 to C6), and
+simulation of the RTL found one more (C7).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 36 24
+   :widths: 5 30 29 24 12
 
    * - id
      - case
      - what the design does
-     - planned test
+     - test
+     - result
    * - C1
      - A short event with N_TILES seeds straight after a full event could
        overwrite the previous event's axis and its waiting word.
      - Each tile holds the final axis in a register until the replay's
        first beat. A replay starts at least 32 cycles after the previous
        one ends, so every tile's word has left before the next is packed.
-     - findings (a short 16-seed event after a full event)
+     - findings, steps full_event_before_sixteen_seed_event and
+       sixteen_seeds_in_one_layer_replays_back_to_back (a full event, then
+       an event of 14 seeds in layer 0). The names date from the plan of
+       16 tiles.
+     - pass
    * - C2
      - A legal fit over two layers can leave the slope range, for example
        z of 3,200 and 3,210 mm with the seed at x = 100 mm and the next
        cell at 112 mm, a slope of 1.2.
      - Any quotient outside its signed range keeps all four previous axis
        values and sets fit_held.
-     - findings and fits
+     - fits and findings, step slope_out_of_range in each
+     - pass
    * - C3
      - An event with no cells has no framing.
      - An empty event is one beat with cell_first and cell_last set and
        cell_valid at 00. It is accepted, replays as the end beat alone,
        and returns one empty word.
-     - fits
+     - fits, step event_without_cells, and findings, step
+       event_with_no_cells
+     - pass
    * - C4
      - Clipping the offsets can bring a far cell inside the cylinder.
      - An offset beyond 1,023 is outside, and the compare with the radius
        includes the edge.
-     - fits (largest radius, a far cell at dx = 5,000 and dy = 0)
+     - findings, step largest_cylinder_and_far_cells (radius 255 mm, a
+       far cell at dx = 5,000 and dy = 0, and cells on either side of the
+       reach), and fits, steps cylinder_edge and far_cell_on_axis_line
+     - pass
    * - C5
      - Resets that are each legal at power-up can let a request flop that
        came up high write a random register.
@@ -168,13 +202,27 @@ A second pass over the revised plan raised six more cases.
        for 4 clk_cfg cycles and then 3 clk_core cycles more, as
        `Interface of egc_top`, section `Resets`, states. The logic does not
        enforce the rule.
-     - the testbench's reset sequence, and later gate-level simulation
-       from random starting states by the sign-off command
+     - gate-level simulation from random starting states by the sign-off
+       command. The testbench only applies the sequence.
+     - not run
    * - C6
      - Three layer runs can end on the last replay beat.
      - Each stored cell carries the bit that ends its run, and a run closes
        on the beat that holds its last cell. A replay row with more than
        two runs is split, which leaves at most two runs to close on any
        beat.
-     - fits (two single-cell layers in the last row, after a layer that
-       filled the row before)
+     - fits, step two_single_cell_runs_in_last_row, and findings, step
+       last_replay_row_holds_two_single_cell_layers
+     - pass
+   * - C7
+     - A short event after a discarded (early) event lost its word. The
+       discarded event's end beat reached the tiles after the short
+       event's pass 1 had finished, and moved that event's waiting axis
+       into pass 2.
+     - A discarded event keeps its place in the replay order but sends no
+       beat to the rows, only its token, 16 cycles after the time its end
+       beat would have left.
+     - malformed, step short_event_after_a_discarded_one, which fails on
+       the RTL without the fix with 2 word errors (see `Lost word after a
+       discarded event`)
+     - pass

@@ -1,19 +1,25 @@
 Floorplan, power and budgets
 ============================
 
-egc_top is laid out as two rows of eight hardened egc_tile blocks.
+egc_top is laid out as two rows of seven hardened egc_tile blocks.
 A west region holds the cell map's eight SRAMs and most of the top's logic,
 and a narrow east region holds the merger.
 Cells enter on the west edge and cluster words leave on the east edge, so
 data crosses the block in one direction, along the tile chains.
-The tile is closed once and placed 16 times.
+The tile is closed once and placed 14 times.
 
-Every size, power and drop on this page is an estimate, worked out from the
-kit's LEF, Liberty and extraction data with the arithmetic shown, before any
-synthesis or layout run.
-The first synthesis run replaces the cell counts, and the first full layout
-replaces the rest.
-Where a figure rests on an assumption, the assumption is stated beside it.
+Two kinds of figures appear on this page.
+A figure marked measured comes from the flow runs of the committed scripts
+(commit 5c669ca) through placement, read from their logs, reports and
+placed DEF files.
+The placed tile is recorded in `Tile placement at the final outline`, and
+the placed top in `Top placement`.
+First-synthesis counts are those of `Clusterer specification`, section
+`Size`.
+Every other figure is an estimate, with its arithmetic and its assumptions
+beside it.
+No clock tree, routing or extraction has run at either level, so all
+timing below is at placement, at SS, with ideal clocks and estimated wires.
 
 Tile
 ----
@@ -21,59 +27,103 @@ Tile
 Cell area
 ~~~~~~~~~
 
-A tile is estimated at 26,000 cells until its first synthesis.
-About 4,000 of them are flops (estimate): 1,334 in the two edge stages of
-the chain buses (2 x 667 bits), and the rest in pass 1 (fit sums, the axis
-queue, the fit pipeline and the four dividers) and pass 2.
-That is 15% of the cells.
-
-The average cell area is a weighted mix of RVT cells, with each cell's area
-read from the kit's RVT cell LEF (row height 0.27 um).
-The mix uses drives of x1 and above, because the flow's default list of
-cells not to use removes the fractional drives (xp).
+The first synthesis of the complete tile gave 29,744 cells.
+The placed tile comes from a later synthesis of the same tile, with 29,145
+cells, 5,310 of them flops (18%).
+Synthesis maps registers to plain flops, and the floorplan swaps each one
+for the scan flop of the same drive, so the floorplan counts every flop at
+its scan flop's area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 46 22
+   :widths: 34 14 18 34
 
-   * - group
-     - share
-     - cells averaged
-     - mean area (um2)
-   * - scan flops
-     - 15%
-     - SDFHx1
-     - 0.365
-   * - arithmetic
-     - 20%
-     - FAx1, XOR2x2, XNOR2x2, MAJx2
-     - 0.164
-   * - complex gates
-     - 15%
-     - AO22x1, AOI22x1, AOI21x1, OAI21x1
-     - 0.128
-   * - simple gates
-     - 30%
-     - NAND2x1, NOR2x1, AND2x2, OR2x2
-     - 0.087
-   * - inverters and buffers
-     - 20%
-     - INVx1, INVx2, BUFx2, BUFx4
-     - 0.069
-   * - weighted mean
-     - 100%
-     -
-     - 0.147
+   * - netlist
+     - cells
+     - cell area (um2)
+     - source
+   * - first estimate
+     - 26,000
+     - 3,814
+     - estimate, 0.147 um2 a cell
+   * - first synthesis
+     - 29,744
+     - about 4,680
+     - estimate, at the measured 0.157 um2 a cell
+   * - placed netlist, as synthesized
+     - 29,145
+     - 4,196.0
+     - measured, synthesis report
+   * - placed netlist, with scan flops
+     - 29,145
+     - 4,583.1
+     - measured, tile floorplan
+   * - after placement
+     - 31,718
+     - 4,805.1
+     - measured, placed tile
 
-A tile's cells then take 26,000 x 0.147 = 3,814 um2 (estimate), and at the
-starting utilization of 60% the tile needs 6,357 um2.
+The mean cell is 0.157 um2, 7% above the first estimate, mostly because
+flops are 18% of the cells rather than 15%.
+Placement adds 2,573 cells net, among them 1,339 buffers at the chain and
+scan pins, and the rest from repair, ties and the scan_en tree.
 
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's height is set by the top, where two rows of tiles and a 5 um
-channel must fit in about 200 um (see `Top`).
-The width follows from the area.
+The height is chosen first, because the rows of tiles set the top's
+height, and it is chosen so that two rows of seven give the top an outline
+of about 3:1.
+The width then follows from the area.
+It is the least number of 0.432 um steps (8 placement sites, 9 M5 tracks)
+whose core holds the cells at 60%, with a 1.08 um margin on every side for
+the pins.
+
+The table applies the flow's rules for the tile and the top to the placed
+netlist's 4,583.1 um2.
+The 380-row line is measured on the placed top, and the other lines are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 24 22 22
+
+   * - rows
+     - tile (um)
+     - top (um)
+     - top ratio
+     - ratio with a 19 um strip
+   * - 350
+     - 83.376 x 96.66
+     - 726.192 x 200.070
+     - 3.63:1
+     - 3.51:1
+   * - 370
+     - 78.624 x 102.06
+     - 692.928 x 210.870
+     - 3.29:1
+     - 3.17:1
+   * - 380
+     - 76.896 x 104.76
+     - 680.832 x 216.270
+     - 3.15:1
+     - 3.04:1
+   * - 390
+     - 74.736 x 107.46
+     - 665.712 x 221.670
+     - 3.00:1
+     - 2.89:1
+
+With the 19 um logic strip of the first estimate, 380 rows is the height
+nearest 3:1.
+The strip sized from the top's own cells is 43.2 um (see `Fit of the
+top's cells`), which makes the top 3.15:1.
+A tile of 390 rows would restore 3.00:1, at the cost of a new tile
+floorplan and placement.
+
+At 380 rows the core is 102.6 um high, and the cells at 60% need
+4,583.1 / 0.6 / 102.6 = 74.45 um of core width.
+With the margins that is 76.61 um, which rounds up to 178 steps, 76.896 um.
 
 .. list-table::
    :header-rows: 1
@@ -81,22 +131,28 @@ The width follows from the area.
 
    * - size
      - derivation
-     - value
+     - value (measured)
    * - width
-     - 153 x 0.432 um (8 placement sites, 9 M5 tracks)
-     - 66.096 um
+     - 178 x 0.432 um
+     - 76.896 um
    * - height
-     - 358 rows of 0.27 um
-     - 96.66 um
-   * - area
-     -
-     - 6,389 um2
-   * - utilization
-     - 3,814 / 6,389
-     - 59.7% (estimate)
+     - 380 rows of 0.27 um, plus 2 x 1.08 um
+     - 104.76 um
+   * - core
+     - 74.736 x 102.600 um
+     - 7,667.9 um2
+   * - utilization at the start
+     - 4,583.1 / 7,667.9
+     - 59.8%
+   * - utilization after placement
+     - 4,805.1 / 7,667.9, taps and end caps left out
+     - 62.7%
 
-If the first synthesis gives a different cell count, keep the height and
-scale the width, so that the rows of the top still line up.
+The first synthesis's 4,680 um2 (estimate) would give 78.192 um at the same
+height.
+The floorplan always takes the area of the netlist that it reads, so the
+width follows each new synthesis while the height stays fixed.
+Keep the height, so that the rows of the top still line up.
 
 Chain pins
 ~~~~~~~~~~
@@ -104,42 +160,58 @@ Chain pins
 Each of the west and east edges carries 667 chain pins: the core reset
 (1), the live beat (203), the replay beat (333) and the cluster beat (130).
 The west pins are inputs and the east pins are outputs.
-Pins on these vertical edges go on the horizontal layers M4 and M6, whose
-track pitches in the kit's technology LEF are 0.048 um and
-0.064 um.
-The bits are split between the layers, 334 on M4 and 333 on M6.
+Each east pin is placed at exactly the height of its west pin (measured on
+all 667 pairs), so the top joins neighbouring tiles with a straight wire
+across the channel.
+The streams run north to south in the order live, replay, cluster and
+reset.
 
-The tile's own supply straps run on M6 as well.
-With a VDD and VSS pair of 0.288 um straps every 5.4 um, about 16% of the
-M6 tracks at the edge are taken, and 84% remain for pins.
+Every chain pin is on M4.
+The first plan split them between M4 and M6, but the two layers' tracks
+start at different offsets, M4 at 12 nm with a pitch of 48 nm and M6 at
+16 nm with a pitch of 64 nm.
+Row 0 of the top is mirrored about the x axis.
+A mirrored tile keeps a layer's pins on the top's tracks only when its y
+position plus its height equals twice that layer's offset, modulo the
+layer's pitch.
+For M4 that sum must be 24 nm modulo 48 nm, which is 8 nm modulo 16 nm,
+and for M6 it must be 32 nm modulo 64 nm, which is 0 modulo 16 nm.
+No position satisfies both, whatever the tile's height, so pins on both
+layers could never all stay on track in the mirrored row.
+
+On M4 alone the pins need at least 667 x 2 x 0.048 = 64.0 um of edge,
+because the pin placer keeps a free track between neighbouring pins.
+The edge between the 2 um corner clearances is 100.76 um, so the pins are
+spread evenly, one every 100.76 / 667 = 0.151 um, each on the free M4
+track nearest its place.
+The placed tile has its pins 3 or 4 tracks apart (0.144 or 0.192 um,
+measured), which leaves free tracks between them for the router to reach
+the edge registers.
+The tile has no M4 straps, so every M4 track at the edge is free.
+
+The south edge carries the clock pin at its middle, scan_en 2 um east of
+it, and each chain's scan input and output near the middle of its half of
+the edge, all on M5.
+
+Placement results
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 40 60
 
-   * - pin spacing
-     - M4, 334 pins
-     - M6, 333 pins
-   * - every second track (the least)
-     - 334 x 0.096 = 32.1 um
-     - 333 x 0.128 / 0.84 = 50.7 um
-   * - spread over the edge
-     - 0.278 um (5.8 tracks)
-     - 0.278 um (4.3 tracks)
-
-The pins need at least 51 um of edge, well inside the tile's 96.66 um, so
-the height is set by area and not by pins.
-The pins are therefore spread evenly along the edge, 2 um clear of each
-corner, with the layers alternating from one bit to the next.
-That puts a pin on each layer every 2 x 92.66 / 667 = 0.278 um, each on the
-free track nearest its place, and leaves free tracks between the pins for
-the router to reach the edge registers.
-Each output bit on the east edge is placed at the same height and on the
-same layer as its input bit on the west edge, so the top joins neighbouring
-tiles with a straight wire across the channel.
-
-The south edge carries the clock pin at its middle, scan_en and the two
-chains' scan inputs and outputs, on M5.
+   * - figure (measured, placed tile)
+     - value
+   * - cells
+     - 31,718, of them 5,310 scan flops and 27 clock gates
+   * - setup at SS
+     - WNS +20.0 ps, TNS 0
+   * - hold
+     - +19.2 ps
+   * - threshold voltages
+     - SLVT 14.3%, LVT 36.3%, RVT 49.5%
+   * - scan chains
+     - two of 2,655 flops
 
 Top
 ---
@@ -156,121 +228,143 @@ Placement
      - content
    * - row 1 (north)
      - R0
-     - tiles of columns 0 to 7, south edges facing down onto the channel
+     - tiles of columns 0 to 6, south edges facing down onto the spine
    * - row 0 (south)
      - MX
-     - tiles of columns 0 to 7, south edges facing up onto the channel
-   * - channel between the rows
+     - tiles of columns 0 to 6, south edges facing up onto the spine
+   * - spine channel
      -
-     - the clock spine and its buffers, and the tiles' scan wires
+     - 5.112 um between the rows, for the clock spine and its buffers and
+       the tiles' scan wires
    * - channels between columns
      -
-     - nine of them, counting the west and east ends of the rows
+     - eight, 5.184 um between the columns and east of column 6, and
+       5.49 um west of column 0
    * - SRAM set A (banks 0 to 3)
      - MY
      - at the west edge, pins facing east
    * - logic strip
      -
-     - 19 um wide, the receiver, cell map control, pileup, seed dispatch,
-       replay, register file and synchronizers
+     - 43.2 um wide, the receiver, cell map control, pileup, seed
+       dispatch, replay, register file and synchronizers
    * - SRAM set B (banks 4 to 7)
      - R0
      - east of the strip, pins facing west
    * - east region
      -
-     - 15 um wide, the merger and the east pins
+     - 15.3 um wide, the merger and the east pins
 
-Every channel is about 5 um wide.
-You can widen one to at most 12 um if the spine, the scan wires or the
-chain wires need more room.
+The tile pitch is 82.080 um, the tile width plus 5 um rounded up to the
+0.432 um grid.
+Every channel of a row is then 5.184 um wide, and the south pins of every
+tile stay on track.
+The rows sit on whole M4 pitches, which leaves a spine of 5.112 um.
+You can widen a channel to at most 12 um if the spine, the scan wires or
+the chain wires need more room.
 
-Each SRAM set stacks two SRAMs beside row 0 and two beside row 1, with a
-2 um gap inside each pair.
-A pair is 2 x 42 + 2 = 86 um tall, beside a 96.66 um row of tiles.
-The spine channel thus runs on to the west edge between the pairs, where
-clk_core enters.
+Each SRAM set stacks one pair beside each row of tiles, with a 2 um gap
+inside the pair.
+A pair is 2 x 42 + 2 = 86 um tall beside a 104.76 um row, so the pairs
+leave a gap of 42.6 um at mid-height, where clk_core enters and the spine
+runs on to the west edge.
 Both sets have their pins (all on one edge of each SRAM, on M4) facing the
 logic strip, which is why set A is mirrored.
+A strip of 1.5 um beside the SRAM pins is kept free of global placement
+for the hold buffers of their inputs (see `Clocking`).
 
 Block outline
 ~~~~~~~~~~~~~
 
+Every figure in the two tables is measured on the placed top.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - width
      - um
-   * - west region (16.72 + 2 + 19 + 2 + 16.72)
-     - 56.44
-   * - tiles, 8 x 66.096
-     - 528.77
-   * - channels, 9 x 5
-     - 45.00
-   * - east region
-     - 15.00
-   * - edge margins, 2 x 2.4
-     - 4.80
+   * - edge margins, 2 x 2.43
+     - 4.860
+   * - west region (16.72 + 2 + 43.2 + 2 + 16.72)
+     - 80.640
+   * - channel west of column 0, to the 0.432 um grid
+     - 5.490
+   * - tiles, 7 x 76.896
+     - 538.272
+   * - channels, 7 x 5.184
+     - 36.288
+   * - east region, to the 0.432 um grid
+     - 15.282
    * - total
-     - about 650
+     - 680.832
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - height
      - um
-   * - tiles, 2 x 96.66
-     - 193.32
+   * - tiles, 2 x 104.76
+     - 209.520
    * - spine channel
-     - 5.00
-   * - edge margins, 2 x 0.84
-     - 1.68
+     - 5.112
+   * - edge margins, 2 x 0.81, and the rows' alignment to M4
+     - 1.638
    * - total
-     - about 200
+     - 216.270
 
-The outline is about 650 x 200 um, a ratio of 3.25:1 (first estimate).
-A spine channel of 12 um would make it 207 um tall.
+The outline is 680.832 x 216.270 um, a ratio of 3.15:1.
 
 Fit of the top's cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top is estimated at 14,000 cells, about 6,000 of them flops: the
-register file (about 2,100 bits), the pileup's double buffer (2 x 32 x 26 =
-1,664 bits), the merger's word buffers (2 rows x 8 words x 128 = 2,048 bits)
-and the pipelines.
-With 43% flops and the non-flop part of the tile's mix (0.108 um2), the
-mean cell area is 0.218 um2, and the top's cells take 3,053 um2 (estimate).
+The logic strip is sized from the top's own cells in the synthesized
+netlist, 30,778 cells in 4,991 um2 (measured, with the tile as a macro).
+The first synthesis, with the tile as a black box, gave 30,734 cells.
+The floorplan assumes that four fifths of that area lies west of the tiles,
+that repair and buffers add 15%, and that the strip starts half full over
+the 214.52 um of two rows and the spine.
+That gives 0.8 x 1.15 x 4,991 / (0.5 x 214.52) = 42.8 um, rounded up to
+the 0.432 um grid, 43.2 um.
+The east region is a fixed 15 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 18 18 16
+   :widths: 34 22 22 22
 
-   * - region
-     - content
-     - cell area (um2)
-     - room (um2)
-     - use
-   * - east region
-     - merger, 2,048 flops and about 1,000 gates
-     - 855
-     - 15 x 198 = 2,970
-     - 29%
-   * - logic strip
-     - the rest
-     - 2,198
-     - 19 x 198 = 3,762
-     - 58%
-   * - SRAMs
-     - 8 x 16.72 x 42
-     - 5,618
-     - two columns of 16.72 x 198
+   * - top's own cells (measured, placed top)
+     - cells
+     - area (um2)
+     - share
+   * - west region
+     - 30,918
+     - 4,708.5
+     - 89%
+   * - east region (merger)
+     - 3,311
+     - 571.0
+     - 11%
+   * - channels and spine
+     - 55
+     - 6.3
+     -
+   * - all
+     - 34,284
+     - 5,285.8
      -
 
-The hold buffers at the SRAM inputs (see `Clocking`) are the largest
-unknown in the top's count, because there are 592 SRAM inputs.
-Altogether the cells and SRAMs cover 16 x 3,814 + 3,053 + 5,618 = 69,695 um2
-of the 130,000 um2 outline, or 54%.
+The merger takes 17% of the east region's 15.28 x 214.65 um of rows.
+Global placement started with the west region at 43.3% and the east region
+at 17.4% of their free area.
+
+The top is not yet complete.
+Its 9,134 flops are still plain flops, and the scan flops that replace them
+will add about 670 um2 (estimate, 9,134 x 0.073 um2).
+The hold buffers at the 592 SRAM inputs, the clock tree and hold repair are
+still to come, and are the largest unknowns in the top's area.
+
+Altogether the cells and SRAMs cover 14 x 4,805.1 + 5,285.8 + 8 x 16.72 x
+42 = 78,175 um2 of the 147,244 um2 outline, or 53% (measured areas).
 
 Routing layers
 --------------
@@ -284,29 +378,35 @@ Routing layers
      - pins
      - supply
    * - tile
-     - M1 to M6
-     - chain pins on M4 and M6 (west and east), clock and scan pins on M5
+     - M2 to M6, blocked M1 to M6 over the whole outline
+     - chain pins on M4 (west and east), clock and scan pins on M5
        (south)
-     - M1 rails, M5 and M6 straps, supply pins on M6
+     - M1 rails, M5 straps every 2.7 um, M6 straps every 5.4 um,
+       supply pins on M6
    * - SRAM
      - M1 to M4, blocked over the whole outline
      - M4, along one edge
      - M4 straps
    * - top
      - M1 to M7, of which only M7 crosses the tiles
-     - cell stream on M6 (west), clusters on M4 and M6 (east), register
-       port and scan on M5 and M7 (north)
-     - M8 and M9 mesh, M7 straps down to the tiles' M6 pins, M5 straps
-       over the SRAMs, and rails with M5 and M6 straps in the west and
-       east regions
+     - cell stream and rst_core_n on M6 and clk_core on M4 (west),
+       clusters on M6 (east), register port on M5 and M7 and scan on M7
+       (north)
+     - M8 and M9 straps 1.6 um wide, one of each rail every 50 um, with
+       the supply pins on M9, M7 straps 0.544 um wide every 10.8 um down to
+       the tiles' M6 pins, M5 straps over the SRAMs, and M1 and M2 rails
+       with M5 and M6 straps every 10.8 um in the west and east regions
 
-The register port and the scan ports enter on the north edge.
-Scan wires reach the tiles' south edges over row 1 on M7 and through the
-channels.
-The chain buses from the logic strip to column 0 cross SRAM set B on M5
-and M6, and drop to M4 in the channel west of column 0.
-Along most of the west edge set A blocks M1 to M4, so the cell stream
-pins are placed on M6.
+The register port enters on the north edge above the logic strip.
+The scan pins are on the north edge too, each above the column of tiles
+that it serves.
+The top has not been routed yet.
+The scan wires are to reach the tiles' south edges over row 1 on M7 and
+through the channels.
+The chain buses from the logic strip to column 0 are to cross SRAM set B on
+M5 and M6, and drop to M4 in the channel west of column 0.
+Along most of the west edge set A blocks M1 to M4, so the cell stream pins
+are placed on M6.
 
 Power
 -----
@@ -341,8 +441,11 @@ The load of 1.9 fF is two fan-outs of 0.5 fF and 5 um of wire at
 0.18 fF/um, the platform's figure for M2 to M5.
 The activity factor is 0.15 transitions a cell and cycle, because the
 streams are busy in 512 of every 560 cycles and carry wide arithmetic.
-No clock gating is assumed except in the register file, whose 2,100 flops
-are gated off between writes.
+The cell and flop counts are measured on the placed tile and top.
+The register file's 2,093 flops are taken as gated off between writes, and
+the top's 89 clk_cfg flops are left out.
+The tile's 27 clock gates, in front of 1,856 of its flops, are given no
+credit.
 
 .. list-table::
    :header-rows: 1
@@ -352,43 +455,44 @@ are gated off between writes.
      - derivation
      - power (mW)
    * - tile clock
-     - 4,000 x 1.3 fJ x 1.12 GHz
-     - 5.8
+     - 5,310 x 1.3 fJ x 1.12 GHz
+     - 7.7
    * - tile flop outputs
-     - 4,000 x 0.15 x 1.0 fJ x 1.12 GHz
-     - 0.7
+     - 5,310 x 0.15 x 1.0 fJ x 1.12 GHz
+     - 0.9
    * - tile logic
-     - 22,000 x 0.15 x 0.6 fJ x 1.12 GHz
-     - 2.2
+     - 26,408 x 0.15 x 0.6 fJ x 1.12 GHz
+     - 2.7
    * - one tile
      -
-     - 8.7
-   * - 16 tiles
+     - 11.3
+   * - 14 tiles
      -
-     - 139
+     - 158
    * - top cells
-     - 3,900 clocked flops, 8,000 gates, as for the tile
-     - 7.1
+     - 6,952 clocked flops and 25,150 other cells, as for the tile
+     - 13.8
    * - SRAMs
      - 8 x 2.5 mW, since one set is written while the other replays
      - 20
    * - leakage at TT
-     - 430,000 cells at the most SLVT allowed (28% SLVT, 37% LVT, 35% RVT)
-     - 1.0
+     - 478,336 cells at the most SLVT allowed (28% SLVT, 37% LVT, 35% RVT)
+     - 1.1
    * - block
      -
-     - about 170
+     - about 193
 
 Every line of this table is an estimate.
 The leakage line takes about 7 nW a cell for SLVT, 0.7 nW for LVT and
 0.07 nW for RVT, the means over a few cells of each kind in the TT
 Liberty.
-SLVT gives nearly all of it.
+At the placed mixes of `Threshold voltages` it would be 0.6 mW.
 
-The block's power density is 168 mW / 0.130 mm2 = 1.3 W/mm2, and a tile's is
-8.7 mW / 6,389 um2 = 1.4 W/mm2.
+The block's power density is 193 mW / 0.147 mm2 = 1.3 W/mm2, and a tile's
+is 11.3 mW / 8,056 um2 = 1.4 W/mm2.
 The SRAMs reach 2.5 mW / 702 um2 = 3.6 W/mm2 locally.
-At 0.7 V the block draws about 240 mA, 12.4 mA of it in each tile.
+At 0.7 V the block draws about 276 mA, 16.1 mA of it in each tile
+(estimate).
 
 Static drop
 ~~~~~~~~~~~
@@ -405,76 +509,81 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
 
 The tile's grid is short and local.
 It has M1 rails every 0.54 um, M5 straps (0.12 um) every 2.7 um and M6
-straps (0.288 um) every 5.4 um.
-With the top's M7 feeding the M6 straps every 10 um (assumed) and the
-resistances of the kit's extraction rules, the worst point of a uniformly
-loaded tile is estimated as follows.
+straps (0.288 um) every 5.4 um, and the top's M7 straps feed the M6
+straps every 10.8 um.
 A strap that is loaded evenly and fed at both ends drops i r L^2 / 8, with
 i the current a micrometre, r the resistance a micrometre and L the span.
+The resistances are those of the kit's extraction rules, and the load is a
+tile's 16.1 mA spread evenly over its 8,056 um2.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 46 20
 
-   * - tile path
+   * - tile path (estimate)
      - derivation
      - drop (mV)
    * - M1 rails to M5
      - 31 ohm/um, 2.7 um span
-     - 0.03
+     - 0.031
    * - M5 straps to M6
      - 3.8 ohm/um, 5.4 um span
-     - 0.07
+     - 0.075
    * - M6 straps to the top's M7
-     - 1.3 ohm/um, 10 um span
-     - 0.17
+     - 1.3 ohm/um, 10.8 um span
+     - 0.208
    * - total
-     - 0.04% of the supply
-     - 0.28
+     - 0.05% of the supply
+     - 0.314
 
-Hot spots at three times the mean density would bring this to about 0.12%.
-The tile's 0.4% leaves room to thin its grid if the router needs M5 or M6
-tracks.
+Hot spots at three times the mean density would bring this to about 0.13%,
+well inside the tile's 0.4%.
 
-The top's mesh carries the whole block's 240 mA from bump pads placed
-every 50 um for each rail, 52 pads a rail with about 4.6 mA each.
-Each pad feeds a 50 x 50 um patch, treated as a disc of radius
-R = 28.2 um in a sheet with a uniform load J = 1.84 uA/um2.
-A source of radius a at the centre then sees a drop of
-J Rs (R^2 ln(R/a) - (R^2 - a^2) / 2) / 2.
-The mesh is assumed to have M8 and M9 straps of each rail 1 um wide every
-10 um.
-M8 and M9 have 0.34 and 0.36 ohm a square in the kit's extraction rules,
-so the mesh acts as a sheet of Rs = 3.6 ohm a square.
+The top's mesh carries the whole block's 276 mA from bump pads placed
+every 50 um for each rail, about 59 pads a rail with 4.7 mA each.
+Each pad is taken to sit on the crossing of its rail's M8 and M9 straps,
+which run every 50 um.
+Current from the tiles' M6 pins rises into the M7 straps, runs along them
+to the nearest M8 strap, and along that to the pad.
+The worst point lies midway between two M8 straps and midway between two
+pads, with the load spread evenly at 1.87 uA/um2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 46 20
 
-   * - source at each pad
-     - a (um)
+   * - top path (estimate)
+     - derivation
      - drop (mV)
-     - of supply
-   * - the M9 strap segments under the 16 um pad
-     - 4 (a quarter of the length)
-     - 3.9
-     - 0.55%
-   * - one point
-     - 0.5
-     - 9.3
-     - 1.33%
+   * - M7 straps to M8
+     - 0.544 um every 10.8 um, 0.74 ohm/um, 50 um span
+     - 4.6
+   * - M8 straps to the pad
+     - 1.6 um every 50 um, 0.21 ohm/um, 50 um span
+     - 6.2
+   * - total
+     - 1.55% of the supply
+     - 10.8
 
-The via stacks, the M7 straps down to the tiles, the top's lower grid and
-the SRAMs' higher density add roughly 0.6% more (estimate).
-With the sources on the strap segments the top reaches about 1.2% of its
-1.6%, and with one point a pad it would reach about 1.9%.
-The top's share is large because its drop comes from the spreading around
-the bumps, which the bump pitch sets and the whole current flows through,
-while the tile's drop stays small whatever the feed.
-The sign-off IR check at both levels needs the first full layout, and has
-not run.
-If it reads more than the top's share, widen the M8 and M9 straps, since
-the drop falls in proportion to the mesh's sheet resistance.
+As a cross-check, the grid as built acts as a sheet of about 10.6 ohm a
+square (0.34 ohm a square of M8, 1.6 um wide every 50 um).
+Each pad then feeds a 50 x 50 um patch, taken as a disc of radius
+R = 28.2 um, from a source of radius a = 4 um along the M9 strap segment
+under the pad, and the drop at the patch's edge is
+J Rs (R^2 ln(R/a) - (R^2 - a^2) / 2) / 2 = 11.5 mV (1.64%).
+The via stacks, the lower grid in the west and east regions and the SRAMs'
+higher density come on top of either figure.
+The grid as built therefore uses the top's whole share before these are
+counted, and the top is expected to exceed 1.6%.
+The first estimate had assumed M8 and M9 straps 1 um wide every 10 um, a
+sheet of 3.6 ohm a square, which gave about 1.2%.
+Before sign-off, make the M8 and M9 straps denser or wider until the mesh
+is near 3.6 ohm a square again, with the pad grid still on the M9 straps.
+The drop falls in proportion to the mesh's sheet resistance.
+The tiles' own M6 straps also run east and west, and would lower the
+figure if the top's check counts them.
+The sign-off IR check needs routed layouts, and has not run at either
+level.
 
 Port budgets
 ------------
@@ -528,18 +637,20 @@ ports straight from registers, so that both inside paths stay short.
 On a tile, 40% of the period inside on each edge means 60% outside.
 That outside share holds the neighbour's clock-to-output, which is the
 neighbour's own 40%, and the wire across the channel, which gets the
-remaining 20% (179 ps) for a 5 um wire.
+remaining 20% (179 ps) for a 5.2 um wire.
 
 A chain hop is two register stages, one at each edge of the tile.
 Each path across a tile boundary then starts and ends at a register beside
 the pins, and does not depend on what the tile does inside, so a fixed
 share of the period can be given to each side.
-The path between the two stages gets a whole cycle to cross the 66 um
+The path between the two stages gets a whole cycle to cross the 77 um
 tile.
 Because the hop takes two cycles in every tile, data, the seed tags and
 the core reset stay in step along the row, and the latency of
 `Clusterer specification`, section `Schedule and latency`, counts each hop
 as two.
+The placed tile meets timing with these budgets, at WNS +20.0 ps at SS
+(measured).
 
 Threshold voltages
 ------------------
@@ -564,8 +675,28 @@ Threshold voltages
    * - leakage
      - reported at TT before and after the ECO
 
+The tile's flow holds SLVT at 27% after repair, one point under the limit,
+to leave room for the repairs after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level, after placement (measured)
+     - SLVT
+     - LVT
+     - RVT
+   * - tile
+     - 14.3%
+     - 36.3%
+     - 49.5%
+   * - top's own cells
+     - 7.4%
+     - 16.7%
+     - 75.9%
+
 Because an SLVT cell leaks about 100 times as much as an RVT cell at TT,
-every 1% of the block's cells moved from SLVT to RVT saves about 30 uW
+every 1% of the block's cells moved from SLVT to RVT saves about 33 uW
 (estimate).
 
 Clocking
@@ -578,12 +709,13 @@ and the tile has its own tree behind it.
 The top balances the spine's taps to the tile pins, taking each tile's
 insertion delay from its timing view.
 Because neighbouring tiles are identical, the skew between them comes only
-from the spine between their taps, about 71 um apart.
+from the spine between their taps, 82 um apart.
 The logic strip, both SRAM sets and the merger take their clock from the
 spine's ends.
+No clock tree has been built yet at either level.
 
-The SRAMs are clocked about 60 ps earlier than the flops that surround
-them.
+The SRAMs are to be clocked about 60 ps earlier than the flops that
+surround them.
 Their inputs need 50 ps of hold, which the offset mostly covers.
 The read path (218 ps from clock to rd_out) gains the same 60 ps, and the
 short path from the receiver's registers into the SRAMs can spare the 60 ps
@@ -591,8 +723,11 @@ of setup that it loses.
 The kit gives the SRAM a single timing view, whose 50 ps of hold stays the
 same at FF, while the tree's offset shrinks with its buffers' delay.
 Hold at the SRAM inputs is therefore measured at FF and mended with delay
-buffers beside the SRAM pins, for which you must leave room in the logic
-strip.
+buffers beside the SRAM pins, in the strips kept free for them.
+
+With ideal clocks the placed top meets setup at SS with +61.9 ps and TNS 0,
+and its worst hold is -19.8 ps on the cfg_wdata and cell_data inputs,
+before any hold repair (measured).
 
 clk_cfg enters on the north edge beside the register port.
 It clocks only the request side of the port and its synchronizers, which
@@ -604,26 +739,37 @@ Scan
 Every flop is a scan flop, and no chain mixes clock domains.
 The reset synchronizers are plain scan flops followed by a synchronous
 reset, because the kit's scan flops have no asynchronous reset.
+The block has 2 x 14 + 8 = 36 chains, two in each tile, seven for the
+top's clk_core flops and one for its clk_cfg flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 14 14 52 20
 
    * - chains
      - clock
-     - length (estimate)
-   * - 0 to 31
+     - length
+     - source
+   * - 0 to 27
      - clk_core
-     - two balanced chains a tile (tile t holds 2t and 2t+1), about 2,000
-       flops each, ports on the tile's south edge
-   * - 32 to 38
+     - two balanced chains a tile (tile t holds 2t and 2t+1), 2,655 flops
+       each, ports on the tile's south edge
+     - measured, placed tile
+   * - 28 to 34
      - clk_core
-     - the top's clk_core flops in seven chains of about 840
-   * - 39
+     - the top's 9,045 clk_core flops in seven chains of about 1,292
+     - estimate
+   * - 35
      - clk_cfg
-     - the top's clk_cfg flops, about 100
+     - the top's 89 clk_cfg flops
+     - estimate
 
-All 40 scan inputs and outputs and scan_en are on the north edge.
+The top's counts are taken from its synthesized netlist.
+Its chains are not stitched yet, and their scan outputs are driven low
+until they are.
+All 36 scan inputs and outputs and scan_en are on the north edge, on M7.
+The pins of the tile chains sit above the column of tiles that they serve,
+and the top's own chains and scan_en sit above column 0.
 In the shift mode every clock runs at 10 ns with scan_en at 1.
-The longest chain sets the shift time, about 2,000 x 10 ns = 20 us a load
+The longest chain sets the shift time, 2,655 x 10 ns = 26.6 us a load
 (estimate).

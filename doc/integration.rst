@@ -13,8 +13,9 @@ resets and scan controls that you distribute to all three.
 Placement on the die
 --------------------
 
-The outline is about 650 x 200 um, close to 3:1 (first estimate, from
-`Floorplan, power and budgets`, section `Block outline`).
+The outline is 680.832 x 216.270 um, 3.15:1, measured on the placed top
+(`Floorplan, power and budgets`, section `Block outline`).
+It holds 14 tiles in two rows of seven.
 Place the block with its long edges running east and west, so that its
 pins face the units that they connect to.
 
@@ -26,14 +27,17 @@ pins face the units that they connect to.
      - pins
      - connects to
    * - west
-     - clk_core (at mid-height), rst_core_n, cell_valid, cell_data,
-       cell_first, cell_last
+     - clk_core on M4 at mid-height, and rst_core_n, cell_valid,
+       cell_data, cell_first and cell_last on M6 along the edge
      - the sector's receiver, placed next to the edge
    * - east
-     - clus_valid, clus_data, clus_last
+     - clus_valid, clus_data and clus_last on M6, 47 to 161 um from the
+       south edge
      - the sector merger, across the die
    * - north
-     - clk_cfg, rst_cfg_n, cfg_*, scan_en, scan_in, scan_out
+     - clk_cfg, rst_cfg_n and cfg_* on M5 and M7 near the west end (21 to
+       65 um from the west edge), and scan_en, scan_in and scan_out on M7
+       from 89 to 621 um, each scan pin above the tiles that it serves
      - the processor's register bus and the scan controller
    * - south
      - none
@@ -45,8 +49,15 @@ Its supply comes from bump pads placed over it, one pad of each rail every
 50 um, each 16 um wide.
 The block's M9 straps run under the pads, and the pad grid must line up
 with them.
-The block draws about 170 mW at 1.12 GHz and TT (estimate, from
+The M9 straps are 1.6 um wide, with their centres at 14.93 + 50 k um (VSS)
+and 39.93 + 50 k um (VDD) from the west edge, and the M8 straps at
+13.31 + 50 k um (VSS) and 38.31 + 50 k um (VDD) from the south edge
+(measured on the placed top).
+The block draws about 193 mW at 1.12 GHz and TT (estimate, from
 `Floorplan, power and budgets`, section `Power`).
+The same section finds that the top's supply mesh, as built, is expected
+to exceed its share of the static drop, so these straps may still become
+denser before sign-off.
 
 Clocks
 ------
@@ -156,8 +167,8 @@ drop them.
 Scan
 ----
 
-The block has 40 scan chains, each with an input and an output, and one
-scan_en for all of them.
+The block has 2 x 14 + 8 = 36 scan chains, each with an input and an
+output, and one scan_en for all of them.
 
 .. list-table::
    :header-rows: 1
@@ -166,19 +177,24 @@ scan_en for all of them.
    * - chains
      - clock
      - content
-   * - 0 to 31
+   * - 0 to 27
      - clk_core
-     - the 16 tiles, two chains each
-   * - 32 to 38
+     - the 14 tiles, two chains of 2,655 flops each (measured on the
+       placed tile)
+   * - 28 to 34
      - clk_core
-     - the top's registers
-   * - 39
+     - the top's registers, about 1,292 flops a chain (estimate)
+   * - 35
      - clk_cfg
-     - the register port's request side
+     - the register port's request side, 89 flops in the synthesized
+       netlist (estimate)
 
 In the shift mode, set scan_en to 1 and run both clocks at 10 ns.
 Each port then has 4 ns in and 4 ns out of the 10 ns period.
+The longest chain needs 2,655 shift cycles, 26.6 us a load.
 The scan ports are only defined after the chains are stitched.
+The tiles' chains are stitched, while the top's chains 28 to 35 are not
+yet, and their scan outputs are driven low until they are.
 The block needs the reset sequence above before functional use after
 shifting.
 

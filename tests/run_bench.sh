@@ -9,10 +9,11 @@ period_ns=0.89285
 budget_s=40
 runs="workload findings fits malformed registers reset_core reset_cfg random"
 
-# build with two jobs, single-threaded model
+# build with two jobs, single-threaded model; VERILATE names the simulator's
+# Verilator front end, and Verilator itself stands in where it is unset
 mkdir -p "$build"
 echo "building egc_tb in $build/obj"
-if ! verilator --binary --timing -Wno-fatal -j 2 --threads 1 --top-module egc_tb \
+if ! ${VERILATE:-verilator} --binary --timing -Wno-fatal -j 2 --threads 1 --top-module egc_tb \
     -f tb/bench.f -Mdir "$build/obj" > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed, see $build/build.log"
