@@ -102,7 +102,9 @@ clusters, above the lowest accepted 12.
 The top is over its plan mostly because every flop of the kit's scan
 library drives only an inverted output, so each register bit brings an
 inverter, and because its register file, pileup tables and merger buffers
-hold about 6,500 bits.
+hold about 5,600 bits.
+After placement the block holds 478,336 cells (14 tiles of 31,718 and the
+top's 34,284), 11% over the plan.
 
 Number formats
 --------------
@@ -563,15 +565,9 @@ with seven columns.
    * - final axis ready in the last column (43 after its last beat)
      - 574
    * - last replay beat at the last column, with 16 split rows
-     - 851
-   * - end beat at the last column
-     - 852
-   * - last cluster word ready in the last column
-     - 864
-   * - token at the last column, after up to six inserted words
-     - 874
-   * - last word at the east pins (merger)
-     - about 900
+     - about 850
+   * - last word at the east pins, measured in the bench's workload run
+     - 872
    * - requirement
      - 1,120
 
