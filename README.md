@@ -30,7 +30,7 @@ GDS and the whole sign-off are not done yet.
 | cells per event | at least 1,024 | 1,024 | bench workload run, 13c440a |
 | clusters per event | at least 12 | 14 | bench workload run, 13c440a |
 | RTL coverage (lines, branches) | 90% | passed | `signoff --only coverage`, egc_top, 3a82908 |
-| mutants caught (all, control) | 85%, 70% | 83.3% (25 of 30), control passed | `signoff --only mutants`, egc_top, 3a82908 (open) |
+| mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20); seven survivors listed in runs/mutants-1 | `signoff --only mutants`, egc_top, 13c440a |
 | tile setup at placement, SS | WNS about -45 ps or better | +20.0 ps, TNS 0 | runs/tile-place-2, 5c669ca |
 | top setup at placement, SS | WNS about -45 ps or better | +61.9 ps, TNS 0 | runs/top-place-1, 5c669ca |
 | tile starting utilization | 60% | 59.8% start, 62.7% placed | runs/tile-place-2, 5c669ca |
