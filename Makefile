@@ -270,3 +270,14 @@ readme-picture:
 	@picture=$$(ls -t $(BUILD)/egc_top/*.png | head -n 1); \
 	echo "readme-picture: doc/egc_top.png from $$picture"; \
 	convert "$$picture" -resize 1000x doc/egc_top.png
+
+# ---------------------------------------------------------------- leakage at TT
+# Leakage of a level's newest database at the typical corner; at the top,
+# of its own cells and SRAMs, since the tiles' timing models carry none.
+.PHONY: leakage-tile leakage-top
+leakage-tile leakage-top: leakage-%:
+	@level=egc_$*; db=$$(ls -t $(BUILD)/$$level/[3-6]_*.odb | head -n 1); \
+	extra=""; [ $* = top ] && extra="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib"; \
+	mkdir -p $(BUILD)/$$level/reports; \
+	LIB_FILES="$(TT_LIBS) $$extra" IN_DB=$$db REPORT=$(BUILD)/$$level/reports/leakage_tt.txt \
+	  $(PNR_CMD) flow/common/leakage.tcl 2>&1 | grep -e '^leakage' -e 'Error'
