@@ -281,3 +281,44 @@ leakage-tile leakage-top: leakage-%:
 	mkdir -p $(BUILD)/$$level/reports; \
 	LIB_FILES="$(TT_LIBS) $$extra" IN_DB=$$db REPORT=$(BUILD)/$$level/reports/leakage_tt.txt \
 	  $(PNR_CMD) flow/common/leakage.tcl 2>&1 | grep -e '^leakage' -e 'Error'
+
+# ---------------------------------------------------------------- scan shift and reset checks
+.PHONY: scan-tile scan-tile-broken scan-top fourstate fourstate-broken
+
+SCAN_TILE_NETLIST ?= $(TILE)/3_place.v
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/3_place.v
+SCAN_RUN = $(PYTHON) tests/scan_shift.py --threads $(THREADS) --liberty $(SS_LIBS)
+
+# shift a pattern through every chain of the stitched tile
+scan-tile: $(SCAN_TILE_NETLIST)
+	$(SCAN_RUN) --top egc_tile --netlist $< --build $(BUILD)/scan/egc_tile
+
+# the top's chains, through the tile's netlist
+scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	$(SCAN_RUN) --top egc_top --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --build $(BUILD)/scan/egc_top
+
+# Copies with chain 1 broken at an SI pin and chain 0 at an SE pin must each
+# fail on that chain alone.
+scan-tile-broken: $(SCAN_TILE_NETLIST)
+	@mkdir -p $(BUILD)/scan
+	@for broken in "1 SI" "0 SE"; do set -- $$broken; \
+	  log=$(BUILD)/scan/egc_tile_broken_$$2.log; \
+	  if $(SCAN_RUN) --top egc_tile --netlist $< --build $(BUILD)/scan/egc_tile_broken_$$2 \
+	      --break-chain $$1 --break-pin $$2 | tee $$log; then \
+	    echo "scan-tile-broken: the copy with chain $$1 broken at $$2 passed"; exit 1; fi; \
+	  grep -q "failed chains: $$1$$" $$log || { echo "scan-tile-broken: chain $$1 is not the one named"; exit 1; }; \
+	  echo "scan-tile-broken: chain $$1 broken at $$2 failed, as it must"; \
+	done
+
+# reset from an unknown start and from random start states
+fourstate:
+	SIM="$(SIM_CMD)" bash tools/fourstate.sh --build $(BUILD)/fourstate
+
+# a copy of the RTL whose merger counters lost their reset must fail
+fourstate-broken:
+	rm -rf $(BUILD)/fourstate_broken && mkdir -p $(BUILD)/fourstate_broken && cp -r rtl $(BUILD)/fourstate_broken/rtl
+	sed -i 's/if (rst | (send & last)) begin/if (send \& last) begin/' $(BUILD)/fourstate_broken/rtl/top/egc_merger.sv
+	! cmp -s rtl/top/egc_merger.sv $(BUILD)/fourstate_broken/rtl/top/egc_merger.sv
+	@if SIM="$(SIM_CMD)" bash tools/fourstate.sh --rtl $(BUILD)/fourstate_broken/rtl --build $(BUILD)/fourstate_broken; then \
+	  echo "fourstate-broken: the copy without the reset passed"; exit 1; fi
+	@echo "fourstate-broken: failed, as it must"
