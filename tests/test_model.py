@@ -120,8 +120,8 @@ def test_seed_exclusion_is_inclusive_and_overflow_is_flagged():
 
     cells = [make_cell(500, 0, -8000 + 400 * n, 0, config) for n in range(18)]
     seeds, overflow = model.choose_seeds(cells)
-    assert len(seeds) == 16 and overflow
-    assert seeds[-1].xz == -8000 + 400 * 15
+    assert len(seeds) == model.N_TILES and overflow
+    assert seeds[-1].xz == -8000 + 400 * (model.N_TILES - 1)
 
 
 # pileup and pass 2
