@@ -39,3 +39,8 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The tile is tested where it stands, in the top's bench, whose cell map
+# holds the kit's SRAM.
+[[macro]]
+name = "fakeram_256x64"
