@@ -253,7 +253,7 @@ FORCE:
 # equivalence proof of its placed netlist, the floorplan and Vt checks,
 # and the early sign-off of each level.
 .PHONY: ci model-test signoff-function
-ci: model-test signoff-function place-tile check-tile vt-tile equiv-tile early-tile ci-top
+ci: model-test signoff-function place-tile abstract-tile check-tile vt-tile equiv-tile early-tile ci-top
 	@echo "ci: all steps passed"
 
 model-test:
