@@ -5,7 +5,8 @@ design = "designs/egc_tile.json"
 
 [files]
 synth = "build/egc_tile/1_synth.v"
-def = "build/egc_tile/3_place.def"
+def = "build/egc_tile/6_final.def"
+gds = "build/egc_tile/6_final.gds"
 
 [[mode]]
 name = "func"

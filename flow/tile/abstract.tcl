@@ -1,6 +1,6 @@
 # egc_tile abstract views
 
-# read the placed tile
+# read the tile
 source $::env(FLOW_DIR)/tile/settings.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -23,8 +23,18 @@ if {$::env(VIEW) eq "lef"} {
   close $source
   close $copy
   set ::scan_en_free 1
-  read_sdc $sdc_copy
+
+  # A routed tile is timed on its extracted wires with its tree propagated,
+  # and a placed one on estimates with an ideal clock.
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $sdc_copy
+    set_propagated_clock [all_clocks]
+  } else {
+    read_sdc $sdc_copy
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_[string tolower $::env(VIEW)] $::env(OUT_VIEW)
 }

@@ -1,6 +1,6 @@
 # egc_tile layout picture
 
-# read the placed tile
+# read the tile
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) {
   read_lef $lef

@@ -19,6 +19,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set routing_adjustment 0.25
+# Each gap takes fillers of the Vt of the cells beside it.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # chain pins on the west and east edges, north to south by stream
 # Every chain pin is on M4: M4 and M6 tracks start at different offsets,
@@ -36,6 +39,7 @@ set scan_out_port scan_out
 
 # power grid
 set rail_layer M1
+set rail_cap_layer M2
 set supply_pin_layer M6
 set strap_m5_pitch 2.7
 set strap_m6_pitch 5.4
@@ -55,3 +59,18 @@ set slvt_cells *_ASAP7_75t_SL
 # Hold SLVT one point under the 28% limit, for the repairs after the clock tree.
 set slvt_cap 0.27
 set slvt_guards {40 20 0 -20 -40 -1e9}
+
+# clock tree
+# The platform prices clock wires at 51 ohm/um, and M5, where the trunk runs, has 19.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_R}
+# Sign-off holds the registers on port paths within 30 ps of their mean arrival.
+set clock_max_skew 30
+
+# repair behind the tree
+# Hold keeps 10 ps in hand at both corners, because timing with the top flat
+# reads hold inside the tile 4 to 6 ps worse than the tile alone.
+set hold_margin 10
+# Detailed routing starts only within 1% of the period of setup.
+set route_setup_floor 9
+set routed_setup_margin 5

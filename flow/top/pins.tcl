@@ -16,8 +16,9 @@ set strip_west [expr {$set_a_x + $sram_width + $halo}]
 set strip_east [expr {$set_b_x - $halo}]
 set_io_pin_constraint -region top:$strip_west-$strip_east -pin_names [port_names {clk_cfg rst_cfg_n cfg_*}]
 
-# The core clock enters at mid height, where the spine runs out between the SRAM pairs.
-place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_height / 2}]]
+# The core clock enters at mid height, where the spine runs out between the
+# SRAM pairs. Placed at x = 0 without the force, half its shape lay outside the die.
+place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
 
 # Scan pins go on M7, the only layer that crosses the tiles, each above the
 # column of tiles that it serves. The top's own chains and scan_en sit

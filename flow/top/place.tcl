@@ -63,6 +63,31 @@ puts "place: [llength $stranded] cells brought back from over the tiles"
 # Buffers added from here on belong to no fence and need the same rows.
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Put a buffer right behind each input port and ahead of each output
+# port, as sign-off asks at every port that switches. An input that meets
+# a register, as the reset inputs do, needs one too. Outputs driven by an
+# inverter keep it, and the clocks and scan_en, whose tree and buffer
+# chain come later, are left out.
+proc port_needs_buffer {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![string match BUF* $master]} { return 1 }
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|INV)} $master]} { return 1 }
+    }
+    return 0
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk_core clk_cfg scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
+    if {![port_needs_buffer $bterm]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr port_buffers
+}
+puts "place: $port_buffers ports buffered"
+
 # Legalize to the nearest free sites in any direction, then repair slew,
 # capacitance and fanout on placement wires
 detailed_placement -use_diamond_legalizer

@@ -1,0 +1,21 @@
+# egc_tile final views
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/tile/settings.tcl
+source $::env(FLOW_DIR)/common/open_stage.tcl
+source $::env(FLOW_DIR)/common/report_corners.tcl
+
+# Write the database and DEF first, because extraction drops the router's patches.
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog $::env(OUT_NETLIST)
+
+# The kit's rules hold one RC model, so one extraction serves every corner.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+
+# time the routed tile on its extracted wires, which the timer sees only once read back
+read_spef $::env(OUT_SPEF)
+report_stage 6_final
+report_design_area
+report_clock_min_period -scale_port_delays

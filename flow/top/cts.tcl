@@ -1,0 +1,88 @@
+# egc_top clock tree
+
+set flow_dir [file dirname [info script]]
+set reports $::env(REPORTS_DIR)
+source $flow_dir/report_paths.tcl
+source $flow_dir/corners.tcl
+
+# Read the placed layout from its DEF over the tile's current LEF. The
+# placement needs only the tile's outline and pins, so new views of the
+# same tile redo the top from here on.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
+read_def $::env(RESULTS_DIR)/3_place.def
+set block [ord::get_db_block]
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Price clock wires at M5, where the spine runs. The platform's estimate of
+# 51 ohm/um is nearly three times M5's.
+set_wire_rc -clock -layer M5
+
+# Take the SRAMs off clk_core. The tree builder puts them on one macro tree
+# with the tiles, far earlier than the flops that they talk to.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend sram_clock_pins $pin
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Build the trees of both clocks
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_max_skew 30
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_R -max_skew $clock_max_skew
+estimate_parasitics -placement
+
+# Give a clock of a few registers the buffer that the tree builder may leave out
+foreach clock {clk_core clk_cfg} {
+    set net [[$block findBTerm $clock] getNet]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] ne "NULL" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} { set drives_registers 1 }
+    }
+    if {$drives_registers} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${clock}_root
+        puts "cts: $clock had no tree, buffered at its port"
+    }
+}
+estimate_parasitics -placement
+
+# Hang each pair of SRAMs on the register tree, about 60 ps ahead of the
+# flops' mean arrival. The SRAM inputs need 50 ps of hold, which the offset
+# mostly covers, and the read path gains the same time.
+set ::clock_tree_built 1
+source $flow_dir/sram_clock.tcl
+
+# Time the layout with the tree as built
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latencies cts_built
+
+# Repair limits, then setup at the slow corner and hold at both
+repair_design
+repair_timing -setup -setup_margin 10
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Save the clock tree stage
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
+
+# Report timing at both corners, the tree and the limits
+report_clock_latencies cts
+report_corner_slacks cts
+write_worst_paths $reports/4_cts_worst.tsv worst
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout capacitance slew} -digits 1 \
+    > $reports/4_cts_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/4_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_drv.txt
+report_cts -out_file $reports/4_cts_tree.txt
+report_design_area
