@@ -151,7 +151,7 @@ $(TILE)/5_1_grt.odb: $(TILE_STAMPS)/grt.sha
 	  $(call PNR_RUN,$(TILE)/logs/5_1_grt.tool.log,flow/tile/route_global.tcl))
 	@grep -h "^5_1_grt.*: \(slow\|fast\|[0-9]* cells\)\|^vt_cap:\|^Design area\|[Oo]verflow" $(TILE)/logs/5_1_grt.log
 
-# detailed routing and fill
+# detailed routing, repair on the extracted wires, and fill
 $(TILE_STAMPS)/route.sha: $(TILE)/5_1_grt.odb FORCE
 	$(call stamp,$(TILE)/5_1_grt.odb $(TILE_COMMON) flow/tile/route_detail.tcl,$(FF_LIBS))
 

@@ -181,8 +181,8 @@ Not done or not checked
 -----------------------
 
 - drc runs on 36 of the die's 88 windows.
-  A second draw (``--only drc --seed 2``) passed on the second layout,
-  and windows that neither draw took were not checked.
+  A second draw (``--only drc --seed 2``) passed on the second and the
+  third layout, and windows that neither draw took were not checked.
 - One SPEF serves every corner, because the kit's extraction rules hold
   one RC model.
 - The flow's own equivalence proof (``make equiv-tile``) was not run on
