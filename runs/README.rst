@@ -50,6 +50,17 @@ clock tree it is with ideal clocks and estimated wires.
      - not run
      - 680.8 x 216.3 um
 
+   * - tile-route-1
+     - egc_tile
+     - 07176f8
+     - routed, GDS, views, whole sign-off
+     - +11.2 ps (sign-off)
+     - 0
+     - +12.4 ps (FF)
+     - 0 over the tracks
+     - 0
+     - 76.9 x 104.8 um, 66.4%
+
 Records of runs that decided something:
 
 - tile-place-1: SLVT held under its cap by a swap step after repair.
@@ -57,3 +68,5 @@ Records of runs that decided something:
 - top-place-1: fences and repair order for the top's placement.
 - bench-discarded-event: a lost word found in simulation, and the replay
   change that fixed it.
+- mutants-1: the top's mutant draws, and a test step for two survivors.
+- tile-route-1: the tile through routing and three sign-off runs.
