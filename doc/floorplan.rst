@@ -381,7 +381,7 @@ Routing layers
      - M2 to M6, blocked M1 to M6 over the whole outline
      - chain pins on M4 (west and east), clock and scan pins on M5
        (south)
-     - M1 rails, M5 straps every 2.7 um, M6 straps every 5.4 um,
+     - M1 rails with M2 rails over them, M5 straps every 2.7 um, M6 straps every 5.4 um,
        supply pins on M6
    * - SRAM
      - M1 to M4, blocked over the whole outline
@@ -506,9 +506,13 @@ Sign-off checks each level on its own, the tile fed at its M6 pins and the
 top fed at its sources.
 The two limits must therefore add up to 2%.
 The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
+The M2 rails were added over the M1 rails after the first sign-off run of
+the routed tile, because the bare V1 cuts of the grid broke the deck's
+via corner spacing (V1.S.3); sign-off then measured a tile drop of 0.14%.
 
 The tile's grid is short and local.
-It has M1 rails every 0.54 um, M5 straps (0.12 um) every 2.7 um and M6
+It has M1 rails every 0.54 um with M2 rails over them, M5 straps (0.12 um)
+every 2.7 um and M6
 straps (0.288 um) every 5.4 um, and the top's M7 straps feed the M6
 straps every 10.8 um.
 A strap that is loaded evenly and fed at both ends drops i r L^2 / 8, with
