@@ -544,6 +544,88 @@ def exact_fit_cells():
     return seeds + linked
 
 
+def near_seed_cells():
+    """Fourteen seeds a few units apart in layer 0 and one weak layer-1 cell
+    that every tile links. The layer-1 cell is the event's last and sits in
+    lane 1 beside the last layer-0 cell, so two runs end in that beat."""
+    seeds = [cell_word(900 - k, 0, 1000 + 3 * k, 200 - 2 * k) for k in range(model.N_TILES)]
+    filler = [cell_word(3, 0, -5000 + 40 * n, 3000) for n in range(33 - len(seeds))]
+    return seeds + filler + [cell_word(500, 1, 1010, 190)]
+
+
+def late_seed_cells():
+    """Seeds 0 to 10 in layer 0, then layers 1 and 2 that each start in lane 1,
+    and seeds 11 to 13 early in layer 2 with a follower each in layer 3."""
+    layer0 = [cell_word(900, 0, -4000 + 400 * k, -2000) for k in range(11)]
+    layer0 += [cell_word(2, 0, -6000 + 50 * n, 5000) for n in range(33 - len(layer0))]
+    layer1 = [cell_word(100, 1, 1010, 190)]
+    layer1 += [cell_word(2, 1, -6000 + 50 * n, 5000) for n in range(31)]
+    late = [(2000 + 400 * j, 2000) for j in range(3)]
+    layer2 = [cell_word(100, 2, 1500, 190)] + [cell_word(900, 2, xz, yz) for xz, yz in late]
+    layer2 += [cell_word(2, 2, -6000 + 50 * n, 5000) for n in range(10)]
+    layer3 = [cell_word(300, 3, xz + 1, yz + 1) for xz, yz in late]
+    return layer0 + layer1 + layer2 + layer3
+
+
+def steep_pair_cells():
+    """A seed for every tile at z 3200 and a weak follower 1 mm deeper, so that
+    D is below 2^17 and the intercept divides end on large remainders."""
+    seeds, followers = [], []
+    for k in range(model.N_TILES):
+        xz, yz = -3900 + 600 * k, 1500 - 250 * k
+        x, y = model.position(xz, 3200), model.position(yz, 3200)
+        seeds.append(cell_word(1000, 0, xz, yz))
+        followers.append(cell_word(30 + 7 * k, 1, reachable_xz(x + (k % 3) - 2, 1, 3201),
+                                   reachable_xz(y - (k % 2) - 1, 1, 3201)))
+    return seeds + followers
+
+
+def odd_pair_cells():
+    """Odd energies and a step of -1 or -3 units in x and y between z 3200
+    and 3201, so that the slope numerators are odd and negative and D is
+    below 2^15 for the first tiles."""
+    def odd_step(nominal):
+        for seed_xz in range(nominal, nominal + 16):
+            base = model.position(seed_xz, 3200)
+            for xz in range(seed_xz - 4, seed_xz + 1):
+                if model.position(xz, 3201) - base in (-1, -3):
+                    return seed_xz, xz
+        raise ValueError("no odd step near xz %d" % nominal)
+
+    cells, followers = [], []
+    for k in range(model.N_TILES):
+        seed_xz, next_xz = odd_step(-3700 + 550 * k)
+        seed_yz, next_yz = odd_step(-1400 + 230 * k)
+        cells.append(cell_word(1001, 0, seed_xz, seed_yz))
+        followers.append(cell_word(17 + 2 * k, 1, next_xz, next_yz))
+    return cells + followers
+
+
+def dense_cylinder_cells():
+    """A seed and 44 cells of the largest energy on its line in layer 4, so
+    that the open run of pass 2 passes 2^21."""
+    seed = cell_word(1000, 0, 500, -700)
+    return [seed] + [cell_word(0xFFFF, 4, 500, -700) for _ in range(44)]
+
+
+def offset_line_cells(shifted=(4, 5), offset=5, intercept=400):
+    """Six layers of fourteen showers on lines that miss the origin by
+    intercept, with the cells of the shifted layers moved by offset."""
+    cells = []
+    for layer in range(6):
+        z = default_z(layer)
+        for k in range(model.N_TILES):
+            xz_seed = -4000 + 600 * k
+            x_seed = model.position(xz_seed, 3200)
+            x = intercept + (x_seed - intercept) * z // 3200
+            if layer in shifted:
+                x += offset
+            xz = xz_seed if layer == 0 else reachable_xz(x - 1, 1, z)
+            energy = 1000 if layer == 0 else 400 - 40 * layer
+            cells.append(cell_word(energy, layer, xz, 300))
+    return cells
+
+
 def run_fits():
     case = Case("fits", 3003)
     rng = case.rng
@@ -649,6 +731,42 @@ def run_fits():
     case.write(model.PILEUP_THRESH, 12)
     paced(case, full_event_cells(rng, seeds=12))
 
+    case.step("last_run_alone_in_lane_1")
+    case.drain()
+    case.write(model.SEED_EXCL, 0)
+    paced(case, near_seed_cells())
+
+    # Keep this event right after the one above: tiles 11 to 13 must still
+    # hold that event's sums and axes when the lane-1 runs pass them.
+    case.step("lane_1_runs_before_a_late_seed")
+    case.drain()
+    case.write(model.SEED_EXCL, 164)
+    paced(case, late_seed_cells())
+
+    case.step("steep_pairs_in_every_tile")
+    case.drain()
+    case.write(model.LAYER_Z + 1, 3201)
+    paced(case, steep_pair_cells())
+    case.drain()
+    restore_layer(case, 1)
+
+    case.step("narrow_windows_three_runs_back")
+    case.write(model.LINK_WINDOW + 4, 10)
+    case.write(model.LINK_WINDOW + 5, 10)
+    paced(case, offset_line_cells())
+    case.drain()
+    restore_layer(case, 4)
+    restore_layer(case, 5)
+
+    case.step("odd_negative_slope_numerators")
+    case.write(model.LAYER_Z + 1, 3201)
+    paced(case, odd_pair_cells())
+    case.drain()
+    restore_layer(case, 1)
+
+    case.step("largest_energies_in_one_cylinder")
+    paced(case, dense_cylinder_cells())
+
     case.step("end")
     case.drain()
     return case
@@ -659,6 +777,38 @@ def status_check(case):
     case.read(model.STATUS)
     case.write(model.STATUS, 0xFF)
     case.read(model.STATUS)
+
+
+def long_first_layer_cells():
+    """1,000 cells of layer 0 and three showers that reach layer 1, so that
+    layer 1 replays about 250 cycles after the event's replay starts."""
+    cells = [cell_word(20 + n % 7, 0, -6000 + 12 * n, 4000 - 5 * (n % 50)) for n in range(1000)]
+    seeds = [(-1200 + 700 * k, -600 + 300 * k) for k in range(3)]
+    for k, (xz, yz) in enumerate(seeds):
+        cells[100 + 200 * k] = cell_word(1500, 0, xz, yz)
+    z1 = default_z(1)
+    for xz, yz in seeds:
+        x = model.position(xz, 3200) * z1 // 3200
+        y = model.position(yz, 3200) * z1 // 3200
+        cells.append(cell_word(300, 1, reachable_xz(x - 1, 1, z1), reachable_xz(y - 1, 1, z1)))
+        cells.append(cell_word(90, 1, reachable_xz(x + 10, 1, z1), reachable_xz(y - 1, 1, z1)))
+    return cells
+
+
+def discards_beside_a_replay(case, delay):
+    """An event whose layer-1 replay comes late, a short event 560 cycles on,
+    and two early one-beat events that follow the short one by delay cycles."""
+    start = case.now
+    case.event(long_first_layer_cells())
+    case.idle_until(start + 560)
+    start = case.now
+    used = case.event([cell_word(300, 0, 3000, 3000), cell_word(5, 0, 3010, 3000),
+                       cell_word(7, 1, 3000, 3000), cell_word(6, 1, 2990, 3000),
+                       cell_word(7, 1, 3010, 3000)])
+    case.idle_until(start + used + delay)
+    case.beat(0, 1, 1)
+    case.beat(0, 1, 1)
+    case.idle_until(start + 560)
 
 
 def run_malformed():
@@ -777,6 +927,17 @@ def run_malformed():
     cells += line_cells([1], 20, -50, 0.3, -0.1, [90])
     case.event(cells)
     case.idle_until(start + 560)
+    status_check(case)
+
+    # The first beat of a discarded event names the other cell map set, whose
+    # replay may still be running. Five rounds of 1,120 cycles, each shifted by
+    # two cycles modulo the 9-cycle pileup job, put a discarded first beat on
+    # every phase of that job. The queue takes only two discards a round.
+    case.step("discarded_first_beats_during_a_replay")
+    case.write(model.INV_AREA + 1, 65535)
+    case.write(model.CYL_AREA + 1, 65535)
+    for round_number in range(5):
+        discards_beside_a_replay(case, 20 + (-2 * round_number) % 9)
     status_check(case)
 
     case.step("end")
