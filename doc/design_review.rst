@@ -12,8 +12,8 @@ commit 17e15ce, with every cluster word compared bit for bit against the
 reference model.
 All eight runs of the test plan (workload, findings, fits, malformed,
 registers, reset_core, reset_cfg and random) pass there.
-Checks that need a layout, a four-state simulation or the sign-off command
-have not run yet, and their rows say so.
+Rows that rest on a layout, the four-state check or the sign-off command
+name the run that gave their result.
 
 Findings
 --------
@@ -48,7 +48,8 @@ Findings
        cell at or beyond it.
      - findings, step F2_three_beat_event_in_used_set, and the four-state
        reset check with no event written
-     - step passes, and the four-state check has not run
+     - step passes; the four-state reset check (make fourstate) passes from
+       an unknown start and four random starts, with no unknown output
    * - F3
      - A short event that follows a full one starts its replay while the
        full one is still replaying, and overwrites the pass-2 axis.
@@ -126,15 +127,17 @@ Findings
        the budget is split 0.4% for a tile and 1.6% for the top, as
        derived in `Floorplan, power and budgets`, section `Static drop`.
      - sign-off IR check at both levels, which needs routed layouts
-     - not run, and the estimate for the top's grid as built is over
-       1.6%
+     - tile: pass, 0.14% in its whole sign-off run (runs/tile-route-1);
+       top: fail, 7.9% in the first whole sign-off run of the routed top,
+       open in the pending list
    * - F12
      - SRAMs clocked 60 ps early meet hold at SS, but the offset shrinks
        at FF.
      - low
      - Hold at the SRAM inputs is measured at FF and mended with buffers.
      - sign-off hold at FF on the top, after the clock tree
-     - not run
+     - pass: +9.9 ps at FF in the first whole sign-off run of the routed
+       top
    * - F13
      - Two-flop reset synchronizers built on flops with asynchronous reset
        can't be scan flops in ASAP7.
@@ -143,7 +146,9 @@ Findings
        after them.
      - scan shift simulation of every chain, and the four-state reset
        check
-     - not run
+     - pass for the tile's two chains (make scan-tile, placed and routed
+       netlists) and the four-state check; the top's own chains are not
+       stitched yet
 
 Second review
 -------------
@@ -204,7 +209,9 @@ simulation of the RTL found one more (C7).
        enforce the rule.
      - gate-level simulation from random starting states by the sign-off
        command. The testbench only applies the sequence.
-     - not run
+     - gate-level runs pass at both levels with the sequence applied; no
+       run breaks the sequence on purpose, so the case itself is covered
+       by the rule alone
    * - C6
      - Three layer runs can end on the last replay beat.
      - Each stored cell carries the bit that ends its run, and a run closes
