@@ -1,0 +1,17 @@
+name,figure,value
+egc_tile,bench_cells_per_event,1024
+egc_tile,bench_clusters_per_event,14
+egc_tile,bench_cycles_per_event,560
+egc_tile,bench_latency_cycles,872
+egc_tile,cell_area_um2,5057.42
+egc_tile,core_area_um2,7667.91
+egc_tile,die_area_um2,8055.62
+egc_tile,excepted_endpoints,0
+egc_tile,exceptions,2
+egc_tile,hold_slack_ns,0.012368
+egc_tile,period_ns,0.89285
+egc_tile,power_mw,11.2249
+egc_tile,setup_slack_ns,0.011162
+egc_tile,synth_cells,29145
+egc_tile,timed_endpoints,22616
+egc_tile,wire_length_um,180730
