@@ -191,3 +191,51 @@ Not done or not checked
   compare points on random simulation only.
 - No Vt recovery was run, and RVT is at 50.1%.
 - The tile's views were not checked against flat timing of the top.
+
+Sign-off of the committed layout
+--------------------------------
+
+After the test steps for surviving mutants and the record, the whole
+sign-off of the third layout, on the scripts of commit c57506c, ended in SIGNOFF PASS.
+Lines of that run:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 46 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  lvs          7 of 7 items passed, 155 s
+   PASS  grid         7 of 7 items passed, 385 s
+   PASS  equiv        5 of 5 items passed, 398 s
+   PASS  crossings    2 of 2 items passed, 422 s
+   PASS  parasitics   3 of 3 items passed, 450 s
+   PASS  electrical   13 of 13 items passed, 450 s
+   PASS  slack        30 of 30 items passed, 451 s
+   PASS  corners      11 of 11 items passed, 451 s
+   PASS  routing      6 of 6 items passed, 470 s
+   PASS  coverage     3 of 3 items passed, 823 s
+   PASS  bench        11 of 11 items passed, 978 s
+   PASS  power        3 of 3 items passed, 1150 s
+   PASS  ir           2 of 2 items passed, 1248 s
+   PASS  exceptions   3 of 3 items passed, 1274 s
+   PASS  constrained  19 of 19 items passed, 1275 s
+   PASS  clocks       10 of 10 items passed, 1275 s
+   PASS  sdc          20 of 20 items passed, 1276 s
+   PASS  gatesim      16 of 16 items passed, 1350 s
+   PASS  rtl          6 of 6 items passed, 1381 s
+   PASS  drc          3 of 3 items passed, 1397 s
+   PASS  mutants      2 of 2 items passed, 1662 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS egc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Coverage was 100% of lines and branches, the mutant draws caught 86.7%
+(all modules) and 80% (control), and the static drop was 0.14%.
