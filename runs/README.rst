@@ -60,6 +60,16 @@ clock tree it is with ideal clocks and estimated wires.
      - 0 over the tracks
      - 0
      - 76.9 x 104.8 um, 66.4%
+   * - top-route-1
+     - egc_top
+     - this commit
+     - routed, GDS, whole sign-off, re-checks
+     - +37.9 ps (sign-off)
+     - 0
+     - +8.9 ps (FF)
+     - 0
+     - 0
+     - 680.0 x 216.3 um, 85.9%
 
 Records of runs that decided something:
 
@@ -70,3 +80,5 @@ Records of runs that decided something:
   change that fixed it.
 - mutants-1: the top's mutant draws, and a test step for two survivors.
 - tile-route-1: the tile through routing and three sign-off runs.
+- top-route-1: the top through routing, its SRAM clock taps, supply mesh
+  and port buffers, and the first sign-off.

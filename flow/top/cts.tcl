@@ -12,6 +12,10 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
 read_def $::env(RESULTS_DIR)/3_place.def
 set block [ord::get_db_block]
+
+# Keep the port buffers of the placement, which the DEF does not mark.
+# Repair took out those of the reset inputs, whose paths have only a bound.
+set_dont_touch [get_cells port_buffer*]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -38,14 +42,11 @@ set clock_max_skew 30
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_R -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# Give a clock of a few registers the buffer that the tree builder may leave out
+# Buffer a clock of a few registers, which the tree builder may leave bare
 foreach clock {clk_core clk_cfg} {
     set net [[$block findBTerm $clock] getNet]
-    set drives_registers 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getMaster] ne "NULL" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} { set drives_registers 1 }
-    }
-    if {$drives_registers} {
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength [lsearch -all -glob $masters DFF*]]} {
         insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${clock}_root
         puts "cts: $clock had no tree, buffered at its port"
     }
@@ -63,11 +64,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latencies cts_built
 
-# Repair limits, then setup at the slow corner and hold at both
+# Repair limits, then setup at the slow corner and hold at both. Hold keeps
+# 10 ps in hand for what sign-off's own extraction may take away.
 repair_design
 repair_timing -setup -setup_margin 10
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement

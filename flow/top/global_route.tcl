@@ -13,6 +13,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Keep the buffers that the flow placed by hand at the ports and the SRAM clocks
+set_dont_touch [get_cells {port_buffer* sram_clock_buffer*}]
+
 # Route on the gcell grid, keeping the result even where it overflows, so
 # that the congestion report can be read before detailed routing
 global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose

@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins take the supply from above. The mesh straps are as wide as the kit
 # allows (2 um), with VDD and VSS 3.2 um apart. Straps of 1.6 um every
 # 50 um a rail dropped 7.9% at the SRAMs in the first sign-off, nearly all
-# of it along M8 from the nearest M9 strap.
+# of it along M8 from the nearest M9 strap. The M5 to M7 straps stand every
+# 5.4 um a rail, because cells beside the SRAMs' halo, 5 um from the last
+# M5 strap, still dropped 1.65% at 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0

@@ -82,8 +82,9 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getName] in {clk_core clk_cfg scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
     if {![port_needs_buffer $bterm]} continue
     lassign [$bterm getFirstPinLocation] found x y
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set_dont_touch $buffer
     incr port_buffers
 }
 puts "place: $port_buffers ports buffered"

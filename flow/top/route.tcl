@@ -4,8 +4,9 @@ set flow_dir [file dirname [info script]]
 set reports $::env(REPORTS_DIR)
 source $flow_dir/corners.tcl
 
-# Route in detail only from clean global routes with timing nearly met,
-# as the global routing stage left them in its summary
+# Route in detail only from global routes without overflow, with setup
+# missed by at most 2% of the period and hold by at most 5 ps, as the
+# global routing stage left them in its summary
 set summary [open $reports/5_1_grt_summary.txt]
 foreach line [split [read $summary] \n] {
     if {[llength $line] == 2} { set grt([lindex $line 0]) [lindex $line 1] }

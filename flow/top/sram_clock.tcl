@@ -1,12 +1,7 @@
 # SRAM clock taps
 
-set sram_lead 60.0
-set sram_buffer BUFx12_ASAP7_75t_R
-set pair_reach 60.0
-set tap_reach 70.0
-set trials 6
-
 # Group the SRAM clock pins into the stacked pairs, by set and height
+set pair_reach 60.0
 set pins_by_set [dict create]
 foreach pin $sram_clock_pins {
     lassign [$pin getAvgXY] found x y
@@ -61,6 +56,7 @@ proc hang_pair {pins tap_net buffer_cell location name} {
     return $buffer
 }
 
+set sram_lead 60.0
 set mean [mean_clock_arrival clk_core slow]
 set target [expr {$mean - $sram_lead}]
 puts [format "sram_clock: flops' mean arrival %.1f ps at SS, SRAM target %.1f ps" $mean $target]
@@ -69,16 +65,21 @@ puts [format "sram_clock: flops' mean arrival %.1f ps at SS, SRAM target %.1f ps
 # on a far tap such as the spine, the pair's wire slowed every register
 # behind that tap, by 60 ps in one run. The taps nearest the target are
 # each tried, and the one that lands nearest is kept.
+set sram_buffer BUFx12_ASAP7_75t_R
+set tap_reach 70.0
+set trials 6
 set buffer_delay 40.0
 set index 0
 foreach pair $pairs {
     lassign $pair pin_x group
     set pins [lmap member $group { lindex $member 1 }]
     set middle [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
+    # Place the buffer 3 um off the pair's pin edge, towards the logic strip
     set box [[[lindex $pins 0] getInst] getBBox]
     set side [expr {$pin_x > [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] ? 3.0 : -3.0}]
     set location [list [expr {$pin_x + $side}] $middle]
 
+    # Collect the taps within reach, with their arrivals
     set near {}
     foreach entry $tree_nets {
         lassign $entry net pin net_x net_y
@@ -102,7 +103,11 @@ foreach pair $pairs {
             set best_miss [expr {abs($arrival - $target)}]
             set best $tap_net
         }
-        remove_buffers [list [get_full_name $buffer]]
+        # Take the trial buffer out by its exact cell. Given nothing that
+        # matches, remove_buffers strips every buffer, the clock tree too.
+        set trial_cell [get_cells [get_full_name $buffer]]
+        if {[llength $trial_cell] != 1} { error "sram_clock: trial buffer [get_full_name $buffer] not found" }
+        remove_buffers $trial_cell
         foreach pin $pins { $pin disconnect }
     }
     set buffer [hang_pair $pins $best $sram_buffer $location $index]

@@ -131,8 +131,8 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_STAMPS)/cts.sha
 	  $(call PNR_RUN,$(TOP_BUILD)/logs/4_cts.tool.log,$(TOP_FLOW)/cts.tcl))
 	@grep -h "^sram_clock:\|^cts:" $(TOP_BUILD)/logs/4_cts.log
 
-# Global routing and repair on the global routes; the stage ends with the
-# overflow and the slack in a summary that detailed routing reads first
+# Global routing and repair on the global routes. The stage ends with the
+# overflow and the slack in a summary, which detailed routing reads first.
 grt-top: $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_STAMPS)/grt.sha: $(TOP_BUILD)/4_cts.odb FORCE
