@@ -14,35 +14,38 @@ The design targets ASAP7 at 1.12 GHz.
 ![Placed top level: SRAM pairs and top logic in the west, two rows of seven tiles, merger in the east](doc/egc_top.png)
 
 The picture is the placed top level (680.8 x 216.3 um), made by
-`make image-top readme-picture` from commit 5c669ca's scripts.
+`make image-top readme-picture` with the scripts of commit 5c669ca.
 
 ## Status
 
-The design is **not signed off**. The RTL, its model and testbench, and the
-flow through placement at both levels are in place; clock trees, routing,
-GDS and the whole sign-off are not done yet.
+**egc_tile is signed off** (SIGNOFF PASS, whole run on the routed tile,
+scripts of commit f4f09e5). **egc_top is not signed off**: it is routed to
+GDS and meets timing, but its own registers are not yet scan flops, so its
+eight scan chains are missing, and its last whole run has not been repeated
+on the final layout. Open items stand in `signoff/pending` with their
+figures, and `runs/` holds the record of every run that decided something.
 
-| target | limit | measured | run and commit |
+| target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| bit-exact clusters against the model | every word | 8 of 8 bench runs pass | `signoff run --only lock,design,bench`, egc_top, 13c440a |
-| latency, first cell in to last cluster out | at most 1,120 cycles | 872 | bench workload run, 13c440a |
-| event interval | at most 560 cycles | 560 | bench workload run, 13c440a |
-| cells per event | at least 1,024 | 1,024 | bench workload run, 13c440a |
-| clusters per event | at least 12 | 14 | bench workload run, 13c440a |
-| RTL coverage (lines, branches) | 90% | passed | `signoff --only coverage`, egc_top, 3a82908 |
-| mutants caught (all, control) | 85%, 70% | 86.7% (26 of 30), 85% (17 of 20); seven survivors listed in runs/mutants-1 | `signoff --only mutants`, egc_top, 13c440a |
-| tile setup at placement, SS | WNS about -45 ps or better | +20.0 ps, TNS 0 | runs/tile-place-2, 5c669ca |
-| top setup at placement, SS | WNS about -45 ps or better | +61.9 ps, TNS 0 | runs/top-place-1, 5c669ca |
-| tile starting utilization | 60% | 59.8% start, 62.7% placed | runs/tile-place-2, 5c669ca |
-| channels between tiles | at most 12 um | 5.184 um | runs/top-place-1, 5c669ca |
-| outline | about 3:1 | 680.8 x 216.3 um, 3.15:1 | runs/top-place-1, 5c669ca |
-| SLVT share, tile and top | at most 28% of cells | 14.3%, 7.4% | runs/tile-place-2, runs/top-place-1 |
-| RVT share after Vt recovery | at least 35% of cells | 49.5%, 77.6% before recovery | placement only |
-| setup and hold at SS and FF after routing | met | not run | |
-| static IR drop | 0.4% tile, 1.6% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
-
-Open items stand in `signoff/pending` with their figures.
+| bit-exact clusters against the model | every word | 8 of 8 bench runs pass | sign-off bench, both levels, fd3999c |
+| latency, first cell in to last cluster out | at most 1,120 cycles | 872 | bench workload run |
+| event interval | at most 560 cycles | 560 | bench workload run |
+| cells per event | at least 1,024 | 1,024 | bench workload run |
+| clusters per event | at least 12 | 14 | bench workload run |
+| coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 99.6% | whole sign-off runs |
+| mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 95% | runs/mutants-2 |
+| tile setup at SS, hold at FF | met | +11.2 ps, +12.4 ps | runs/tile-route-1, f4f09e5 |
+| top setup at SS, hold at FF | met | +37.9 ps, +8.9 ps | runs/top-route-1, fd3999c |
+| static IR drop | tile 0.4%, top 1.6% | tile 0.14%; top 0.83% VDD, 1.37% VSS (re-check) | runs/tile-route-1, runs/top-route-1 |
+| DRC, LVS | clean | tile clean; top clean on the final layout (`--only decks` re-check) | runs/tile-route-1, runs/top-route-1 |
+| tile starting utilization | 60% | 59.8% at the start, 66.4% routed | runs/tile-route-1 |
+| channels between tiles | at most 12 um | 5.184 um | runs/top-place-1 |
+| outline | about 3:1 | 680.0 x 216.3 um, 3.14:1 | runs/top-route-1 |
+| SLVT share | at most 28% of cells | tile 9.1%, top 6.5% | runs/tile-route-1, runs/top-route-1 |
+| RVT share after Vt recovery | at least 35% of cells | tile 50.1%, top 80.4%, before recovery | recovery not run |
+| leakage at TT | reported | tile 41.5 uW placed, 48.3 uW routed; top's own cells and SRAMs 1.1 mW | `make leakage-tile leakage-top`, sign-off power |
+| scan shift through every chain | intact | tile's 2 chains pass; top's own 8 chains not stitched | `make scan-tile` |
+| four-state reset | no unknown control output | pass | `make fourstate` |
 
 ## Using the repository
 
@@ -55,11 +58,13 @@ like.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, testbench and its sign-off groups at both levels, the tile through placement with its flow guard, equivalence of the placed tile, floorplan and Vt checks, early sign-off at both levels |
-| `make bench` | the testbench's eight runs in Verilator |
+| `make ci` | the test command: model self-test, testbench, mutants and design checks at both levels, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks, and the early sign-off of both levels |
+| `make bench` | the testbench's eight runs |
 | `python3 tests/gen_cases.py` | regenerates the case files in `tests/cases/` with the reference model |
-| `make place-tile abstract-tile` | the tile through placement and its abstract |
-| `make place-top` | the top through placement |
+| `make final-tile gds-tile` then `make abstract-tile` | the tile to GDS and its routed views |
+| `make final-top gds-top` | the top to GDS on the tile's views |
+| `make scan-tile fourstate leakage-tile` | the project's own scan, reset and leakage checks |
+| `signoff run signoff/egc_tile.toml` | the tile's whole sign-off, then the same for egc_top |
 
 ## Documents
 
