@@ -62,7 +62,7 @@ clock tree it is with ideal clocks and estimated wires.
      - 76.9 x 104.8 um, 66.4%
    * - top-route-1
      - egc_top
-     - this commit
+     - fd3999c
      - routed, GDS, whole sign-off, re-checks
      - +37.9 ps (sign-off)
      - 0

@@ -75,7 +75,7 @@ The flow now takes only taps within 70 um of the pair, tries the six
 whose arrival fits best, and keeps the one that lands nearest 60 ps ahead
 of the mean.
 In the final layout the SRAMs are clocked 40 to 71 ps ahead at SS and 28
-to 46 ps ahead at FF, and no hold buffer was needed at their inputs.
+to 46 ps ahead at FF, and one of their 592 inputs took a hold buffer.
 
 Hold repair added 3,634 buffers, nearly all in front of the top's
 registers: the merger (350), the registers ahead of the tile chains
@@ -95,7 +95,7 @@ Placed tile views
 The clock tree was first built on the tile's placed views, whose clock pin
 had 1.6 pF and no insertion delay.
 The tree reached 1.4 ns of latency with 2.2 ns slews at the tile pins,
-hold repair then put 10,000 buffers into the channels, and global routing
+hold repair then put over 10,000 buffers into the channels, and global routing
 overflowed on 9,325 tracks.
 That run was stopped, and the routed views (5.2 fF at the clock pin)
 were taken once they were ready.
@@ -120,13 +120,14 @@ The fillers were placed after routing in a session read from the
 database, which keeps no connection rules, so none of them was tied.
 The route stage now declares the connections again before it ties them.
 
-The drop came from the mesh: M8 and M9 straps of 1.6 um every 50 um a
-rail carried up to 8 mA along 20 um of M8 to the SRAMs at the west edge.
+The drop came from the mesh.
+Its M8 and M9 straps of 1.6 um every 50 um a rail carried up to 8 mA
+along 20 um of M8 to the SRAMs at the west edge.
 The mesh straps are now 2 um wide (the kit's largest) every 6.4 um a rail,
 and the M5 to M7 straps stand every 5.4 um.
-The bump sources follow the grid: 16 um pads on a 50 um pitch for each
-rail, VSS half a pitch off VDD, and a source point every 2 um along each
-M9 strap under a pad.
+The bump sources follow the grid, with 16 um pads on a 50 um pitch for
+each rail, VSS half a pitch off VDD, and a source point every 2 um along
+each M9 strap under a pad.
 
 Every port now gets a buffer in placement.
 The reset inputs, which meet only their synchronizers' first flops, lost
@@ -150,10 +151,10 @@ describes them.
      - passed
    * - ir: drop/VDD
      - 7.87%
-     - 0.82%
+     - 0.83%
    * - ir: drop/VSS
      - 4.25%
-     - 1.37%
+     - 1.38%
    * - electrical: port_buffers
      - 6 ports
      - passed
@@ -174,8 +175,10 @@ describes them.
      - +37.9 ps, +8.9 ps
 
 The re-checks ran with ``--only layout,timing,structure,crossings``,
-``--only decks`` and ``--only levels,record``, the last after the tile's
-own whole run had passed.
+``--only decks``, ``--only levels,record`` and ``--only power,ir``, the
+last two after the tile's own whole run had passed.
+The drop above counts each tile at its own run's 11.22 mW, 215.6 mW in
+all, and its worst points lie beside the SRAMs at the west edge.
 Still failing: structure (two items) and record, which stand on the
 pending list.
 
@@ -187,10 +190,6 @@ Not done or not checked
   scan flops and its eight chains are not stitched, and because the
   design reads only part of cell_data and cfg_wdata.
 - record stays open until the routed top is written to the record.
-- The final re-check of ir ran while the tile's own run was being
-  rewritten, so the tiles drew only their Liberty power (58.4 mW in all).
-  On the layout before, with the same grid and each tile at its run's
-  11.22 mW (215.8 mW in all), the drop was 0.83% on VDD and 1.39% on VSS.
 - drc runs on 300 of the die's 1,496 windows.
 - One SPEF serves both corners, because the kit's extraction rules hold
   one RC model.
