@@ -392,8 +392,8 @@ Routing layers
      - cell stream and rst_core_n on M6 and clk_core on M4 (west),
        clusters on M6 (east), register port on M5 and M7 and scan on M7
        (north)
-     - M8 and M9 straps 1.6 um wide, one of each rail every 50 um, with
-       the supply pins on M9, M7 straps 0.544 um wide every 10.8 um down to
+     - M8 and M9 straps 2 um wide, one of each rail every 6.4 um, with
+       the supply pins on M9, M7 straps every 5.4 um down to
        the tiles' M6 pins, M5 straps over the SRAMs, and M1 and M2 rails
        with M5 and M6 straps every 10.8 um in the west and east regions
 
@@ -581,13 +581,14 @@ The grid as built therefore uses the top's whole share before these are
 counted, and the top is expected to exceed 1.6%.
 The first estimate had assumed M8 and M9 straps 1 um wide every 10 um, a
 sheet of 3.6 ohm a square, which gave about 1.2%.
-Before sign-off, make the M8 and M9 straps denser or wider until the mesh
-is near 3.6 ohm a square again, with the pad grid still on the M9 straps.
-The drop falls in proportion to the mesh's sheet resistance.
-The tiles' own M6 straps also run east and west, and would lower the
-figure if the top's check counts them.
-The sign-off IR check needs routed layouts, and has not run at either
-level.
+The first whole sign-off of the routed top confirmed this and measured
+7.9% on VDD and 4.3% on VSS, with about 8 mA running along thin M8 straps
+to the SRAMs at the west edge.
+The mesh was then made 2 um wide on M8 and M9 (the kit's widest) with a
+strap of each rail every 6.4 um, and the M5 to M7 straps every 5.4 um.
+Sign-off then measured 0.83% on VDD and 1.37% on VSS for the top, with
+each tile drawing its own run's 11.2 mW, and 0.14% for the tile alone
+(see the runs table, records top-route-1 and tile-route-1).
 
 Port budgets
 ------------
