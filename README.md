@@ -21,9 +21,14 @@ The picture is the placed top level (680.8 x 216.3 um), made by
 **egc_tile is signed off** (SIGNOFF PASS, whole run on the routed tile,
 scripts of commit f4f09e5). **egc_top is not signed off**: it is routed to
 GDS and meets timing, but its own registers are not yet scan flops, so its
-eight scan chains are missing, and its last whole run has not been repeated
-on the final layout. Open items stand in `signoff/pending` with their
-figures, and `runs/` holds the record of every run that decided something.
+eight scan chains are missing (the open rows in `signoff/pending`).
+A whole sign-off run of the final top layout (scripts of commit fd3999c)
+had passed every check but structure, which is open on those chains, when
+this README was written; its DRC had not finished, and its record was not
+written. DRC and LVS of that layout passed in an earlier run of the decks
+alone. `runs/` holds the record of every run that decided something.
+The figures below come from the runs and commits named in the table; the
+continuous-integration run (`make ci`) passed on commit fd3999c.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
