@@ -286,16 +286,17 @@ leakage-tile leakage-top: leakage-%:
 .PHONY: scan-tile scan-tile-broken scan-top fourstate fourstate-broken
 
 SCAN_TILE_NETLIST ?= $(TILE)/3_place.v
-SCAN_TOP_NETLIST ?= $(TOP_BUILD)/3_place.v
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+SCAN_TOP_TILE_NETLIST ?= $(TILE)/6_final.v
 SCAN_RUN = $(PYTHON) tests/scan_shift.py --threads $(THREADS) --liberty $(SS_LIBS)
 
 # shift a pattern through every chain of the stitched tile
 scan-tile: $(SCAN_TILE_NETLIST)
 	$(SCAN_RUN) --top egc_tile --netlist $< --build $(BUILD)/scan/egc_tile
 
-# the top's chains, through the tile's netlist
-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
-	$(SCAN_RUN) --top egc_top --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --build $(BUILD)/scan/egc_top
+# every chain of the routed top, through the routed tile's netlist
+scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST)
+	$(SCAN_RUN) --top egc_top --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_TILE_NETLIST) --build $(BUILD)/scan/egc_top
 
 # Copies with chain 1 broken at an SI pin and chain 0 at an SE pin must each
 # fail on that chain alone.

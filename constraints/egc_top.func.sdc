@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # leave it free, so that the shift paths get their hold repair there too.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Setup from scan_en is not a functional path: this mode holds scan_en
+    # at 0, and the shift mode times the same paths at the shift period.
+    # The layout steps that free scan_en time only its hold, which the
+    # shift mode shares. Sign-off never takes this branch.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

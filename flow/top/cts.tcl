@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 # Keep the port buffers of the placement, which the DEF does not mark.
 # Repair took out those of the reset inputs, whose paths have only a bound.
 set_dont_touch [get_cells port_buffer*]
+set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -9,6 +9,7 @@ source $flow_dir/corners.tcl
 # Read the routed layout
 read_db $results/5_2_route.odb
 set ::clock_tree_built 1
+set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -8,6 +8,9 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
+# scan_en stays free in every layout step, so that the shift paths get
+# their hold repair too
+set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -52,6 +55,10 @@ set east_region 15.0
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    # each plain flop counts as the scan flop that replaces it below
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    }
     if {![$master isBlock]} {
         set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
@@ -98,6 +105,11 @@ repair_tie_fanout
 
 # Build the power grid
 source $flow_dir/pdn.tcl
+
+# Swap every register for its scan flop, with SE on scan_en. The chains are
+# stitched after the first global placement.
+set scan_enable_port scan_en
+source $flow_dir/../common/scan_swap.tcl
 
 # Place the pins
 source $flow_dir/pins.tcl

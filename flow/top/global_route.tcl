@@ -8,6 +8,7 @@ source $flow_dir/corners.tcl
 # Read the clock tree stage
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
+set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -8,6 +8,7 @@ source $flow_dir/report_paths.tcl
 # Read the floorplan and the slow corner
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
+set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -16,6 +17,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The placer's own buffering is left out: it drops its buffers over the
 # tiles, far from both ends of their nets, and repair_design does it below.
 set density 0.60
+
+# A first placement orders the scan chains by place, by clock domain
+global_placement -density $density
+source $flow_dir/scan_stitch.tcl
+
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 
 # Find the span of the tiles

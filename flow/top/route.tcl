@@ -23,6 +23,7 @@ if {$grt(setup_ps) < $least_setup || $grt(hold_ps) < $least_hold} {
 # Read the global routes
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
+set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

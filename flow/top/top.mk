@@ -100,24 +100,24 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_BUILD)/1_synth.v FORCE
 	$(call stamp,$(TOP_BUILD)/1_synth.v $(TOP_TILE_INTERFACE) $(TOP_FUNC_SDC) \
-	  $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl fences.tcl),$(TOP_KIT))
+	  $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl fences.tcl) flow/common/scan_swap.tcl,$(TOP_KIT))
 
 $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_STAMPS)/floorplan.sha
 	$(call logged,2_floorplan,$(TOP_BUILD),env $(TOP_ENV) \
 	  $(call PNR_RUN,$(TOP_BUILD)/logs/2_floorplan.tool.log,$(TOP_FLOW)/floorplan.tcl))
-	@grep -h "^floorplan:\|^macros: spine" $(TOP_BUILD)/logs/2_floorplan.log
+	@grep -h "^floorplan:\|^macros: spine\|^scan_swap:" $(TOP_BUILD)/logs/2_floorplan.log
 
 # Placement of the top's own cells around the fixed macros
 place-top: $(TOP_BUILD)/3_place.odb
 
 $(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_INTERFACE) $(TOP_FUNC_SDC) \
-	  $(addprefix $(TOP_FLOW)/,place.tcl report_paths.tcl),$(TOP_KIT))
+	  $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl report_paths.tcl),$(TOP_KIT))
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_STAMPS)/place.sha
 	$(call logged,3_place,$(TOP_BUILD),env $(TOP_ENV) \
 	  $(call PNR_RUN,$(TOP_BUILD)/logs/3_place.tool.log,$(TOP_FLOW)/place.tcl))
-	@grep -h "^place:\|^worst slack\|^tns" $(TOP_BUILD)/logs/3_place.log
+	@grep -h "^scan_stitch:\|^place:\|^worst slack\|^tns" $(TOP_BUILD)/logs/3_place.log
 
 # Clock trees, SRAM clock taps, setup repair at SS and hold at both corners.
 # The stage reads the placed DEF over the tile's current LEF.
