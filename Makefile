@@ -44,7 +44,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS
 # when the content of an input changes and never for its date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(1)) && echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -61,6 +61,8 @@ define logged
 endef
 
 -include flow/top/top.mk
+-include flow/top/handoff.mk
+-include flow/top/flat.mk
 
 # ---------------------------------------------------------------- tile
 TILE_RTL ?= rtl/pkg/egc_pkg.sv rtl/common/egc_clock_gate.sv rtl/common/egc_sync.sv $(sort $(wildcard rtl/tile/*.sv))
@@ -229,8 +231,9 @@ check-tile: $(TILE)/3_place.odb
 	$(PYTHON) flow/common/check_floorplan.py --def $(TILE)/3_place.def --settings $(TILE_SETTINGS) \
 	  --limits signoff/egc_tile.limits.toml --lef $(TECH_LEF) $(SC_LEFS)
 
-vt-tile: $(TILE)/3_place.odb
-	$(PYTHON) flow/common/vt_mix.py $(TILE)/3_place.def
+VT_TILE_DEF ?= $(TILE)/3_place.def
+vt-tile: $(VT_TILE_DEF)
+	$(PYTHON) flow/common/vt_mix.py $(VT_TILE_DEF)
 
 # equivalence of the placed netlist with the RTL, with scan_en held low and
 # the scan outputs left out of both
@@ -253,7 +256,7 @@ FORCE:
 # equivalence proof of its placed netlist, the floorplan and Vt checks,
 # and the early sign-off of each level.
 .PHONY: ci model-test signoff-function
-ci: model-test signoff-function place-tile abstract-tile check-tile vt-tile equiv-tile early-tile ci-top
+ci: model-test signoff-function place-tile abstract-tile check-views-tile check-views-broken check-tile vt-tile equiv-tile early-tile ci-top
 	@echo "ci: all steps passed"
 
 model-test:
@@ -262,6 +265,14 @@ model-test:
 signoff-function:
 	signoff run signoff/egc_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
 	signoff run signoff/egc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
+
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS from the committed sources, the sign-off command on
+# each, and the project's own checks, with a summary in build/signoff_all.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) MAKE="$(MAKE)" BUILD=$(BUILD) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash flow/signoff_all.sh
 
 # ---------------------------------------------------------------- documentation
 # The README's picture: the newest top layout picture, scaled down.
@@ -288,7 +299,7 @@ leakage-tile leakage-top: leakage-%:
 SCAN_TILE_NETLIST ?= $(TILE)/3_place.v
 SCAN_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 SCAN_TOP_TILE_NETLIST ?= $(TILE)/6_final.v
-SCAN_RUN = $(PYTHON) tests/scan_shift.py --threads $(THREADS) --liberty $(SS_LIBS)
+SCAN_RUN = VERILATE="$(SIM_VERILATE)" $(PYTHON) tests/scan_shift.py --threads $(THREADS) --liberty $(SS_LIBS)
 
 # shift a pattern through every chain of the stitched tile
 scan-tile: $(SCAN_TILE_NETLIST)

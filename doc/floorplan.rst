@@ -105,8 +105,8 @@ estimates.
      - 3.17:1
    * - 380
      - 76.896 x 104.76
-     - 680.832 x 216.270
-     - 3.15:1
+     - 686.016 x 216.270
+     - 3.17:1
      - 3.04:1
    * - 390
      - 74.736 x 107.46
@@ -116,8 +116,8 @@ estimates.
 
 With the 19 um logic strip of the first estimate, 380 rows is the height
 nearest 3:1.
-The strip sized from the top's own cells is 43.2 um (see `Fit of the
-top's cells`), which makes the top 3.15:1.
+The strip sized from the top's own cells is 48.384 um (see `Fit of the
+top's cells`), which makes the top 3.17:1.
 A tile of 390 rows would restore 3.00:1, at the cost of a new tile
 floorplan and placement.
 
@@ -245,7 +245,7 @@ Placement
      - at the west edge, pins facing east
    * - logic strip
      -
-     - 43.2 um wide, the receiver, cell map control, pileup, seed
+     - 48.384 um wide, the receiver, cell map control, pileup, seed
        dispatch, replay, register file and synchronizers
    * - SRAM set B (banks 4 to 7)
      - R0
@@ -285,8 +285,8 @@ Every figure in the two tables is measured on the placed top.
      - um
    * - edge margins, 2 x 2.43
      - 4.860
-   * - west region (16.72 + 2 + 43.2 + 2 + 16.72)
-     - 80.640
+   * - west region (16.72 + 2 + 48.384 + 2 + 16.72)
+     - 85.824
    * - channel west of column 0, to the 0.432 um grid
      - 5.490
    * - tiles, 7 x 76.896
@@ -296,7 +296,7 @@ Every figure in the two tables is measured on the placed top.
    * - east region, to the 0.432 um grid
      - 15.282
    * - total
-     - 680.832
+     - 686.016
 
 .. list-table::
    :header-rows: 1
@@ -313,19 +313,21 @@ Every figure in the two tables is measured on the placed top.
    * - total
      - 216.270
 
-The outline is 680.832 x 216.270 um, a ratio of 3.15:1.
+The outline is 686.016 x 216.270 um, a ratio of 3.17:1, and its area is
+0.1484 mm2.
 
 Fit of the top's cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The logic strip is sized from the top's own cells in the synthesized
-netlist, 30,778 cells in 4,991 um2 (measured, with the tile as a macro).
+netlist, 30,778 cells in 5,596 um2 with every register counted as the scan
+flop that replaces it (measured, with the tile as a macro).
 The first synthesis, with the tile as a black box, gave 30,734 cells.
 The floorplan assumes that four fifths of that area lies west of the tiles,
 that repair and buffers add 15%, and that the strip starts half full over
 the 214.52 um of two rows and the spine.
-That gives 0.8 x 1.15 x 4,991 / (0.5 x 214.52) = 42.8 um, rounded up to
-the 0.432 um grid, 43.2 um.
+That gives 0.8 x 1.15 x 5,596 / (0.5 x 214.52) = 48.0 um, rounded up to
+the 0.432 um grid, 48.384 um.
 The east region is a fixed 15 um.
 
 .. list-table::
@@ -762,19 +764,24 @@ top's clk_core flops and one for its clk_cfg flops.
      - measured, placed tile
    * - 28 to 34
      - clk_core
-     - the top's 9,045 clk_core flops in seven chains of about 1,292
-     - estimate
+     - the top's 9,045 clk_core flops, six chains of 1,292 and one of
+       1,293
+     - measured, routed top
    * - 35
      - clk_cfg
      - the top's 89 clk_cfg flops
-     - estimate
+     - measured, routed top
 
-The top's counts are taken from its synthesized netlist.
-Its chains are not stitched yet, and their scan outputs are driven low
-until they are.
+The top's registers become scan flops at the floorplan, and its chains are
+stitched after a first global placement.
+Each clock's flops are sorted west to east and split into equal shares,
+and each chain runs up and down strips 6 um wide, so that no chain mixes
+clk_core and clk_cfg.
+A chain that would end on the first stage of a synchronizer ends one flop
+earlier instead.
+The last flop of each chain drives its scan_out pin through a buffer.
 All 36 scan inputs and outputs and scan_en are on the north edge, on M7.
 The pins of the tile chains sit above the column of tiles that they serve,
 and the top's own chains and scan_en sit above column 0.
 In the shift mode every clock runs at 10 ns with scan_en at 1.
-The longest chain sets the shift time, 2,655 x 10 ns = 26.6 us a load
-(estimate).
+The longest chain sets the shift time, 2,655 x 10 ns = 26.6 us a load.

@@ -13,7 +13,7 @@ resets and scan controls that you distribute to all three.
 Placement on the die
 --------------------
 
-The outline is 680.832 x 216.270 um, 3.15:1, measured on the placed top
+The outline is 686.016 x 216.270 um, 3.17:1, measured on the routed top
 (`Floorplan, power and budgets`, section `Block outline`).
 It holds 14 tiles in two rows of seven.
 Place the block with its long edges running east and west, so that its
@@ -183,27 +183,27 @@ output, and one scan_en for all of them.
        placed tile)
    * - 28 to 34
      - clk_core
-     - the top's registers, about 1,292 flops a chain (estimate)
+     - the top's registers, 1,292 flops a chain (1,293 in chain 34)
    * - 35
      - clk_cfg
-     - the register port's request side, 89 flops in the synthesized
-       netlist (estimate)
+     - the register port's request side, 89 flops
 
 In the shift mode, set scan_en to 1 and run both clocks at 10 ns.
 Each port then has 4 ns in and 4 ns out of the 10 ns period.
 The longest chain needs 2,655 shift cycles, 26.6 us a load.
 The scan ports are only defined after the chains are stitched.
-The tiles' chains are stitched, while the top's chains 28 to 35 are not
-yet, and their scan outputs are driven low until they are.
 The block needs the reset sequence above before functional use after
 shifting.
 
 Hand-off
 --------
 
-The hand-off set will be produced by later work on the layout, and none of
-it is available yet.
-It will contain the following views.
+`make handoff` collects the views of both levels into build/handoff/egc_top
+and build/handoff/egc_tile, each with a short README and a MANIFEST that
+gives the commit and the sha256 sum of every file.
+`make abstract-top` writes the top's LEF and timing views first, and
+checks that every clock-to-output arc is faster at FF than at TT, and at
+TT than at SS.
 
 .. list-table::
    :header-rows: 1
@@ -212,14 +212,31 @@ It will contain the following views.
    * - view
      - content
    * - GDS
-     - the routed block, merged with the tiles and SRAMs
+     - the routed block, with the tiles' own layouts placed in it
    * - LEF
-     - the outline, the pins and the blocked layers
+     - the outline, the pins, and every used layer blocked over the outline
    * - Liberty
-     - one timing view for each corner (SS, TT and FF)
+     - one timing view for each corner (SS, TT and FF), each written in a
+       session with only that corner's libraries
    * - netlist
      - the gate-level Verilog of the routed block
    * - SPEF
      - the extracted parasitics, one file for each corner
    * - SDC
      - the constraints for each mode, functional and shift
+
+The kit's extraction rules hold one RC model, so the SPEF of each corner is
+the same extraction.
+The top's SPEF holds its own nets, and the tile's SPEF is read once for
+each tile instance (`read_spef -path`).
+The kit has no layout of fakeram_256x64, so the eight SRAMs are empty
+cells in the GDS, and their layout must be merged where it is held.
+
+The timing views are written from the functional constraints with scan_en
+free and without the exceptions on the scan ports, so that they also hold
+the scan arcs.
+The setup arc of scan_en is longer than the functional period (1,769 ps at
+SS), so scan_en must stay at 0 in the functional mode, as the functional
+constraints hold it.
+The constraint files source the sign-off helper that places port budgets at
+the mean clock arrival, which is not part of the set.

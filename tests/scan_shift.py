@@ -507,17 +507,18 @@ def main():
     obj = build / "obj"
     if obj.exists():
         shutil.rmtree(obj)
-    command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "egc_scan_tb",
+    # VERILATE names the simulator's Verilator-compatible front end
+    command = [*os.environ.get("VERILATE", "verilator").split(), "--binary", "--timing", "-j", str(args.threads), "--top-module", "egc_scan_tb",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--x-initial", "unique", f"-GCHAINS={chains}", "-Mdir", str(obj), "-o", "Vegc_scan_tb"]
     if args.top == "egc_top":
         command.append("+define+SCAN_TOP")
     command += [str(TESTBENCH), *map(str, HAND_MODELS), str(models), *map(str, netlists)]
-    say(f"building with Verilator in {obj}, log in {build / 'build.log'}")
+    say(f"building with {command[0]} in {obj}, log in {build / 'build.log'}")
     try:
         if run_tool(command, build / "build.log", 3600) != 0:
             print((build / "build.log").read_text()[-3000:])
-            raise CheckError("the Verilator build failed")
+            raise CheckError("the simulation build failed")
         say("build done")
 
         # run, one shift at 10 ns a cycle, from a random start state

@@ -183,7 +183,8 @@ $(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/power/VDD.vsrc 
 	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/power/VDD.vsrc $(TOP_BUILD)/power/VSS.vsrc \
 	  $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_KIT))
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_STAMPS)/final.sha
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
+$(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef &: $(TOP_STAMPS)/final.sha
 	$(call logged,6_final,$(TOP_BUILD),env $(TOP_ENV) \
 	  $(call PNR_RUN,$(TOP_BUILD)/logs/6_final.tool.log,$(TOP_FLOW)/final.tcl))
 	@grep -h "^final:\|^tns\|^Design area\|PSM-0.*drop" $(TOP_BUILD)/logs/6_final.log
@@ -222,8 +223,9 @@ check-top: $(TOP_BUILD)/2_floorplan.def
 	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $< $(TOP_TILE_LEF) $(TOP_SRAM_LEF)
 
 # Threshold voltage mix of the placed cells
-vt-top: $(TOP_BUILD)/3_place.def
-	$(PYTHON) $(TOP_FLOW)/vt_mix.py $<
+VT_TOP_DEF ?= $(TOP_BUILD)/3_place.def
+vt-top: $(VT_TOP_DEF)
+	$(PYTHON) $(TOP_FLOW)/vt_mix.py $(VT_TOP_DEF)
 
 # The whole sign-off of the routed top, which needs the tile's own run
 signoff-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+
+set -u
+cd "$(dirname "$0")/.."
+
+make_cmd=${MAKE:-make}
+threads=${THREADS:-8}
+build=${BUILD:-build}
+signoff_args=${SIGNOFF_ARGS:-}
+folder=$build/signoff_all
+summary=$folder/summary.txt
+mkdir -p "$folder"
+: > "$summary"
+failed=0
+
+commit=$(git rev-parse --short HEAD)
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then commit="$commit (with uncommitted changes)"; fi
+echo "commit $commit, started $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$summary"
+
+# run a step, log it, and note its result and its last telling line
+step() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$folder/$name.log
+  local start=$(date +%s)
+  echo "signoff_all: $name running, log in $log"
+  if "$@" > "$log" 2>&1; then result=pass; else result=FAIL; failed=1; fi
+  local line=$(grep -a -E "$pattern" "$log" | tail -n 1)
+  printf '%-20s %-5s %5d s  %s\n' "$name" "$result" $(( $(date +%s) - start )) "$line" | tee -a "$summary"
+}
+
+# Build both levels. The tile's views pick the routed tile once it exists,
+# which make decides as it reads the Makefile, so they come in a call of their own.
+step tile-layout 'done in|failed' $make_cmd THREADS=$threads final-tile gds-tile
+step tile-views 'done in|failed' $make_cmd THREADS=$threads TILE_VIEWS=final abstract-tile
+step top-layout 'done in|failed' $make_cmd TOP_THREADS=$threads final-top gds-top image-top
+
+# The sign-off command on each level, the tile first
+step signoff-tile '^SIGNOFF' signoff run signoff/egc_tile.toml -j "$threads" $signoff_args
+step signoff-top '^SIGNOFF' signoff run signoff/egc_top.toml -j "$threads" $signoff_args
+for level in tile top; do
+  grep -q '^SIGNOFF PASS' "$folder/signoff-$level.log" || failed=1
+done
+
+# The project's own checks of what the command does not measure
+step scan-tile 'SCAN' $make_cmd THREADS=$threads scan-tile
+step scan-top 'SCAN' $make_cmd THREADS=$threads scan-top
+step scan-broken 'scan-tile-broken' $make_cmd THREADS=$threads scan-tile-broken
+step fourstate 'fourstate: (PASS|FAIL),' $make_cmd fourstate
+step fourstate-broken 'fourstate-broken' $make_cmd fourstate-broken
+step vt-tile 'SLVT' $make_cmd VT_TILE_DEF=$build/egc_tile/6_final.def vt-tile
+step vt-top 'SLVT' $make_cmd VT_TOP_DEF=$build/egc_top/6_final.def vt-top
+step floorplan-tile 'check_floorplan: (PASS|FAIL)' $make_cmd check-tile
+step floorplan-top 'check_floorplan: (PASS|FAIL)' $make_cmd check-top
+step leakage-tile '^leakage' $make_cmd leakage-tile
+step leakage-top '^leakage' $make_cmd leakage-top
+step flat-timing 'wns_ps' $make_cmd TOP_THREADS=$threads flat-timing
+step handoff 'handoff: ' $make_cmd TOP_THREADS=$threads abstract-top handoff
+
+echo "finished $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$summary"
+if [ $failed -ne 0 ]; then
+  echo "signoff_all: some steps failed or a level is not signed off, see $summary"
+  exit 1
+fi
+echo "signoff_all: both levels signed off and every own check passed"
