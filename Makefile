@@ -263,8 +263,8 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 signoff-function:
-	signoff run signoff/egc_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
-	signoff run signoff/egc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/egc_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/egc_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top_function
 
 # ---------------------------------------------------------------- sign-off
 # Both levels to GDS from the committed sources, the sign-off command on
