@@ -128,16 +128,18 @@ Findings
        derived in `Floorplan, power and budgets`, section `Static drop`.
      - sign-off IR check at both levels, which needs routed layouts
      - tile: pass, 0.14% in its whole sign-off run (runs/tile-route-1);
-       top: fail, 7.9% in the first whole sign-off run of the routed top,
-       open in the pending list
+       top: pass, 0.83% VDD and 1.50% VSS in the whole sign-off run of the
+       scan-stitched top (runs/top-route-2), after 7.9% in the first run
    * - F12
      - SRAMs clocked 60 ps early meet hold at SS, but the offset shrinks
        at FF.
      - low
      - Hold at the SRAM inputs is measured at FF and mended with buffers.
      - sign-off hold at FF on the top, after the clock tree
-     - pass: +9.9 ps at FF in the first whole sign-off run of the routed
-       top
+     - pass: every hold check at FF is met in the whole sign-off run of
+       the scan-stitched top (runs/top-route-2), the worst at +9.8 ps in
+       the functional mode, between two merger registers; the SRAMs are
+       clocked 35 to 48 ps ahead of the registers' mean at FF
    * - F13
      - Two-flop reset synchronizers built on flops with asynchronous reset
        can't be scan flops in ASAP7.
@@ -146,9 +148,9 @@ Findings
        after them.
      - scan shift simulation of every chain, and the four-state reset
        check
-     - pass for the tile's two chains (make scan-tile, placed and routed
-       netlists) and the four-state check; the top's own chains are not
-       stitched yet
+     - pass for all 36 chains of the routed top with the routed tile's
+       netlist (make scan-top), the tile's two chains alone (make
+       scan-tile), and the four-state check
 
 Second review
 -------------

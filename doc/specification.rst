@@ -695,7 +695,8 @@ runs together.
      - one-layer and equal-z fits, a fit out of range, the cylinder's edge
        and a far cell on an axis line, an event with no seed, seed
        overflow, empty events, tiny events after full ones, two single-cell
-       runs in the last replay row
+       runs in the last replay row, seed exclusion windows that reach past
+       the ends of the projective range
    * - malformed
      - missing cell_last, cell_first inside an event, beats outside an
        event, lane 1 without lane 0, beats past 511 cycles, more than 1,024

@@ -70,6 +70,16 @@ clock tree it is with ideal clocks and estimated wires.
      - 0
      - 0
      - 680.0 x 216.3 um, 85.9%
+   * - top-route-2
+     - egc_top
+     - 813e8e1
+     - top scan chains, routed, GDS, whole sign-off
+     - +50.9 ps (sign-off)
+     - 0
+     - +7.1 ps (FF, shift)
+     - 0
+     - 0
+     - 686.0 x 216.3 um, 86%
 
 Records of runs that decided something:
 
@@ -82,3 +92,5 @@ Records of runs that decided something:
 - tile-route-1: the tile through routing and three sign-off runs.
 - top-route-1: the top through routing, its SRAM clock taps, supply mesh
   and port buffers, and the first sign-off.
+- top-route-2: the top's own scan chains, the routed top's whole sign-off
+  and its flat timing.

@@ -626,6 +626,50 @@ def offset_line_cells(shifted=(4, 5), offset=5, intercept=400):
     return cells
 
 
+def edge_window_plan():
+    """Seeds within 300 units of both ends of the projective range, in x and
+    in y, then candidates inside their windows at the range ends and just
+    outside them on the inward side. True marks a cell that must be a seed."""
+    seeds = [(-8100, 0), (0, -8100), (8100, 2000), (2000, 8100),
+             (-8000, 8000), (8000, -8000)]
+    inside = [(-8192, 0), (-8192, 300), (-7800, -300),
+              (0, -8192), (300, -8192), (-300, -7800),
+              (8191, 2000), (8191, 1700), (7800, 2300),
+              (2000, 8191), (1700, 8191), (2300, 7800),
+              (-8192, 8191), (8191, -8192)]
+    outside = [(-7799, 0), (-8192, 301), (0, -7799), (7799, 2000),
+               (8191, 2301), (2000, 7799), (8191, 0), (0, 8191)]
+    return ([(xz, yz, True) for xz, yz in seeds]
+            + [(xz, yz, False) for xz, yz in inside]
+            + [(xz, yz, True) for xz, yz in outside])
+
+
+def check_seed_choice(case, start, plan):
+    """Stop unless the model made exactly the planned cells seeds."""
+    event = next(item for item in case.model.closed if item.first_time == start)
+    chosen = {seed.index for seed in event.seeds}
+    for index, (xz, yz, wanted) in enumerate(plan):
+        if (index in chosen) != wanted:
+            raise AssertionError("%s: cell %d at (%d, %d) is %s by the model"
+                                 % (case.name, index, xz, yz,
+                                    "a seed" if index in chosen else "excluded"))
+    print("%-10s SEED_EXCL %5d: %2d seeds and %2d excluded candidates as planned"
+          % (case.name, case.model.registers.read(model.SEED_EXCL), len(chosen),
+             len(plan) - len(chosen)))
+
+
+def edge_window_event(case, excl, plan):
+    # change the window between events
+    case.drain()
+    case.write(model.SEED_EXCL, excl)
+
+    # send the plan in one layer
+    start = case.now
+    paced(case, [cell_word(1000 if wanted else 400 + number, 0, xz, yz)
+                 for number, (xz, yz, wanted) in enumerate(plan)])
+    check_seed_choice(case, start, plan)
+
+
 def run_fits():
     case = Case("fits", 3003)
     rng = case.rng
@@ -766,6 +810,21 @@ def run_fits():
 
     case.step("largest_energies_in_one_cylinder")
     paced(case, dense_cylinder_cells())
+
+    # The widest windows span the whole range from one end, so only a cell at
+    # the far end in x escapes the first seed, and nothing escapes at 16383.
+    case.step("seed_windows_at_projective_edges")
+    edge_window_event(case, 300, edge_window_plan())
+    edge_window_event(case, 16382, [(-8192, 0, True), (8190, -8192, False),
+                                    (8191, 0, True), (-8191, 8191, False),
+                                    (8191, -8192, False), (8191, 8191, False)])
+    edge_window_event(case, 16383, [(0, -8192, True), (8191, 8191, False),
+                                    (-8192, 8191, False), (0, 8191, False),
+                                    (-8192, -8192, False)])
+
+    # restore the reset value
+    case.drain()
+    case.write(model.SEED_EXCL, 164)
 
     case.step("end")
     case.drain()
