@@ -359,14 +359,14 @@ The merger takes 17% of the east region's 15.28 x 214.65 um of rows.
 Global placement started with the west region at 43.3% and the east region
 at 17.4% of their free area.
 
-The top is not yet complete.
-Its 9,134 flops are still plain flops, and the scan flops that replace them
-will add about 670 um2 (estimate, 9,134 x 0.073 um2).
-The hold buffers at the 592 SRAM inputs, the clock tree and hold repair are
-still to come, and are the largest unknowns in the top's area.
+The table is from the placed top before its registers became scan flops.
+The routed top holds 44,647 cells of its own in 6,898 um2 (runs/top-route-2),
+with the scan flops, 525 clock buffers, about 3,100 hold buffers and the repair
+buffers added to the placed cells.
 
-Altogether the cells and SRAMs cover 14 x 4,805.1 + 5,285.8 + 8 x 16.72 x
-42 = 78,175 um2 of the 147,244 um2 outline, or 53% (measured areas).
+Altogether the cells and SRAMs cover 14 x 4,805.1 + 6,898 + 8 x 16.72 x
+42 = 79,787 um2 of the 148,365 um2 outline, or 54% (the tile at its
+placed area).
 
 Routing layers
 --------------
@@ -402,11 +402,12 @@ Routing layers
 The register port enters on the north edge above the logic strip.
 The scan pins are on the north edge too, each above the column of tiles
 that it serves.
-The top has not been routed yet.
-The scan wires are to reach the tiles' south edges over row 1 on M7 and
-through the channels.
-The chain buses from the logic strip to column 0 are to cross SRAM set B on
-M5 and M6, and drop to M4 in the channel west of column 0.
+The floorplan leaves the scan wires to reach the tiles' south edges over
+row 1 on M7 and through the channels, and the chain buses from the logic
+strip to column 0 to cross SRAM set B on M5 and M6 and drop to M4 in the
+channel west of column 0.
+The routed top has no overflow and no violation left in the router
+(runs/top-route-2), but its wires were not inspected net by net.
 Along most of the west edge set A blocks M1 to M4, so the cell stream pins
 are placed on M6.
 
@@ -591,6 +592,8 @@ strap of each rail every 6.4 um, and the M5 to M7 straps every 5.4 um.
 Sign-off then measured 0.83% on VDD and 1.37% on VSS for the top, with
 each tile drawing its own run's 11.2 mW, and 0.14% for the tile alone
 (see the runs table, records top-route-1 and tile-route-1).
+On the scan-stitched top, whose die is 6 um wider, VSS reads 1.50%
+against the 1.6% share (record top-route-2), so little margin is left.
 
 Port budgets
 ------------

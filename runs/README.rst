@@ -94,3 +94,5 @@ Records of runs that decided something:
   and port buffers, and the first sign-off.
 - top-route-2: the top's own scan chains, the routed top's whole sign-off
   and its flat timing.
+- make-signoff-1: both levels rebuilt from a clean checkout and signed off,
+  with the project's own checks.
