@@ -83,9 +83,14 @@ Not checked here
 
 - lock is N/A in this run, because a clone outside the project's home has
   no locked limits to compare with.
-  In the working checkout, ``signoff run --only lock`` passed at both
-  levels on the same commit, and the whole top run of record top-route-2
-  passed it too.
+  ``make signoff THREADS=6`` in the working checkout, on commit dbe6316,
+  which changes only documents, judged it and ended the same way:
+
+  .. code-block:: text
+
+     signoff-tile   pass   1529 s  SIGNOFF PASS egc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+     signoff-top    pass   3494 s  SIGNOFF PASS egc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     signoff_all: both levels signed off and every own check passed
 - The DRC deck runs on sampled windows, and markers in the rules that
   stock blocks also break are not judged.
 - One SPEF serves every corner.

@@ -23,10 +23,11 @@ commit d756299: it rebuilt egc_tile and egc_top from the sources to GDS,
 and the sign-off command ended in SIGNOFF PASS at both levels, in the
 functional and the shift mode (`runs/make-signoff-1`).
 Every own check of that run passed too.
-Its lock check was N/A, because the clone had no locked limits beside it;
-`signoff run --only lock` passed at both levels in this checkout on the
-same commit.
-The continuous-integration run (`make ci`) passed on commit CI_COMMIT.
+Its lock check was N/A, because the clone had no locked limits beside it.
+`make signoff` in the working checkout, on commit dbe6316 (which changes
+only documents), judged the lock too and ended in SIGNOFF PASS at both
+levels, with every own check passing.
+The continuous-integration run (`.ci/run`, which calls `make ci`) passed on commit dbe6316.
 `signoff/pending` is empty, and `runs/` holds the record of every run that
 decided something.
 
