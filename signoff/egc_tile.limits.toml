@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 76.896 x 104.760 um, from the 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 8055
+max = 8056

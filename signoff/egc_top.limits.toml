@@ -88,3 +88,9 @@ min = 1024
 [[goal]]
 figure = "bench_clusters_per_event"
 min = 12
+
+# outline fixed at RTL freeze: 686.016 x 216.270 um, two rows of seven tiles with 5.184 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 148364
+max = 148365
