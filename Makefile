@@ -63,6 +63,8 @@ endef
 -include flow/top/top.mk
 -include flow/top/handoff.mk
 -include flow/top/flat.mk
+-include flow/common/clock.mk
+-include flow/eco/eco.mk
 
 # ---------------------------------------------------------------- tile
 TILE_RTL ?= rtl/pkg/egc_pkg.sv rtl/common/egc_clock_gate.sv rtl/common/egc_sync.sv $(sort $(wildcard rtl/tile/*.sv))
@@ -227,13 +229,60 @@ $(TILE)/6_final.png: $(TILE)/6_final.def
 early-tile: $(TILE)/3_place.odb
 	signoff run signoff/egc_tile.toml --early $(TILE)/3_place.def
 
+# The tile's outline is frozen at RTL freeze.
+TILE_DIE := 76.896 104.760
+TILE_CHECK = $(PYTHON) flow/common/check_floorplan.py --level tile --settings $(TILE_SETTINGS) \
+  --limits signoff/egc_tile.limits.toml --die $(TILE_DIE) --lef $(TECH_LEF) $(SC_LEFS)
+
 check-tile: $(TILE)/3_place.odb
-	$(PYTHON) flow/common/check_floorplan.py --def $(TILE)/3_place.def --settings $(TILE_SETTINGS) \
-	  --limits signoff/egc_tile.limits.toml --lef $(TECH_LEF) $(SC_LEFS)
+	$(TILE_CHECK) --def $(TILE)/3_place.def
 
 VT_TILE_DEF ?= $(TILE)/3_place.def
 vt-tile: $(VT_TILE_DEF)
 	$(PYTHON) flow/common/vt_mix.py $(VT_TILE_DEF)
+
+# doctored copies that the checks must fail
+.PHONY: vt-broken check-broken
+BROKEN := $(BUILD)/broken
+
+# Copies of the placed tile with every RVT cell renamed to SLVT, and to LVT,
+# must fail on the SLVT ceiling and on the RVT floor.
+vt-broken: $(VT_TILE_DEF)
+	@mkdir -p $(BROKEN)
+	@for broken in "SL SLVT" "L RVT"; do set -- $$broken; \
+	  copy=$(BROKEN)/vt_rvt_as_$$1.def; log=$(BROKEN)/vt_rvt_as_$$1.log; \
+	  sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- \S+ \S+_ASAP7_75t_)R /\1'$$1' /' $< > $$copy; \
+	  if cmp -s $< $$copy; then echo "vt-broken: no cell was renamed"; exit 1; fi; \
+	  if $(PYTHON) flow/common/vt_mix.py $$copy | tee $$log; then \
+	    echo "vt-broken: the copy with RVT cells as $$1 passed"; exit 1; fi; \
+	  grep -q "^vt_mix: FAIL $$2 " $$log || { echo "vt-broken: $$2 is not the share named"; exit 1; }; \
+	  echo "vt-broken: RVT cells as $$1 failed on $$2, as they must"; \
+	done
+
+# $(call check_broken,NAME,DEF,SED SCRIPT,CHECK,ITEM): a copy of DEF edited by
+# the sed script must fail the check, with ITEM among its failures.
+define check_broken
+	@mkdir -p $(BROKEN)
+	sed -E '$(3)' $(2) > $(BROKEN)/$(1).def
+	@if cmp -s $(2) $(BROKEN)/$(1).def; then echo "check-broken: $(1) is unchanged"; exit 1; fi
+	@if $(4) --def $(BROKEN)/$(1).def | tee $(BROKEN)/$(1).log; then \
+	  echo "check-broken: $(1) passed"; exit 1; fi
+	@grep -q "^check_floorplan: FAIL $(5):" $(BROKEN)/$(1).log || { echo "check-broken: $(1) did not fail on $(5)"; exit 1; }
+	@echo "check-broken: $(1) failed on $(5), as it must"
+endef
+
+# The dies grow by one 0.432 um step, and each level's clock pin moves to
+# another edge.
+WIDER_TILE := s/^DIEAREA \( 0 0 \) \( 76896 104760 \)/DIEAREA ( 0 0 ) ( 77328 104760 )/
+WIDER_TOP := s/^DIEAREA \( 0 0 \) \( 686016 216270 \)/DIEAREA ( 0 0 ) ( 686448 216270 )/
+TILE_CLOCK_WEST := /^ *- clk_core \+ NET/,/;$$/ s/\+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \)/+ \1 ( 0 52380 )/
+TOP_CLOCK_EAST := /^ *- clk_core \+ NET/,/;$$/ s/\+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \)/+ \1 ( 685974 108156 )/
+
+check-broken: $(TILE)/3_place.odb $(TOP_BUILD)/2_floorplan.def
+	$(call check_broken,tile_wider_die,$(TILE)/3_place.def,$(WIDER_TILE),$(TILE_CHECK),die)
+	$(call check_broken,tile_clock_west,$(TILE)/3_place.def,$(TILE_CLOCK_WEST),$(TILE_CHECK),pin sides and layers)
+	$(call check_broken,top_wider_die,$(TOP_BUILD)/2_floorplan.def,$(WIDER_TOP),$(TOP_CHECK),die)
+	$(call check_broken,top_clock_east,$(TOP_BUILD)/2_floorplan.def,$(TOP_CLOCK_EAST),$(TOP_CHECK),cell stream pins)
 
 # equivalence of the placed netlist with the RTL, with scan_en held low and
 # the scan outputs left out of both
@@ -253,10 +302,10 @@ FORCE:
 # ---------------------------------------------------------------- continuous integration
 # The test command: model self-test, the bench and its sign-off groups at
 # both levels, the tile's flow through placement with its guard, the
-# equivalence proof of its placed netlist, the floorplan and Vt checks,
-# and the early sign-off of each level.
+# equivalence proof of its placed netlist, the floorplan and Vt checks
+# with their doctored copies, and the early sign-off of each level.
 .PHONY: ci model-test signoff-function
-ci: model-test signoff-function place-tile abstract-tile check-views-tile check-views-broken check-tile vt-tile equiv-tile early-tile ci-top
+ci: model-test signoff-function place-tile abstract-tile check-views-tile check-views-broken check-tile vt-tile vt-broken check-broken equiv-tile early-tile ci-top
 	@echo "ci: all steps passed"
 
 model-test:

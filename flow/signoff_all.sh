@@ -53,6 +53,8 @@ step vt-tile 'SLVT' $make_cmd VT_TILE_DEF=$build/egc_tile/6_final.def vt-tile
 step vt-top 'SLVT' $make_cmd VT_TOP_DEF=$build/egc_top/6_final.def vt-top
 step floorplan-tile 'check_floorplan: (PASS|FAIL)' $make_cmd check-tile
 step floorplan-top 'check_floorplan: (PASS|FAIL)' $make_cmd check-top
+step vt-broken 'vt-broken' $make_cmd vt-broken
+step floorplan-broken 'check-broken' $make_cmd check-broken
 step leakage-tile '^leakage' $make_cmd leakage-tile
 step leakage-top '^leakage' $make_cmd leakage-top
 step flat-timing 'wns_ps' $make_cmd TOP_THREADS=$threads flat-timing

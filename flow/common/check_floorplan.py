@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan target check of a placed design."""
+"""Floorplan check of egc_tile and egc_top."""
 
 import argparse
 import re
@@ -9,6 +9,13 @@ from collections import defaultdict
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 SCAN_FLOP = re.compile(r"^SDF")
+SUPPLY = ("POWER", "GROUND")
+
+TILE = "egc_tile"
+SRAM = "fakeram_256x64"
+MOST_CHANNEL = 12.0
+ASPECT = (2.5, 3.6)
+TOLERANCE = 0.001
 
 
 def read_settings(path):
@@ -28,10 +35,10 @@ def read_settings(path):
 
 
 def read_lef_macros(paths):
-    """Size and class of every macro in the LEF files, in um."""
+    """Class, size and pin boxes of every macro in the LEF files, in um."""
     macros = {}
     for path in paths:
-        name = None
+        name = pin = layer = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -39,13 +46,25 @@ def read_lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"class": "", "size": (0.0, 0.0)}
-                elif name and words[0] == "CLASS":
+                    macros[name] = {"class": "", "size": (0.0, 0.0), "pins": {}, "clock": None}
+                elif name and not pin and words[0] == "CLASS":
                     macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[0] == "SIZE":
+                elif name and not pin and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    macros[name]["pins"][pin] = []
+                elif name and pin and words[0] == "USE" and words[1] == "CLOCK":
+                    macros[name]["clock"] = pin
+                elif name and pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif name and pin and words[0] == "RECT":
+                    box = tuple(float(value) for value in words[1:5])
+                    macros[name]["pins"][pin].append((layer, box))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = pin = None
     return macros
 
 
@@ -77,6 +96,26 @@ def sections(def_path):
     return header, found
 
 
+def read_pins(found, dbu):
+    """Layer, place, direction and use of every pin, in um."""
+    pins = {}
+    for statement in found["PINS"]:
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) / dbu if place else None,
+            "y": int(place.group(2)) / dbu if place else None,
+            "direction": direction.group(1) if direction else "",
+            "use": use.group(1) if use else "SIGNAL",
+            "layers": re.findall(r"\+ LAYER (\S+)", statement),
+        }
+    return pins
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -104,29 +143,41 @@ def bit_of(name):
     return int(match.group(1)) if match else 0
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--limits", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    args = parser.parse_args()
+def check_die(report, die, frozen, limits):
+    """The die against the outline frozen at RTL freeze and the limits' area goal."""
+    die_x0, die_y0, die_x1, die_y1 = die
+    width, height = die_x1 - die_x0, die_y1 - die_y0
+    same = abs(die_x0) < TOLERANCE and abs(die_y0) < TOLERANCE \
+        and abs(width - frozen[0]) < TOLERANCE and abs(height - frozen[1]) < TOLERANCE
+    report.item("die", same, f"({die_x0:.3f} {die_y0:.3f}) to ({die_x1:.3f} {die_y1:.3f}), "
+                f"{width:.3f} x {height:.3f} um against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um at the origin")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    area = width * height
+    if not goals:
+        report.item("die area goal", False, "the limits hold no die_area_um2 goal")
+        return
+    low = goals[0].get("min", float("-inf"))
+    high = goals[0].get("max", float("inf"))
+    report.item("die area goal", low <= area <= high, f"{area:.1f} um2, between {low} and {high} um2")
 
-    print(f"check_floorplan: reading {args.def_file}, {args.settings} and {args.limits}")
-    settings = read_settings(args.settings)
-    with open(args.limits, "rb") as handle:
-        limits = tomllib.load(handle)
-    macros = read_lef_macros(args.lef)
-    header, found = sections(args.def_file)
-    report = Report()
 
-    for section in ("PINS", "COMPONENTS", "NETS", "SPECIALNETS"):
-        if section not in found:
-            print(f"check_floorplan: FAIL, the DEF has no {section} section")
-            return 1
+def check_routing_layers(report, pins, found, top_layer, top_supply):
+    """Signal pins and wires, and supply wires, up to the limits' top layers."""
+    high_pins = [name for name, pin in pins.items() if pin["use"] not in SUPPLY
+                 and any(layer_number(layer) > layer_number(top_layer) for layer in pin["layers"])]
+    special_layers = set(re.findall(r"\b(M\d+)\b", " ".join(found["SPECIALNETS"])))
+    high_supply = [layer for layer in special_layers if layer_number(layer) > layer_number(top_supply)]
+    signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", " ".join(found["NETS"])))
+    high_signal = [layer for layer in signal_layers if layer_number(layer) > layer_number(top_layer)]
+    report.item("routing layers", not high_pins and not high_supply and not high_signal,
+                f"signal pins and wires up to {top_layer}, supply wires up to {top_supply}"
+                + (f"; over it: {high_pins[:1] + high_supply + high_signal}" if high_pins or high_supply or high_signal else ""))
+
+
+def check_tile(report, settings, limits, macros, header, found, die, pins):
+    """Utilization, keep-outs, pins, routing layers, scan chains and the scan_en tree of the placed tile."""
     dbu = float(header["UNITS"][0].split()[3])
-    die = [int(value) / dbu for value in re.findall(r"-?\d+", header["DIEAREA"][0])]
-    die_x0, die_y0, die_x1, die_y1 = die[0], die[1], die[2], die[3]
+    die_x0, die_y0, die_x1, die_y1 = die
 
     # core from the rows
     row_boxes = []
@@ -138,13 +189,17 @@ def main():
         height = 0.27 if site is None else site["size"][1]
         row_boxes.append((x, y, x + count * step, y + height))
     if not row_boxes:
-        print("check_floorplan: FAIL, the DEF has no rows")
-        return 1
+        report.item("rows", False, "the DEF has no rows")
+        return
     core_x0 = min(box[0] for box in row_boxes)
     core_y0 = min(box[1] for box in row_boxes)
     core_x1 = max(box[2] for box in row_boxes)
     core_y1 = max(box[3] for box in row_boxes)
     core_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in row_boxes)
+    margin = float(settings["core_margin"])
+    inset = [core_x0 - die_x0, core_y0 - die_y0, die_x1 - core_x1, die_y1 - core_y1]
+    report.item("core margin", all(abs(side - margin) < TOLERANCE for side in inset),
+                f"the rows lie {' '.join(f'{side:.3f}' for side in inset)} um inside the die, against {margin:.3f} um")
 
     # components
     components = {}
@@ -210,25 +265,7 @@ def main():
     report.item("macro orientation", not wrong,
                 f"{len(block_parts)} macros" + (f", {len(wrong)} not in {' '.join(allowed)}: {wrong[0]}" if wrong else ""))
 
-    # pins
-    pins = {}
-    for statement in found["PINS"]:
-        name = statement.split()[1]
-        layer = re.search(r"\+ LAYER (\S+)", statement)
-        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-        direction = re.search(r"\+ DIRECTION (\S+)", statement)
-        use = re.search(r"\+ USE (\S+)", statement)
-        pins[name] = {
-            "layer": layer.group(1) if layer else None,
-            "x": int(place.group(1)) / dbu if place else None,
-            "y": int(place.group(2)) / dbu if place else None,
-            "direction": direction.group(1) if direction else "",
-            "use": use.group(1) if use else "SIGNAL",
-            "layers": re.findall(r"\+ LAYER (\S+)", statement),
-        }
-    unplaced_pins = [name for name, pin in pins.items() if pin["x"] is None]
-    report.item("pins placed", not unplaced_pins, f"{len(pins)} pins, {len(unplaced_pins)} unplaced")
-
+    # pin sides
     tolerance = 0.5
     chain_layers = settings["chain_layers"]
     south_layer = settings["south_layer"]
@@ -237,7 +274,7 @@ def main():
     west, east = {}, {}
     wrong_side = []
     for name, pin in pins.items():
-        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+        if pin["use"] in SUPPLY or pin["x"] is None:
             continue
         is_scan = name.startswith(scan_in + "[") or name.startswith(scan_out + "[")
         if name in south_names or is_scan:
@@ -267,7 +304,7 @@ def main():
 
     # corner keep-outs of the pins
     clearance = float(settings["edge_clearance"]) - 0.05
-    crowded = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND") and pin["x"] is not None
+    crowded = [name for name, pin in pins.items() if pin["use"] not in SUPPLY and pin["x"] is not None
                and ((abs(pin["y"] - die_y0) <= tolerance and not die_x0 + clearance <= pin["x"] <= die_x1 - clearance)
                     or (abs(pin["y"] - die_y0) > tolerance and not die_y0 + clearance <= pin["y"] <= die_y1 - clearance))]
     report.item("pin corner keep-out", not crowded,
@@ -277,9 +314,8 @@ def main():
     report.item("clock pin", clock is not None and abs(clock["x"] - middle) <= 2.0 and abs(clock["y"] - die_y0) <= tolerance,
                 f"{settings['clock_port']} at x = {clock['x']:.2f} against the middle {middle:.2f}" if clock else "no clock pin")
     supply_layer = settings["supply_pin_layer"]
-    supply_wrong = [name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")
-                    and set(pin["layers"]) != {supply_layer}]
-    supply_count = len([pin for pin in pins.values() if pin["use"] in ("POWER", "GROUND")])
+    supply_wrong = [name for name, pin in pins.items() if pin["use"] in SUPPLY and set(pin["layers"]) != {supply_layer}]
+    supply_count = len([pin for pin in pins.values() if pin["use"] in SUPPLY])
     report.item("supply pins", supply_count == 2 and not supply_wrong,
                 f"{supply_count} supply pins, on {supply_layer}" + (f"; {supply_wrong[0]} elsewhere" if supply_wrong else ""))
 
@@ -288,15 +324,7 @@ def main():
     top_supply = limits["routing"]["top_supply_layer"]
     report.item("routing layer setting", settings["max_routing_layer"] == top_layer and supply_layer == top_supply,
                 f"signals up to {settings['max_routing_layer']} (limit {top_layer}), supply pins on {supply_layer} (limit {top_supply})")
-    high_pins = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")
-                 and any(layer_number(layer) > layer_number(top_layer) for layer in pin["layers"])]
-    special_layers = set(re.findall(r"\b(M\d+)\b", " ".join(found["SPECIALNETS"])))
-    high_supply = [layer for layer in special_layers if layer_number(layer) > layer_number(top_supply)]
-    signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", " ".join(found["NETS"])))
-    high_signal = [layer for layer in signal_layers if layer_number(layer) > layer_number(top_layer)]
-    report.item("routing layers", not high_pins and not high_supply and not high_signal,
-                f"signal pins and wires up to {top_layer}, supply wires up to {top_supply}"
-                + (f"; over it: {high_pins[:1] + high_supply + high_signal}" if high_pins or high_supply or high_signal else ""))
+    check_routing_layers(report, pins, found, top_layer, top_supply)
 
     # nets: pins of each net, and the net of each instance pin
     net_pins = {}
@@ -405,6 +433,210 @@ def main():
     report.item("scan_en tree", reached == len(flops) and widest <= most_fanout,
                 f"{reached} of {len(flops)} SE pins reached, the port drives {port_fanout} loads, "
                 f"the widest net {widest} (at most {most_fanout})")
+
+
+def outline(part, size):
+    """Placed box of a component; the size turns with R90-type orientations."""
+    width, height = size
+    if part["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return part["x"], part["y"], part["x"] + width, part["y"] + height
+
+
+def pin_centre(part, size, boxes):
+    """Centre of a pin's first box in die coordinates, for N, S, FN and FS."""
+    layer, (x1, y1, x2, y2) = boxes[0]
+    x, y = (x1 + x2) / 2, (y1 + y2) / 2
+    width, height = size
+    if part["orient"] in ("FN", "S"):
+        x = width - x
+    if part["orient"] in ("FS", "S"):
+        y = height - y
+    return part["x"] + x, part["y"] + y
+
+
+def check_top(report, limits, macros, header, found, die, pins):
+    """Outline, tile rows and channels, SRAM sets, macros, pin edges and routing layers of the top."""
+    for name in (TILE, SRAM):
+        if name not in macros or macros[name]["size"] == (0.0, 0.0):
+            report.item("views", False, f"no LEF view of {name}")
+            return
+    dbu = float(header["UNITS"][0].split()[3])
+    die_x0, die_y0, die_x1, die_y1 = die
+    width, height = die_x1 - die_x0, die_y1 - die_y0
+
+    # placed components
+    components = {}
+    for statement in found["COMPONENTS"]:
+        name, master = statement.split()[1:3]
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if place:
+            components[name.replace("\\", "")] = {
+                "master": master, "x": int(place.group(1)) / dbu,
+                "y": int(place.group(2)) / dbu, "orient": place.group(3)}
+
+    # outline
+    report.item("outline", width > height and ASPECT[0] <= width / height <= ASPECT[1],
+                f"{width:.3f} x {height:.3f} um, {width / height:.2f}:1, long side east-west")
+
+    # tiles: two rows, north N and south mirrored
+    tile_size = macros[TILE]["size"]
+    tiles = [dict(part, name=name, box=outline(part, tile_size))
+             for name, part in components.items() if part["master"] == TILE]
+    rows = {}
+    for tile in tiles:
+        rows.setdefault(round(tile["y"], 3), []).append(tile)
+    columns = len(tiles) // 2
+    report.item("tile rows", columns > 1 and len(rows) == 2 and all(len(row) == columns for row in rows.values()),
+                f"{len(tiles)} tiles in {len(rows)} rows of {sorted(len(row) for row in rows.values())}")
+    if len(rows) != 2 or columns < 2:
+        return
+    south, north = [sorted(rows[y], key=lambda tile: tile["x"]) for y in sorted(rows)]
+    report.item("row orientation", all(tile["orient"] == "FS" for tile in south) and all(tile["orient"] == "N" for tile in north),
+                f"south row {sorted({tile['orient'] for tile in south})} (FS wanted), "
+                f"north row {sorted({tile['orient'] for tile in north})} (N wanted)")
+    report.item("columns", all(abs(a["x"] - b["x"]) < TOLERANCE for a, b in zip(south, north)),
+                "each column's two tiles share their x")
+
+    # channels between the columns of each row
+    channels = []
+    for row in (south, north):
+        channels.extend(right["box"][0] - left["box"][2] for left, right in zip(row, row[1:]))
+    equal = max(channels) - min(channels) < TOLERANCE
+    report.item("channels", equal and 0 < min(channels) and max(channels) <= MOST_CHANNEL,
+                f"{min(channels):.3f} to {max(channels):.3f} um, equal and at most {MOST_CHANNEL} um")
+    spine = north[0]["box"][1] - south[0]["box"][3]
+    report.item("spine channel", 0 < spine <= MOST_CHANNEL, f"{spine:.3f} um between the rows")
+
+    # Clock pins face the spine. An abstract may mark the clock pin as a signal.
+    clock = macros[TILE]["clock"] or ("clk_core" if "clk_core" in macros[TILE]["pins"] else None)
+    faults = []
+    for tile in south + north:
+        if clock is None:
+            break
+        x, y = pin_centre(tile, tile_size, macros[TILE]["pins"][clock])
+        edge = tile["box"][3] if tile in south else tile["box"][1]
+        if abs(y - edge) > 0.5:
+            faults.append(tile["name"])
+    report.item("clock pins", clock is not None and not faults,
+                f"{clock} of every tile on the spine's side" + (f"; not so for {faults[0]}" if faults else ""))
+
+    # chain pins of neighbouring tiles at the same heights
+    west_east = []
+    for name, boxes in macros[TILE]["pins"].items():
+        if not boxes:
+            continue
+        layer, (x1, y1, x2, y2) = boxes[0]
+        if x1 <= TOLERANCE:
+            west_east.append(("west", layer, round((y1 + y2) / 2, 3)))
+        elif x2 >= tile_size[0] - TOLERANCE:
+            west_east.append(("east", layer, round((y1 + y2) / 2, 3)))
+    west = sorted((layer, y) for side, layer, y in west_east if side == "west")
+    east = sorted((layer, y) for side, layer, y in west_east if side == "east")
+    aligned = all(abs(a["y"] - b["y"]) < TOLERANCE and a["orient"] == b["orient"]
+                  for row in (south, north) for a, b in zip(row, row[1:]))
+    report.item("chain pins", west == east and len(west) > 0 and aligned,
+                f"{len(west)} west and {len(east)} east pins at matching heights and layers, "
+                "and each row at one height and orientation")
+
+    # SRAMs: set A at the west edge mirrored, set B east of it unmirrored, pins facing
+    sram_size = macros[SRAM]["size"]
+    srams = [dict(part, name=name, box=outline(part, sram_size))
+             for name, part in components.items() if part["master"] == SRAM]
+    first_column = min(tile["box"][0] for tile in tiles)
+    west_x = min((sram["x"] for sram in srams), default=0)
+    set_a = [sram for sram in srams if abs(sram["x"] - west_x) < TOLERANCE]
+    set_b = [sram for sram in srams if sram not in set_a]
+    report.item("SRAM sets", len(set_a) == 4 and len(set_b) == 4
+                and all(sram["orient"] == "FN" for sram in set_a) and all(sram["orient"] == "N" for sram in set_b)
+                and len({round(sram["x"], 3) for sram in set_b}) == 1,
+                f"{len(set_a)} at x = {west_x:.3f} (FN wanted), {len(set_b)} in one column east of them (N wanted)")
+    facing = set_a and set_b and max(sram["box"][2] for sram in set_a) < min(sram["box"][0] for sram in set_b) \
+        and max(sram["box"][2] for sram in srams) < first_column
+    report.item("west region", bool(facing),
+                f"set A's pins face set B's across the logic strip, both west of the tiles at {first_column:.3f} um")
+
+    # macros inside the die and apart
+    boxes = [(part["name"], part["box"]) for part in tiles + srams]
+    outside = [name for name, box in boxes if box[0] < die_x0 - TOLERANCE or box[1] < die_y0 - TOLERANCE
+               or box[2] > die_x1 + TOLERANCE or box[3] > die_y1 + TOLERANCE]
+    overlaps = [(a[0], b[0]) for i, a in enumerate(boxes) for b in boxes[i + 1:]
+                if a[1][0] < b[1][2] and b[1][0] < a[1][2] and a[1][1] < b[1][3] and b[1][1] < a[1][3]]
+    report.item("macros", not outside and not overlaps,
+                f"{len(boxes)} macros inside the die, none overlapping"
+                + (f"; {outside[:1]} outside" if outside else "") + (f"; {overlaps[:1]} overlap" if overlaps else ""))
+
+    # pins by edge
+    placed = {name: (pin["x"], pin["y"]) for name, pin in pins.items() if pin["x"] is not None}
+
+    def edge_of(name):
+        x, y = placed[name]
+        for side, distance in (("west", x - die_x0), ("east", die_x1 - x), ("south", y - die_y0), ("north", die_y1 - y)):
+            if distance < 1.0:
+                return side
+        return "inside"
+
+    rules = [
+        ("cell stream pins", "west", r"^(cell_.*|clk_core|rst_core_n)$", None),
+        ("cluster stream pins", "east", r"^clus_.*$", None),
+        ("register port pins", "north", r"^(cfg_.*|clk_cfg|rst_cfg_n)$", first_column),
+        ("scan pins", "north", r"^scan_.*$", None),
+    ]
+    for label, side, pattern, west_of in rules:
+        names = [name for name in placed if re.match(pattern, re.sub(r"\[\d+\]$", "", name))]
+        wrong = [name for name in names if edge_of(name) != side or (west_of is not None and placed[name][0] > west_of)]
+        where = f"the {side} edge" + (f", west of {west_of:.3f} um" if west_of is not None else "")
+        report.item(label, names and not wrong,
+                    f"{len(names)} of {pattern} on {where}" + (f"; {len(wrong)} elsewhere, such as {wrong[0]}" if wrong else ""))
+    if "clk_core" in placed:
+        middle = (die_y0 + die_y1) / 2
+        report.item("clk_core height", abs(placed["clk_core"][1] - middle) <= spine,
+                    f"at y = {placed['clk_core'][1]:.3f} um against the middle {middle:.3f} um")
+    else:
+        report.item("clk_core height", False, "no clk_core pin")
+
+    # routing layers against the limits
+    check_routing_layers(report, pins, found, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=("tile", "top"), required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the outline frozen at RTL freeze, in um")
+    parser.add_argument("--settings", help="the tile's layout settings")
+    args = parser.parse_args()
+    if args.level == "tile" and not args.settings:
+        parser.error("--level tile needs --settings")
+
+    print(f"check_floorplan: {args.level}, reading {args.def_file} and {args.limits}"
+          + (f" and {args.settings}" if args.settings else ""))
+    macros = read_lef_macros(args.lef)
+    header, found = sections(args.def_file)
+    for section in ("PINS", "COMPONENTS", "NETS", "SPECIALNETS"):
+        if section not in found:
+            print(f"check_floorplan: FAIL, the DEF has no {section} section")
+            return 1
+    if "UNITS" not in header or "DIEAREA" not in header:
+        print("check_floorplan: FAIL, the DEF has no UNITS or DIEAREA")
+        return 1
+    dbu = float(header["UNITS"][0].split()[3])
+    die = [int(value) / dbu for value in re.findall(r"-?\d+", header["DIEAREA"][0])[:4]]
+    pins = read_pins(found, dbu)
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    report = Report()
+
+    check_die(report, die, args.die, limits)
+    unplaced_pins = [name for name, pin in pins.items() if pin["x"] is None]
+    report.item("pins placed", not unplaced_pins, f"{len(pins)} pins, {len(unplaced_pins)} unplaced")
+    if args.level == "tile":
+        check_tile(report, read_settings(args.settings), limits, macros, header, found, die, pins)
+    else:
+        check_top(report, limits, macros, header, found, die, pins)
 
     if report.failures:
         print(f"check_floorplan: FAIL, {report.failures} checks failed")

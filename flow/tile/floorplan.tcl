@@ -22,22 +22,29 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# The height is fixed so that the rows of tiles line up at the top, and the
-# width is the least whole number of width steps that holds the starting utilization.
+# The outline is frozen at RTL freeze. A new netlist moves the starting
+# utilization, never the die, which the top's rows of tiles are built on.
+set die_width 76.896
 set site_width 0.054
 set row_height 0.27
+if {abs($die_width / $width_step - round($die_width / $width_step)) > 1e-6} {
+  error "floorplan: die width $die_width um is not a whole number of $width_step um steps"
+}
+set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set rows [expr {int(round($core_height / $row_height))}]
-set core_target [expr {$cell_area / $utilization}]
-set die_width [expr {$width_step * ceil(($core_target / $core_height + 2 * $core_margin) / $width_step)}]
-set core_width [expr {$die_width - 2 * $core_margin}]
 set sites [expr {int(round($core_width / $site_width))}]
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {$start_utilization > $max_utilization} {
+  error [format "floorplan: cells fill %.1f%% of the frozen core, over the %.0f%% limit" \
+    [expr {100 * $start_utilization}] [expr {100 * $max_utilization}]]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $core_width $core_height $rows $sites $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
+  $cell_area $core_width $core_height $rows $sites $die_width $die_height [expr {100 * $start_utilization}]]
 
 # place well taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -42,16 +42,42 @@ set column_grid 0.432
 set site_width 0.054
 set row_height 0.27
 set channel 5.0
-set spine 5.0
+set least_spine 5.0
 set edge_x [expr {45 * $site_width}]
 set edge_y [expr {3 * $row_height}]
 set halo 2.0
-set east_region 15.0
+set least_east_region 15.0
 
-# Size the logic strip from the top's own cell area. About four fifths of
-# it lies west of the tiles (the merger is the rest), repair and buffers add
-# about 15%, and timing-driven placement packs the cells near the tiles, so
-# the strip starts half full over the core height.
+# The die and the logic strip are frozen at RTL freeze, so that a new netlist
+# moves no macro, pin or strap. The east region takes what is left of the
+# width east of the tiles.
+set die_width 686.016
+set die_height 216.270
+set strip 48.384
+set west_region [expr {2 * $sram_width + 2 * $halo + $strip}]
+set tile_pitch [expr {ceil(($tile_width + $channel) / $column_grid) * $column_grid}]
+set channel [expr {$tile_pitch - $tile_width}]
+set first_column [expr {ceil(($edge_x + $west_region + $channel) / $column_grid) * $column_grid}]
+set tiles_east [expr {$first_column + ($columns - 1) * $tile_pitch + $tile_width}]
+set east_region [expr {$die_width - $edge_x - $tiles_east - $channel}]
+if {$east_region < $least_east_region - 1e-6} {
+    error [format "floorplan: %d columns leave an east region of %.3f um in the frozen die" $columns $east_region]
+}
+set core_rows [expr {int(round(($die_height - 2 * $edge_y) / $row_height))}]
+if {abs($core_rows * $row_height + 2 * $edge_y - $die_height) > 1e-6} {
+    error "floorplan: die height $die_height um is not a whole number of rows and margins"
+}
+set spine [expr {$core_rows * $row_height - 2 * $tile_height}]
+if {$spine < $least_spine - 1e-6} {
+    error [format "floorplan: the frozen die leaves a spine of %.3f um between the rows" $spine]
+}
+set core_box [list $edge_x $edge_y [expr {$die_width - $edge_x}] [expr {$die_height - $edge_y}]]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), west region %.2f um, tile pitch %.3f um, channel %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $west_region $tile_pitch $channel]
+
+# Report how full the strip starts. About four fifths of the top's own cells
+# lie west of the tiles (the merger is the rest), and repair and buffers add
+# about 15%. The strip was sized to start half full over the core height.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -65,23 +91,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set west_share 0.8
 set growth 1.15
-set start_utilization 0.5
 set strip_height [expr {2 * $tile_height + $spine}]
-set least_strip 19.0
-set strip [expr {max($least_strip, ceil($west_share * $growth * $cell_area / ($start_utilization * $strip_height) / $column_grid) * $column_grid)}]
-puts [format "floorplan: %.0f um2 of the top's own cells, logic strip %.3f um" $cell_area $strip]
-set west_region [expr {2 * $sram_width + 2 * $halo + $strip}]
-set tile_pitch [expr {ceil(($tile_width + $channel) / $column_grid) * $column_grid}]
-set channel [expr {$tile_pitch - $tile_width}]
-set first_column [expr {ceil(($edge_x + $west_region + $channel) / $column_grid) * $column_grid}]
-set tiles_east [expr {$first_column + ($columns - 1) * $tile_pitch + $tile_width}]
-set die_width [expr {ceil(($tiles_east + $channel + $east_region + $edge_x) / $column_grid) * $column_grid}]
-set core_rows [expr {int(ceil((2 * $tile_height + $spine) / $row_height - 1e-6))}]
-set spine [expr {$core_rows * $row_height - 2 * $tile_height}]
-set die_height [expr {$core_rows * $row_height + 2 * $edge_y}]
-set core_box [list $edge_x $edge_y [expr {$die_width - $edge_x}] [expr {$die_height - $edge_y}]]
-puts [format "floorplan: die %.3f x %.3f um (%.2f:1), west region %.2f um, tile pitch %.3f um, channel %.3f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $west_region $tile_pitch $channel]
+puts [format "floorplan: %.0f um2 of the top's own cells, logic strip %.3f um, %.0f%% full at the start" \
+    $cell_area $strip [expr {100 * $west_share * $growth * $cell_area / ($strip * $strip_height)}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t

@@ -218,14 +218,18 @@ $(TOP_BUILD)/%.png: $(TOP_STAMPS)/image_%.sha
 early-top: $(TOP_BUILD)/3_place.def
 	signoff run signoff/egc_top.toml --early $(TOP_BUILD)/3_place.def
 
-# Floorplan rules of the top
-check-top: $(TOP_BUILD)/2_floorplan.def
-	$(PYTHON) $(TOP_FLOW)/check_floorplan.py $< $(TOP_TILE_LEF) $(TOP_SRAM_LEF)
+# Floorplan rules of the top, whose outline is frozen at RTL freeze
+TOP_DIE := 686.016 216.270
+TOP_CHECK = $(PYTHON) flow/common/check_floorplan.py --level top --limits signoff/egc_top.limits.toml \
+  --die $(TOP_DIE) --lef $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 
-# Threshold voltage mix of the placed cells
+check-top: $(TOP_BUILD)/2_floorplan.def
+	$(TOP_CHECK) --def $<
+
+# Threshold voltage mix of the top's own placed cells
 VT_TOP_DEF ?= $(TOP_BUILD)/3_place.def
 vt-top: $(VT_TOP_DEF)
-	$(PYTHON) $(TOP_FLOW)/vt_mix.py $(VT_TOP_DEF)
+	$(PYTHON) flow/common/vt_mix.py --macro egc_tile --macro fakeram_256x64 $(VT_TOP_DEF)
 
 # The whole sign-off of the routed top, which needs the tile's own run
 signoff-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
