@@ -8,18 +8,21 @@ Cells enter on the west edge and cluster words leave on the east edge, so
 data crosses the block in one direction, along the tile chains.
 The tile is closed once and placed 14 times.
 
-Two kinds of figures appear on this page.
-A figure marked measured comes from the flow runs of the committed scripts
-(commit 5c669ca) through placement, read from their logs, reports and
-placed DEF files.
-The placed tile is recorded in `Tile placement at the final outline`, and
-the placed top in `Top placement`.
-First-synthesis counts are those of `Clusterer specification`, section
-`Size`.
+Both levels are routed, extracted and signed off.
+The layouts described here are those of commit d756299, which ``make
+signoff`` rebuilt from a clean checkout, byte for byte the same as the
+working build, and signed off at both levels (run record make-signoff-1).
+A figure marked measured names the run or make target that produced it.
+Figures of the placed tile and top come from run records tile-place-2 and
+top-place-1, and first-synthesis counts from `Clusterer specification`,
+section `Size`.
 Every other figure is an estimate, with its arithmetic and its assumptions
 beside it.
-No clock tree, routing or extraction has run at either level, so all
-timing below is at placement, at SS, with ideal clocks and estimated wires.
+Timing is at SS for setup and FF for hold, with 5% derates, 30 ps of setup
+and 8 ps of hold uncertainty, on the extracted wires and the built clock
+trees.
+The outlines are frozen at 76.896 x 104.760 um for egc_tile and
+686.016 x 216.270 um for egc_top.
 
 Tile
 ----
@@ -62,11 +65,18 @@ its scan flop's area.
      - 31,718
      - 4,805.1
      - measured, placed tile
+   * - routed
+     - 33,985
+     - 5,057.4
+     - measured, sign-off (make-signoff-1)
 
 The mean cell is 0.157 um2, 7% above the first estimate, mostly because
 flops are 18% of the cells rather than 15%.
 Placement adds 2,573 cells net, among them 1,339 buffers at the chain and
 scan pins, and the rest from repair, ties and the scan_en tree.
+The routed tile was placed again after its grid changed (31,866 cells),
+and the clock tree and the repair behind it added 264 clock buffers and
+1,846 hold buffers in three rounds (run record tile-route-1).
 
 Tile outline
 ~~~~~~~~~~~~
@@ -81,7 +91,7 @@ the pins.
 
 The table applies the flow's rules for the tile and the top to the placed
 netlist's 4,583.1 um2.
-The 380-row line is measured on the placed top, and the other lines are
+The 380-row line is measured on the routed top, and the other lines are
 estimates.
 
 .. list-table::
@@ -119,7 +129,7 @@ nearest 3:1.
 The strip sized from the top's own cells is 48.384 um (see `Fit of the
 top's cells`), which makes the top 3.17:1.
 A tile of 390 rows would restore 3.00:1, at the cost of a new tile
-floorplan and placement.
+floorplan and layout.
 
 At 380 rows the core is 102.6 um high, and the cells at 60% need
 4,583.1 / 0.6 / 102.6 = 74.45 um of core width.
@@ -147,12 +157,16 @@ With the margins that is 76.61 um, which rounds up to 178 steps, 76.896 um.
    * - utilization after placement
      - 4,805.1 / 7,667.9, taps and end caps left out
      - 62.7%
+   * - utilization routed
+     - 5,057.4 um2 of cells and 33.3 um2 of 1,142 taps, over 7,667.9
+     - 66.4%
 
-The first synthesis's 4,680 um2 (estimate) would give 78.192 um at the same
-height.
+The routed figure is sign-off's, which counts the taps (run record
+make-signoff-1).
 The floorplan always takes the area of the netlist that it reads, so the
-width follows each new synthesis while the height stays fixed.
-Keep the height, so that the rows of the top still line up.
+width would follow a new synthesis.
+The outline is now frozen, and the height must stay fixed in any case, so
+that the rows of the top still line up.
 
 Chain pins
 ~~~~~~~~~~
@@ -193,25 +207,40 @@ The south edge carries the clock pin at its middle, scan_en 2 um east of
 it, and each chain's scan input and output near the middle of its half of
 the edge, all on M5.
 
-Placement results
-~~~~~~~~~~~~~~~~~
+Layout results
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 36 36
 
-   * - figure (measured, placed tile)
-     - value
+   * - figure (measured)
+     - placed tile (tile-place-2)
+     - routed tile (make-signoff-1)
    * - cells
      - 31,718, of them 5,310 scan flops and 27 clock gates
+     - 33,985
    * - setup at SS
-     - WNS +20.0 ps, TNS 0
+     - WNS +20.0 ps, TNS 0, ideal clock
+     - +11.2 ps, TNS 0
    * - hold
-     - +19.2 ps
+     - +19.2 ps at SS, ideal clock
+     - +12.4 ps at FF
    * - threshold voltages
      - SLVT 14.3%, LVT 36.3%, RVT 49.5%
+     - SLVT 9.1%, LVT 40.8%, RVT 50.1%
+   * - wire
+     -
+     - 180,730 um, 310,289 vias, no router violation
+   * - static drop
+     -
+     - 0.14% on VDD and 0.14% on VSS
    * - scan chains
      - two of 2,655 flops
+     - two of 2,655 flops
+
+The busiest layers of the routed tile are M3 (48,693 um) and M4
+(44,524 um), read from the same sign-off run.
 
 Top
 ---
@@ -259,8 +288,11 @@ The tile pitch is 82.080 um, the tile width plus 5 um rounded up to the
 Every channel of a row is then 5.184 um wide, and the south pins of every
 tile stay on track.
 The rows sit on whole M4 pitches, which leaves a spine of 5.112 um.
-You can widen a channel to at most 12 um if the spine, the scan wires or
-the chain wires need more room.
+The specification allows channels of at most 12 um, and the routed top
+keeps every channel at its floorplan width (``make check-top`` in run
+record make-signoff-1).
+The router finished with no overflow and no violation in these widths,
+so no channel had to be widened.
 
 Each SRAM set stacks one pair beside each row of tiles, with a 2 um gap
 inside the pair.
@@ -270,12 +302,12 @@ runs on to the west edge.
 Both sets have their pins (all on one edge of each SRAM, on M4) facing the
 logic strip, which is why set A is mirrored.
 A strip of 1.5 um beside the SRAM pins is kept free of global placement
-for the hold buffers of their inputs (see `Clocking`).
+for the hold buffers of their inputs (see `SRAM clock`).
 
 Block outline
 ~~~~~~~~~~~~~
 
-Every figure in the two tables is measured on the placed top.
+Every figure in the two tables is measured on the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +387,18 @@ The east region is a fixed 15 um.
      - 5,285.8
      -
 
-The merger takes 17% of the east region's 15.28 x 214.65 um of rows.
-Global placement started with the west region at 43.3% and the east region
+The table is from the placed top before its registers became scan flops.
+The merger took 17% of the east region's 15.28 x 214.65 um of rows, and
+global placement started with the west region at 43.3% and the east region
 at 17.4% of their free area.
 
-The table is from the placed top before its registers became scan flops.
-The routed top holds 44,647 cells of its own in 6,898 um2 (runs/top-route-2),
-with the scan flops, 525 clock buffers, about 3,100 hold buffers and the repair
-buffers added to the placed cells.
-
-Altogether the cells and SRAMs cover 14 x 4,805.1 + 6,898 + 8 x 16.72 x
-42 = 79,787 um2 of the 148,365 um2 outline, or 54% (the tile at its
-placed area).
+The routed top holds 44,647 cells of its own in 6,898.3 um2, with the scan
+flops, the clock buffers, about 3,100 hold buffers and the repair buffers
+added to the placed cells (run records top-route-2 and make-signoff-1).
+The tiles and SRAMs cover 118,396.7 um2, so the core of 146,210.1 um2 is
+85.8% full as sign-off counts it, macros included.
+The top's own cells grew to 23% above the 5,596 um2 that sized the strip,
+and the layout still routed without overflow.
 
 Routing layers
 --------------
@@ -383,8 +415,8 @@ Routing layers
      - M2 to M6, blocked M1 to M6 over the whole outline
      - chain pins on M4 (west and east), clock and scan pins on M5
        (south)
-     - M1 rails with M2 rails over them, M5 straps every 2.7 um, M6 straps every 5.4 um,
-       supply pins on M6
+     - M1 rails with M2 rails over them, M5 straps every 2.7 um, M6
+       straps every 5.4 um, supply pins on M6
    * - SRAM
      - M1 to M4, blocked over the whole outline
      - M4, along one edge
@@ -394,22 +426,175 @@ Routing layers
      - cell stream and rst_core_n on M6 and clk_core on M4 (west),
        clusters on M6 (east), register port on M5 and M7 and scan on M7
        (north)
-     - M8 and M9 straps 2 um wide, one of each rail every 6.4 um, with
-       the supply pins on M9, M7 straps every 5.4 um down to
-       the tiles' M6 pins, M5 straps over the SRAMs, and M1 and M2 rails
-       with M5 and M6 straps every 10.8 um in the west and east regions
+     - see `Power grid`
 
 The register port enters on the north edge above the logic strip.
 The scan pins are on the north edge too, each above the column of tiles
 that it serves.
-The floorplan leaves the scan wires to reach the tiles' south edges over
-row 1 on M7 and through the channels, and the chain buses from the logic
-strip to column 0 to cross SRAM set B on M5 and M6 and drop to M4 in the
-channel west of column 0.
-The routed top has no overflow and no violation left in the router
-(runs/top-route-2), but its wires were not inspected net by net.
+The scan wires reach the tiles' south edges over row 1 on M7 and through
+the channels, and the chain buses from the logic strip to column 0 cross
+SRAM set B on M5 and M6 and drop to M4 in the channel west of column 0.
 Along most of the west edge set A blocks M1 to M4, so the cell stream pins
 are placed on M6.
+
+The routed top has 399,688 um of wire and 437,230 vias, most of it on M4
+(108,342 um) and M3 (90,454 um), with no overflow in global routing and no
+violation left in the router (run records top-route-2 and
+make-signoff-1).
+Its wires were not inspected net by net.
+
+Clocking
+--------
+
+clk_core enters on the west edge at mid-height, between the SRAM pairs, and
+runs east as a spine along the channel between the rows.
+Each tile's clock pin is at the middle of its south edge, facing the spine,
+and the tile has its own tree behind it.
+The top balances the spine's taps to the tile pins, taking each tile's
+insertion delay from its timing view.
+The logic strip, both SRAM sets and the merger take their clock from the
+spine's ends.
+clk_cfg enters on the north edge beside the register port, and clocks
+only the request side of the port and its synchronizers, which sit in the
+logic strip.
+
+Both levels build their trees of RVT buffers with the tree builder's skew
+bound at 30 ps.
+The tile uses BUFx12 alone, five to six levels deep.
+The top uses BUFx4 to BUFx24, with 519 buffers on clk_core and 6 on
+clk_cfg (run record top-route-2).
+
+Clock trees as routed
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from ``make clock-report``, which times each level's
+routed database with its SPEF, one corner a session, on the layouts of
+commit d756299 (reports ``build/egc_tile/reports/clock_ss.txt`` and
+``clock_ff.txt``, and the same in ``build/egc_top/reports``).
+A register's arrival is the rising clock edge at its clock pin, midway
+between the early and the late arrival, from the clock port.
+Skew is the latest register's arrival less the earliest's.
+Clock gates, SRAMs and tiles are not counted as registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 14 30 18
+
+   * - level
+     - clock
+     - corner
+     - registers
+     - insertion min / mean / max (ps)
+     - skew (ps)
+   * - egc_tile
+     - clk_core
+     - SS
+     - 5,310
+     - 231.8 / 238.8 / 248.7
+     - 16.9
+   * - egc_tile
+     - clk_core
+     - FF
+     - 5,310
+     - 118.4 / 125.9 / 134.1
+     - 15.7
+   * - egc_top
+     - clk_core
+     - SS
+     - 9,045
+     - 572.2 / 600.2 / 643.6
+     - 71.4
+   * - egc_top
+     - clk_core
+     - FF
+     - 9,045
+     - 333.3 / 348.3 / 366.4
+     - 33.2
+   * - egc_top
+     - clk_cfg
+     - SS
+     - 89
+     - 83.5 / 84.2 / 84.8
+     - 1.2
+   * - egc_top
+     - clk_cfg
+     - FF
+     - 89
+     - 45.9 / 46.7 / 47.5
+     - 1.5
+
+The tree builder held the tile within its 30 ps bound.
+At the top the spread of clk_core is 71.4 ps at SS, from the merger's
+registers (earliest) to the register file's (latest).
+The sign-off limit that matters here is the port skew, the spread of the
+registers on port paths about their mean.
+Sign-off measured it at 27.8 ps at SS for the top and 8.4 ps for the tile,
+against 44.6 ps (5% of the period), with clock slew at TT of 31.7 and
+26.6 ps against 60 ps (run record make-signoff-1).
+The mean from which sign-off's port skew check counts is 605.7 and
+354.4 ps for the top and 236.5 and 125.0 ps for the tile, at SS and FF,
+within about 6 ps of the report's.
+
+The tiles' clock pins are clocked well before the top's registers, so that
+each tile's own tree brings its registers back to the top's mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 28 32
+
+   * - clock pins (clk_core)
+     - corner
+     - arrival (ps)
+     - against the registers' mean (ps)
+   * - 14 tiles
+     - SS
+     - 351.3 to 365.1
+     - -248.9 to -235.0
+   * - 14 tiles
+     - FF
+     - 206.5 to 220.8
+     - -141.9 to -127.6
+   * - 8 SRAMs
+     - SS
+     - 517.4 to 541.3
+     - -82.8 to -58.9
+   * - 8 SRAMs
+     - FF
+     - 300.5 to 313.6
+     - -47.8 to -34.8
+
+Adding the tile's own mean insertion of 238.8 ps at SS puts the tiles'
+registers at about 590 to 604 ps, against the top's mean of 600.2 ps.
+Flat timing of the top with every tile's netlist and SPEF measured the
+tiles' registers at 573.4 to 604.2 ps at SS (mean 585.1 ps) and 320.7 to
+350.8 ps at FF (mean 334.4 ps), 15.1 and 14.0 ps before the top's mean
+(``make flat-timing``, run record top-route-2).
+Because neighbouring tiles are identical, the spread between them comes
+only from the spine, 13.8 ps at SS across all 14 tile pins.
+
+SRAM clock
+~~~~~~~~~~
+
+The SRAMs are clocked early on purpose, about 60 ps before the registers
+that surround them.
+Their inputs need 50 ps of hold, which the offset mostly covers.
+The read path (218 ps from clock to rd_out) gains the same time, and the
+short path from the receiver's registers into the SRAMs can spare the
+setup that it loses.
+The SRAM pins are taken off clk_core before the tree is built, and each
+stacked pair is then hung on a tap of the tree within 70 um through a
+BUFx12 beside its pins.
+Of the six taps whose arrival fits best, the flow keeps the one that lands
+nearest 60 ps ahead of the mean.
+
+In the routed top the SRAMs are clocked 58.9 to 82.8 ps ahead at SS and
+34.8 to 47.8 ps ahead at FF.
+The lead shrinks at FF with the tree's buffer delay, while the kit gives
+the SRAM a single timing view, whose 50 ps of hold stays the same at FF.
+Hold at the SRAM inputs is therefore met at FF with delay buffers beside
+the SRAM pins, in the strips kept free for them.
+In the first routed top one of the 592 inputs needed one (run record
+top-route-1).
 
 Power
 -----
@@ -497,6 +682,38 @@ The SRAMs reach 2.5 mW / 702 um2 = 3.6 W/mm2 locally.
 At 0.7 V the block draws about 276 mA, 16.1 mA of it in each tile
 (estimate).
 
+Sign-off's power check, at TT on the workload's activity, measured 11.2 mW
+for the routed tile and 216.1 mW for the block, with each tile counted at
+its own figure (run record make-signoff-1).
+The kit's SRAM model carries only what its Liberty states, so the SRAMs'
+share of that figure, and of the drop below, is an estimate.
+Leakage at TT, measured on the routed layouts by ``make leakage-tile
+leakage-top`` in the same run, is 38.6 uW a tile and 1,070 uW for the top's
+own cells and SRAMs (1,030 uW of it in the SRAMs), 1.61 mW for the block.
+The estimate above left the SRAMs' leakage out.
+
+Power grid
+~~~~~~~~~~
+
+The tile's grid has M1 rails every 0.54 um with M2 rails over them, M5
+straps (0.12 um) every 2.7 um and M6 straps (0.288 um) every 5.4 um.
+Its supply pins are the M6 straps.
+The M2 rails were added after the first sign-off of the routed tile,
+because the bare V1 cuts of the grid broke the deck's via corner spacing
+(V1.S.3, run record tile-route-1).
+
+The top's grid runs from the M1 and M2 rails in the west and east regions,
+through M5 and M6 straps every 5.4 um, to M7 straps (0.544 um) every
+5.4 um that cross the tiles and land on their M6 pins.
+Above these lies a mesh of M8 and M9 straps 2 um wide, the kit's widest,
+with one strap of each rail every 6.4 um and VDD and VSS 3.2 um apart.
+M9 runs north to south and carries the supply pins.
+The SRAMs get M5 straps every 2.7 um across their M4 stripes.
+Each rail is fed from 52 bump pads of 16 um on a 50 um pitch, with VSS half
+a pitch off VDD in both directions.
+The sign-off sources lie every 2 um along the M9 straps under each pad,
+1,008 points for VDD and 1,044 for VSS.
+
 Static drop
 ~~~~~~~~~~~
 
@@ -506,18 +723,33 @@ The drops add through the hierarchy.
 A cell in a tile sees the top's drop at the tile's M6 supply pins plus the
 drop in the tile's own grid.
 Sign-off checks each level on its own, the tile fed at its M6 pins and the
-top fed at its sources.
+top fed at its bump sources.
 The two limits must therefore add up to 2%.
 The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
-The M2 rails were added over the M1 rails after the first sign-off run of
-the routed tile, because the bare V1 cuts of the grid broke the deck's
-via corner spacing (V1.S.3); sign-off then measured a tile drop of 0.14%.
 
-The tile's grid is short and local.
-It has M1 rails every 0.54 um with M2 rails over them, M5 straps (0.12 um)
-every 2.7 um and M6
-straps (0.288 um) every 5.4 um, and the top's M7 straps feed the M6
-straps every 10.8 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - level
+     - VDD
+     - VSS
+     - limit and worst point (measured)
+   * - egc_tile
+     - 0.14% (0.99 mV)
+     - 0.14% (1.0 mV)
+     - 0.4%, at a clock buffer (VDD) and near the north edge (VSS)
+   * - egc_top
+     - 0.83% (5.8 mV)
+     - 1.50% (10.5 mV)
+     - 1.6%, beside the SRAMs in the west region
+
+These are the sign-off figures of run record make-signoff-1, on the present
+layouts, with each tile drawing its own measured power.
+The top's VSS drop leaves 0.1 points of its share.
+
+The tile's grid is short and local, and an estimate shows it well inside
+its share.
 A strap that is loaded evenly and fed at both ends drops i r L^2 / 8, with
 i the current a micrometre, r the resistance a micrometre and L the span.
 The resistances are those of the kit's extraction rules, and the load is a
@@ -537,29 +769,25 @@ tile's 16.1 mA spread evenly over its 8,056 um2.
      - 3.8 ohm/um, 5.4 um span
      - 0.075
    * - M6 straps to the top's M7
-     - 1.3 ohm/um, 10.8 um span
-     - 0.208
+     - 1.3 ohm/um, 5.4 um span
+     - 0.051
    * - total
-     - 0.05% of the supply
-     - 0.314
+     - 0.02% of the supply
+     - 0.157
 
-Hot spots at three times the mean density would bring this to about 0.13%,
-well inside the tile's 0.4%.
+The estimate leaves out the via stacks and any density above the mean,
+and the measured 0.14% is about six times it.
 
-The top's mesh carries the whole block's 276 mA from bump pads placed
-every 50 um for each rail, about 59 pads a rail with 4.7 mA each.
-Each pad is taken to sit on the crossing of its rail's M8 and M9 straps,
-which run every 50 um.
-Current from the tiles' M6 pins rises into the M7 straps, runs along them
-to the nearest M8 strap, and along that to the pad.
-The worst point lies midway between two M8 straps and midway between two
-pads, with the load spread evenly at 1.87 uA/um2.
+The top's mesh was first built with M8 and M9 straps 1.6 um wide every
+50 um a rail.
+The estimate for that mesh put the worst point midway between two M8
+straps and two pads, with the load spread evenly at 1.87 uA/um2.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 46 20
 
-   * - top path (estimate)
+   * - first top mesh (estimate)
      - derivation
      - drop (mV)
    * - M7 straps to M8
@@ -572,28 +800,14 @@ pads, with the load spread evenly at 1.87 uA/um2.
      - 1.55% of the supply
      - 10.8
 
-As a cross-check, the grid as built acts as a sheet of about 10.6 ohm a
-square (0.34 ohm a square of M8, 1.6 um wide every 50 um).
-Each pad then feeds a 50 x 50 um patch, taken as a disc of radius
-R = 28.2 um, from a source of radius a = 4 um along the M9 strap segment
-under the pad, and the drop at the patch's edge is
-J Rs (R^2 ln(R/a) - (R^2 - a^2) / 2) / 2 = 11.5 mV (1.64%).
-The via stacks, the lower grid in the west and east regions and the SRAMs'
-higher density come on top of either figure.
-The grid as built therefore uses the top's whole share before these are
-counted, and the top is expected to exceed 1.6%.
-The first estimate had assumed M8 and M9 straps 1 um wide every 10 um, a
-sheet of 3.6 ohm a square, which gave about 1.2%.
-The first whole sign-off of the routed top confirmed this and measured
-7.9% on VDD and 4.3% on VSS, with about 8 mA running along thin M8 straps
-to the SRAMs at the west edge.
-The mesh was then made 2 um wide on M8 and M9 (the kit's widest) with a
-strap of each rail every 6.4 um, and the M5 to M7 straps every 5.4 um.
-Sign-off then measured 0.83% on VDD and 1.37% on VSS for the top, with
-each tile drawing its own run's 11.2 mW, and 0.14% for the tile alone
-(see the runs table, records top-route-1 and tile-route-1).
-On the scan-stitched top, whose die is 6 um wider, VSS reads 1.50%
-against the 1.6% share (record top-route-2), so little margin is left.
+That left no room for the via stacks, the lower grid in the west and east
+regions and the SRAMs' higher density, and the first sign-off of the
+routed top measured 7.9% on VDD and 4.3% on VSS, with about 8 mA running
+along thin M8 straps to the SRAMs at the west edge (run record
+top-route-1).
+The mesh was then made 2 um wide on M8 and M9 with a strap of each rail
+every 6.4 um, and the M5 to M7 straps every 5.4 um, which gave the figures
+in the table above.
 
 Port budgets
 ------------
@@ -659,8 +873,11 @@ Because the hop takes two cycles in every tile, data, the seed tags and
 the core reset stay in step along the row, and the latency of
 `Clusterer specification`, section `Schedule and latency`, counts each hop
 as two.
-The placed tile meets timing with these budgets, at WNS +20.0 ps at SS
-(measured).
+The routed tile meets these budgets with +11.2 ps of setup at SS and
++12.4 ps of hold at FF in sign-off (run record make-signoff-1).
+Timed flat inside the top, with every tile's netlist and SPEF, its worst
+setup path is +5.8 ps, inside the fit's determinant and away from the
+ports (``make flat-timing``, run record top-route-2).
 
 Threshold voltages
 ------------------
@@ -692,56 +909,33 @@ to leave room for the repairs after the clock tree.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - level, after placement (measured)
+   * - level (measured)
      - SLVT
      - LVT
      - RVT
-   * - tile
+   * - tile, placed (tile-place-2)
      - 14.3%
      - 36.3%
      - 49.5%
-   * - top's own cells
+   * - tile, routed (make-signoff-1)
+     - 9.1%
+     - 40.8%
+     - 50.1%
+   * - top's own cells, placed (top-place-1)
      - 7.4%
      - 16.7%
      - 75.9%
+   * - top's own cells, routed (make-signoff-1)
+     - 7.5%
+     - 15.0%
+     - 77.5%
 
+Both routed levels already exceed 35% RVT.
+The Vt-recovery ECO (``make eco-tile`` and ``make eco-top``) has not run on
+these layouts, so the leakage in `Estimate` is from before it.
 Because an SLVT cell leaks about 100 times as much as an RVT cell at TT,
 every 1% of the block's cells moved from SLVT to RVT saves about 33 uW
 (estimate).
-
-Clocking
---------
-
-clk_core enters on the west edge at mid-height, between the SRAM pairs, and
-runs east as a spine along the channel between the rows.
-Each tile's clock pin is at the middle of its south edge, facing the spine,
-and the tile has its own tree behind it.
-The top balances the spine's taps to the tile pins, taking each tile's
-insertion delay from its timing view.
-Because neighbouring tiles are identical, the skew between them comes only
-from the spine between their taps, 82 um apart.
-The logic strip, both SRAM sets and the merger take their clock from the
-spine's ends.
-No clock tree has been built yet at either level.
-
-The SRAMs are to be clocked about 60 ps earlier than the flops that
-surround them.
-Their inputs need 50 ps of hold, which the offset mostly covers.
-The read path (218 ps from clock to rd_out) gains the same 60 ps, and the
-short path from the receiver's registers into the SRAMs can spare the 60 ps
-of setup that it loses.
-The kit gives the SRAM a single timing view, whose 50 ps of hold stays the
-same at FF, while the tree's offset shrinks with its buffers' delay.
-Hold at the SRAM inputs is therefore measured at FF and mended with delay
-buffers beside the SRAM pins, in the strips kept free for them.
-
-With ideal clocks the placed top meets setup at SS with +61.9 ps and TNS 0,
-and its worst hold is -19.8 ps on the cfg_wdata and cell_data inputs,
-before any hold repair (measured).
-
-clk_cfg enters on the north edge beside the register port.
-It clocks only the request side of the port and its synchronizers, which
-sit in the logic strip.
 
 Scan
 ----
