@@ -273,6 +273,7 @@ at most 8 from cfg_req falling to cfg_ack falling, with clk_core running.
 A write takes effect in the clk_core domain before cfg_ack rises.
 A request raised while cfg_ack is still high is not taken until cfg_ack has
 fallen and cfg_req has been seen low.
+No request is taken while rst_cfg_n holds the port in reset (see Resets).
 
 Registers
 ---------
@@ -414,6 +415,8 @@ Resets
 
 Both resets act through a two-stage synchronizer in their own domain and are
 then synchronous.
+The core side of the register port also watches rst_cfg_n through a
+two-stage synchronizer in clk_core.
 Let edge 0 be the first rising edge of a clock at which its reset input is
 sampled high.
 
@@ -433,25 +436,40 @@ sampled high.
        the first word of a new event.
        Beats at edges 0 and 1 are ignored; a beat at edge 2 or later is
        taken.
-       A register request seen high during the reset is served once after
-       it; the acknowledge and the held read data are cleared by the reset
-       only while the synchronized request is low, so a transfer that was
+       The register port's clk_cfg side is not reset. A request that the
+       core side has not served when the reset starts, or that is raised
+       during the reset, is served once after it, and the handshake's
+       limits then count from the end of the reset.
+       The acknowledge and the held read data are cleared by the reset only
+       while the synchronized request is low, so a transfer that was
        acknowledged before the reset completes normally.
        A write acknowledged before the reset does not survive it.
    * - rst_cfg_n
-     - Drops cfg_ack and clears the register port's clk_cfg side. A request
-       that the core side had not yet seen is not made. One that it had seen
-       is made exactly once, and its acknowledge is not returned.
-       The core side then drops its acknowledge once the request is seen
-       low. cfg_req is taken from edge 2 on, once cfg_ack is low.
+     - Drops cfg_ack and clears the register port's clk_cfg side.
+       The core side sees rst_cfg_n low about 3 clk_core cycles after it
+       falls, the length of its synchronizer. A request that is open when
+       rst_cfg_n falls is made once if the core side serves it before then,
+       and not at all otherwise. Its acknowledge is not returned.
+       The core side drops its acknowledge once the request is seen low.
+       It takes no request until it has seen rst_cfg_n high and then the
+       request low, 3 to 4 clk_core cycles after rst_cfg_n rises, which is
+       long before a new request can reach it. cfg_req is taken from edge 2
+       on, once cfg_ack is low.
+       Nothing else in the clk_core domain changes, and the registers keep
+       their values.
 
 A transfer is never made twice.
 Where a request meets a reset of either side, it is made once or not at
 all, and a read of the register afterwards tells which.
-At power-up, and after scan, hold rst_core_n low until rst_cfg_n has been
-low for at least 4 clk_cfg cycles and for 3 clk_core cycles after that, so
-that a request flop that powered up high is cleared before the core side
-can serve it.
+
+At power-up, and after scan, you must assert both resets with both clocks
+running. You can release them in either order.
+The register port takes no request while rst_cfg_n is low, so a request
+flop that comes up high is cleared before the core side can serve it, even
+when rst_core_n is released first.
+A rst_cfg_n pulse shorter than 4 clk_cfg cycles can be seen by the core
+side alone, and a request that is open at that time then waits for the next
+rst_cfg_n. Keep to the minimum width given in Ports.
 
 Requests that meet
 ------------------

@@ -606,6 +606,25 @@ acknowledge is seen, so the core side samples them as qualified data.
 The read data is held in clk_core until the request falls, and sampled by
 clk_cfg when the synchronized acknowledge rises.
 
+The core side takes a request only once it is armed.
+Another egc_sync brings the rst_cfg_n pin itself into clk_core, and the
+armed flop is cleared while that synchronized level is low and set once it
+is high and the synchronized request is low.
+The pin is used rather than the clk_cfg side's own reset synchronizer,
+whose flops hold random values until clk_cfg has run two edges.
+From the third clk_core edge after power-up the core side is therefore
+disarmed for as long as rst_cfg_n is held, so a request flop that comes up
+high, at power-up or after scan, is cleared before it can be served,
+whichever reset is released first.
+
+The core reset does not clear armed.
+A request raised during a core reset stays high through it, and a core side
+disarmed by that reset would wait for the request to fall, which never
+happens without an acknowledge.
+The request is instead served once after the core reset ends.
+The core reset still clears the acknowledge and the held read data only
+while the synchronized request is low.
+
 Verification
 ------------
 

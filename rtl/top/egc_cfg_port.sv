@@ -35,7 +35,9 @@ module egc_cfg_port (
   logic        raise;
 
   // clk_core side
+  logic        cfg_released;
   logic        request_seen;
+  logic        armed;
   logic        ack_q;
   logic [31:0] rdata_q;
 
@@ -110,7 +112,26 @@ module egc_cfg_port (
     .q   (request_seen)
   );
 
-  assign access = request_seen & !ack_q & !rst_core;
+  // Watch the rst_cfg_n pin itself, not the clk_cfg side's reset flops,
+  // which hold random values until clk_cfg has run.
+  egc_sync u_cfg_reset_sync (
+    .clk (clk_core),
+    .d   (rst_cfg_n),
+    .q   (cfg_released)
+  );
+
+  // Arm once the clk_cfg side is out of reset and its request has been seen
+  // low since then, because the request flop can come up high at power-up
+  // or after scan. The core reset leaves armed alone, so that a request
+  // raised during a core reset is still served once after it.
+  always_ff @(posedge clk_core) begin
+    if (!cfg_released)
+      armed <= 1'b0;
+    else if (!request_seen)
+      armed <= 1'b1;
+  end
+
+  assign access = request_seen & armed & !ack_q & !rst_core;
   assign access_write = we_q;
   assign access_addr = addr_q;
   assign access_wdata = wdata_q;
