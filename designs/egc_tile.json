@@ -63,6 +63,7 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",
+      "+test=reset_order",
       "+test=random"
     ],
     "timescale": "1ns/1ps"

@@ -730,5 +730,10 @@ runs together.
    * - reset_cfg
      - rst_cfg_n alone in mid-transfer and in mid-traffic, then an access
        in the first cycle that the reset allows
+   * - reset_order
+     - a write raised during a core reset and met by rst_cfg_n, with
+       rst_core_n released first, and one raised as rst_cfg_n falls, are
+       never made; a write raised while the core alone is in reset is made
+       once
    * - random
      - events of random size, layers and seeds, with random idle gaps

@@ -23,6 +23,12 @@ WRITE_LANDS = 200
 CFG_CYCLE_MIN = 11
 TOKEN_DELAY = 16
 
+# clk_cfg cycles of the bench's reset order records: the request is held
+# this long before a reset changes, and rst_cfg_n stays low this long
+# after rst_core_n is released
+REQUEST_HOLD = 3
+CFG_RESET_HOLD = 4
+
 # register map
 STATUS = 0x00
 SEED_THRESH = 0x01
@@ -529,6 +535,12 @@ class Model:
                 self.core_reset(record[2])
             else:
                 self.cfg_reset(record[2])
+        elif kind == "XO":
+            self.reset_order(*record[1:])
+        elif kind == "XR":
+            self.request_in_core_reset(*record[1:])
+        elif kind == "XC":
+            self.request_in_cfg_reset(*record[1:])
         else:
             raise ModelError("unknown record %r" % (record,))
 
@@ -859,6 +871,31 @@ class Model:
         else:
             self.long_gap("X cfg", 0, low)
 
+    def check_quiet_port(self, kind):
+        if self.open_event is not None:
+            self.problem("%s while an event is open" % kind)
+        if self.pending_write is not None:
+            self.problem("%s while a WB may be open" % kind)
+
+    def reset_order(self, addr, data, cycles):
+        # A write raised during a core reset, then rst_cfg_n asserted and
+        # rst_core_n released first: the write is never made.
+        self.check_quiet_port("XO")
+        self.core_reset(REQUEST_HOLD * CFG_CYCLE_MIN + cycles)
+        self.cfg_reset(CFG_RESET_HOLD)
+
+    def request_in_cfg_reset(self, addr, data):
+        # A write raised as rst_cfg_n falls and dropped before it rises is
+        # never made.
+        self.check_quiet_port("XC")
+        self.cfg_reset(CFG_RESET_HOLD)
+
+    def request_in_core_reset(self, addr, data):
+        # A write raised while only the core is in reset is made once after it.
+        self.check_quiet_port("XR")
+        self.core_reset(REQUEST_HOLD * CFG_CYCLE_MIN)
+        self.port_write(addr, data, blocking=True)
+
 
 # case files
 
@@ -878,10 +915,10 @@ def parse_stim(text):
                                 int(fields[3], 16), int(fields[4], 16)))
             elif kind in ("I", "D") and len(fields) == 2:
                 records.append((kind, int(fields[1], 16)))
-            elif kind in ("W", "R", "WB") and len(fields) == 3:
+            elif kind in ("W", "R", "WB", "XR", "XC") and len(fields) == 3:
                 records.append((kind, int(fields[1], 16), int(fields[2], 16)))
-            elif kind == "RA" and len(fields) == 4:
-                records.append(("RA",) + tuple(int(f, 16) for f in fields[1:]))
+            elif kind in ("RA", "XO") and len(fields) == 4:
+                records.append((kind,) + tuple(int(f, 16) for f in fields[1:]))
             elif kind == "X" and len(fields) == 3 and fields[1] in ("core", "cfg"):
                 records.append(("X", fields[1], int(fields[2], 16)))
             else:
@@ -899,10 +936,12 @@ def format_record(record):
         return "B %x %x %x %032x" % record[1:]
     if kind in ("I", "D"):
         return "%s %x" % record
-    if kind in ("W", "R", "WB"):
+    if kind in ("W", "R", "WB", "XR", "XC"):
         return "%s %02x %08x" % record
     if kind == "RA":
         return "RA %02x %08x %08x" % record[1:]
+    if kind == "XO":
+        return "XO %02x %08x %x" % record[1:]
     if kind == "X":
         return "X %s %x" % record[1:]
     raise ModelError("unknown record %r" % (record,))

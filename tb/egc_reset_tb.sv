@@ -8,6 +8,8 @@ module egc_reset_tb;
 
   localparam int CFG_RESET_CYCLES = 4;
   localparam int CORE_AFTER_CFG = 3;
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CFG_GIVE_UP = 64;
   localparam int QUIET_CYCLES = 1500;
   localparam int EVENT_CYCLES = 1500;
   localparam int BEAT_GAP = 15;
@@ -80,6 +82,9 @@ module egc_reset_tb;
   int    words = 0;
   int    lasts = 0;
   int    first_known = -1;
+  bit    core_first = 1'b0;
+  int    registers_read = 0;
+  int    registers_wrong = 0;
 
   task automatic unknown(input string what, input string value);
     unknowns++;
@@ -171,6 +176,76 @@ module egc_reset_tb;
     end
   end
 
+  // reset values of the mapped registers
+  function automatic logic [31:0] register_default(input logic [7:0] addr);
+    case (addr[7:5])
+      3'd0: case (addr)
+              8'h01: return 32'd160;
+              8'h02: return 32'd16;
+              8'h03: return 32'd8;
+              8'h04: return 32'd4;
+              8'h05: return 32'd164;
+              default: return 32'd0;
+            endcase
+      3'd1: return 32'd3200 + 32'd40 * addr[4:0];
+      3'd2: return 32'd80;
+      3'd3: return 32'd30;
+      default: return 32'd256;
+    endcase
+  endfunction
+
+  // one four-phase read on the register port
+  task automatic read_register(input logic [7:0] addr, output logic [31:0] value, output bit done);
+    int waited;
+    value = 'x;
+    done = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < CFG_GIVE_UP);
+    cfg_we = 1'b0;
+    cfg_addr = addr;
+    cfg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < CFG_GIVE_UP);
+    if (cfg_ack !== 1'b1)
+      return;
+    value = cfg_rdata;
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    cfg_addr = 8'h00;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < CFG_GIVE_UP);
+    done = cfg_ack === 1'b0;
+  endtask
+
+  // read every mapped register and compare it with its reset value
+  task automatic check_registers();
+    logic [31:0] value;
+    bit done;
+    for (int addr = 0; addr < 256; addr++) begin
+      if (!(addr <= 5 || addr >= 8'h20 && addr < 8'hc0))
+        continue;
+      read_register(8'(addr), value, done);
+      registers_read++;
+      if (!done || value !== register_default(8'(addr))) begin
+        registers_wrong++;
+        if (registers_wrong <= MAX_REPORTS)
+          $error("[%s] register 0x%h reads %h (%s), its reset value is %h", phase, 8'(addr), value,
+                 done ? "handshake complete" : "handshake hung", register_default(8'(addr)));
+      end
+    end
+    $display("checked %0d registers through the port: %0d differ from their reset values",
+             registers_read, registers_wrong);
+  endtask
+
   task automatic idle(input int count);
     repeat (count) begin
       @(negedge clk_core);
@@ -183,10 +258,34 @@ module egc_reset_tb;
     end
   endtask
 
+  // release rst_core_n at clk_core edge 4, and rst_cfg_n after four clk_cfg
+  // edges, while the request flop can still hold its start value
+  task automatic release_core_first();
+    realtime core_release, cfg_release;
+    $display("reset: both resets low from time 0, rst_core_n to be released first");
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_release = $realtime;
+      end
+      begin
+        repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+        cfg_release = $realtime;
+      end
+    join
+    $display("reset: rst_core_n released at %0t, rst_cfg_n at %0t, clus_valid and clus_last known from clk_core edge %0d",
+             core_release, cfg_release, first_known);
+  endtask
+
   initial begin
     realtime cfg_release;
 
     $timeformat(-9, 3, " ns", 0);
+    core_first = $test$plusargs("core_first");
 
     // Turn the design's own assertions off until the reset is released, because
     // from a random start state they fire on registers that the reset has not
@@ -194,19 +293,27 @@ module egc_reset_tb;
     $assertoff(0, dut);
 
     // Hold rst_core_n low from the start until rst_cfg_n has been low for four
-    // clk_cfg cycles and three clk_core cycles more.
-    $display("reset: both resets low from time 0");
-    repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
-    @(negedge clk_cfg);
-    rst_cfg_n = 1'b1;
-    cfg_release = $realtime;
-    repeat (CORE_AFTER_CFG) @(posedge clk_core);
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-    $display("reset: rst_cfg_n released at %0t, rst_core_n at %0t, clus_valid and clus_last known from clk_core edge %0d",
-             cfg_release, $realtime, first_known);
+    // clk_cfg cycles and three clk_core cycles more, or release it first.
+    if (core_first) begin
+      release_core_first();
+    end else begin
+      $display("reset: both resets low from time 0");
+      repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b1;
+      cfg_release = $realtime;
+      repeat (CORE_AFTER_CFG) @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      $display("reset: rst_cfg_n released at %0t, rst_core_n at %0t, clus_valid and clus_last known from clk_core edge %0d",
+               cfg_release, $realtime, first_known);
+    end
     checking = 1'b1;
     $asserton(0, dut);
+
+    // every register at its reset value
+    phase = "registers";
+    check_registers();
 
     // quiet after reset, no event ever written
     phase = "quiet";
@@ -230,7 +337,7 @@ module egc_reset_tb;
     $display("checked %0d clk_core cycles: %0d unknown samples, %0d words, %0d with clus_last", cycle, unknowns, words, lasts);
     if (words == 0 || lasts != 1)
       $error("the event should return at least one word and exactly one clus_last");
-    if (unknowns == 0 && words > 0 && lasts == 1)
+    if (unknowns == 0 && words > 0 && lasts == 1 && registers_wrong == 0)
       $display("FOURSTATE PASS");
     else
       $display("FOURSTATE FAIL");

@@ -12,6 +12,10 @@ module egc_tb;
   localparam int CFG_GIVE_UP = 64;
   localparam int MAX_ERRORS = 10;
 
+  // clk_cfg cycles of the reset order records, as in the model
+  localparam int REQUEST_HOLD = 3;
+  localparam int CFG_RESET_HOLD = 4;
+
   // defined fields: sequence and flags 115:112 of a malformed word, and
   // sequence, every flag and the seed index of a config_changed word
   localparam logic [127:0] MASK_MALFORMED = {12'b0, 4'hf, 8'hff, 104'b0};
@@ -20,7 +24,8 @@ module egc_tb;
   localparam int CHANGED_BIT = 114;
 
   // record kinds
-  typedef enum int {REC_B, REC_I, REC_W, REC_R, REC_RA, REC_WB, REC_D, REC_X_CORE, REC_X_CFG, REC_T} record_t;
+  typedef enum int {REC_B, REC_I, REC_W, REC_R, REC_RA, REC_WB, REC_D, REC_X_CORE, REC_X_CFG, REC_XO, REC_XR,
+                    REC_XC, REC_T} record_t;
 
   // pins
   logic         clk_core = 1'b0;
@@ -254,12 +259,13 @@ module egc_tb;
     end else if ((kind == "I" || kind == "D") && fields.size() == 2) begin
       ok = parse_hex(fields[1], 8, v0);
       rec_kind.push_back(kind == "I" ? REC_I : REC_D);
-    end else if ((kind == "W" || kind == "R" || kind == "WB") && fields.size() == 3) begin
+    end else if ((kind == "W" || kind == "R" || kind == "WB" || kind == "XR" || kind == "XC") && fields.size() == 3) begin
       ok = parse_hex(fields[1], 2, v0) && parse_hex(fields[2], 8, v1);
-      rec_kind.push_back(kind == "W" ? REC_W : kind == "R" ? REC_R : REC_WB);
-    end else if (kind == "RA" && fields.size() == 4) begin
+      rec_kind.push_back(kind == "W" ? REC_W : kind == "R" ? REC_R : kind == "WB" ? REC_WB
+                         : kind == "XR" ? REC_XR : REC_XC);
+    end else if ((kind == "RA" || kind == "XO") && fields.size() == 4) begin
       ok = parse_hex(fields[1], 2, v0) && parse_hex(fields[2], 8, v1) && parse_hex(fields[3], 8, v2);
-      rec_kind.push_back(REC_RA);
+      rec_kind.push_back(kind == "RA" ? REC_RA : REC_XO);
     end else if (kind == "X" && fields.size() == 3 && (fields[1] == "core" || fields[1] == "cfg")) begin
       ok = parse_hex(fields[2], 8, v0);
       rec_kind.push_back(fields[1] == "core" ? REC_X_CORE : REC_X_CFG);
@@ -439,6 +445,98 @@ module egc_tb;
                   : $sformatf("read of 0x%h returned %h, expected %h", addr, rdata, first));
   endtask
 
+  // Raise a write while the core alone is in reset, then assert rst_cfg_n and
+  // release rst_core_n a given number of clk_core cycles later. The request
+  // flop and its copy in clk_core are still high then, because rst_cfg_n
+  // needs two clk_cfg edges to reach the flop. The write must not be made.
+  task automatic reset_order(input logic [7:0] addr, input logic [31:0] wdata, input int unsigned core_cycles);
+    @(negedge clk_core);
+    drive_idle();
+    wait_port_free();
+    rst_core_n = 1'b0;
+
+    // raise the write as cfg_transfer does, without waiting for cfg_ack
+    do
+      @(negedge clk_cfg);
+    while (!(cfg_edge >= 1 && cfg_ack_low));
+    cfg_we = 1'b1;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    $display("[cycle %0d] write of %h to 0x%h raised during a core reset", cycle, wdata, addr);
+    repeat (REQUEST_HOLD) @(negedge clk_cfg);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack %b for a write raised during a core reset", cfg_ack));
+
+    // reset the port, then release the core first
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_wdata = 32'h0;
+    cfg_reset_count = cfg_reset_count + 1;
+    repeat (core_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    $display("[cycle %0d] rst_core_n released %0d clk_core cycles after rst_cfg_n fell", cycle, core_cycles);
+    repeat (CFG_RESET_HOLD) @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    $display("[cycle %0d] rst_cfg_n released", cycle);
+  endtask
+
+  // Raise a write while the core alone is in reset, and release the core
+  // once the request has had time to cross. The write must be made once.
+  task automatic request_in_core_reset(input logic [7:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused_rdata;
+    bit done;
+    @(negedge clk_core);
+    drive_idle();
+    wait_port_free();
+    rst_core_n = 1'b0;
+    cfg_busy = 1'b1;
+    fork
+      cfg_transfer(1'b1, addr, wdata, unused_rdata, done);
+      begin
+        wait (cfg_req === 1'b1);
+        $display("[cycle %0d] write of %h to 0x%h raised during a core reset", cycle, wdata, addr);
+        repeat (REQUEST_HOLD) @(negedge clk_cfg);
+        if (cfg_ack !== 1'b0)
+          fail($sformatf("cfg_ack %b for a write raised during a core reset", cfg_ack));
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
+    cfg_busy = 1'b0;
+    if (!done)
+      fail($sformatf("write of 0x%h raised during a core reset did not complete", addr));
+  endtask
+
+  // Raise a write in the clk_cfg cycle in which rst_cfg_n falls, with the
+  // core running, and drop it a cycle before rst_cfg_n rises. The clk_cfg
+  // side can still take it before its own reset acts, but the write must not
+  // be made.
+  task automatic request_in_cfg_reset(input logic [7:0] addr, input logic [31:0] wdata);
+    @(negedge clk_core);
+    drive_idle();
+    wait_port_free();
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    cfg_we = 1'b1;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    cfg_reset_count = cfg_reset_count + 1;
+    $display("[cycle %0d] write of %h to 0x%h raised as rst_cfg_n falls", cycle, wdata, addr);
+    repeat (CFG_RESET_HOLD - 1) @(negedge clk_cfg);
+
+    // drop the request, then release the port
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_wdata = 32'h0;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+  endtask
+
   // pick the compared fields from the expected word's flags
   function automatic logic [127:0] word_mask(input logic [127:0] expected);
     if (expected[MALFORMED_BIT])
@@ -604,6 +702,10 @@ module egc_tb;
         REC_W, REC_R, REC_RA, REC_WB: total = total + per_cfg;
         REC_X_CORE: total = total + rec_a[i] + 3;
         REC_X_CFG: total = total + longint'($rtoi((rec_a[i] + 3) * 10.0 / period_ns)) + 2;
+        REC_XO: total = total + rec_c[i]
+                      + longint'($rtoi((REQUEST_HOLD + CFG_RESET_HOLD + 3) * 10.0 / period_ns)) + 2;
+        REC_XR: total = total + per_cfg + longint'($rtoi((REQUEST_HOLD + 2) * 10.0 / period_ns));
+        REC_XC: total = total + longint'($rtoi((CFG_RESET_HOLD + 3) * 10.0 / period_ns)) + 2;
         default: ;
       endcase
     end
@@ -733,6 +835,9 @@ module egc_tb;
           repeat (rec_a[i]) @(negedge clk_cfg);
           rst_cfg_n = 1'b1;
         end
+        REC_XO: reset_order(rec_a[i][7:0], rec_b[i], rec_c[i]);
+        REC_XR: request_in_core_reset(rec_a[i][7:0], rec_b[i]);
+        REC_XC: request_in_cfg_reset(rec_a[i][7:0], rec_b[i]);
         default: fail($sformatf("record on line %0d not handled", rec_line[i]));
       endcase
     end

@@ -97,6 +97,15 @@ class Case:
     def reset_cfg(self, cycles):
         self.add(("X", "cfg", cycles))
 
+    def reset_order(self, addr, data, cycles):
+        self.add(("XO", addr, data, cycles))
+
+    def request_in_core_reset(self, addr, data):
+        self.add(("XR", addr, data))
+
+    def request_in_cfg_reset(self, addr, data):
+        self.add(("XC", addr, data))
+
     def event(self, cells, spacing=16, last=True, first=True):
         """Drive cells in stream order; return the cycles used."""
         placed = place_cells(cells, spacing)
@@ -1176,6 +1185,13 @@ def run_reset_core():
     case.read(model.STATUS)
     case.drain()
 
+    case.step("write_at_reset_end")
+    case.write(model.PILEUP_THRESH, 11)
+    case.reset_core(4)
+    case.write(model.LINK_THRESH, 21)
+    case.read(model.LINK_THRESH)
+    case.read(model.PILEUP_THRESH)
+
     case.step("end")
     case.drain()
     return case
@@ -1227,6 +1243,57 @@ def run_reset_cfg():
     case.write(model.CYL_RADIUS + 2, 35)
     case.read(model.CYL_RADIUS + 2)
     case.read(model.STATUS)
+
+    case.step("write_at_reset_end")
+    case.reset_cfg(4)
+    case.write(model.LINK_WINDOW + 12, 111)
+    case.read(model.LINK_WINDOW + 12)
+    case.read(model.CYL_RADIUS + 2)
+
+    case.step("end")
+    case.drain()
+    return case
+
+
+def run_reset_order():
+    case = Case("reset_order", 9009)
+    rng = case.rng
+
+    # Each stale write goes to a register that holds another value before the
+    # resets, so that the read afterwards tells the default from both.
+    case.step("stale_write_core_released_first")
+    case.write(model.SEED_THRESH, 230)
+    case.reset_order(model.SEED_THRESH, rng.getrandbits(32), 4)
+    case.read(model.SEED_THRESH)
+    case.read(model.STATUS)
+
+    case.step("stale_table_write_core_released_later")
+    case.write(model.LAYER_Z + 9, 3500)
+    case.reset_order(model.LAYER_Z + 9, rng.getrandbits(32), 8)
+    case.read(model.LAYER_Z + 9)
+    case.read(model.SEED_THRESH)
+
+    case.step("event_after_the_resets")
+    start = case.now
+    case.event(full_event_cells(rng, seeds=6))
+    case.idle_until(start + 560)
+    case.drain()
+
+    case.step("request_during_core_reset")
+    case.request_in_core_reset(model.CYL_RADIUS + 6, 45)
+    case.read(model.CYL_RADIUS + 6)
+    case.write(model.CYL_RADIUS + 6, 30)
+    case.read(model.CYL_RADIUS + 6)
+
+    case.step("write_raised_as_cfg_reset_falls")
+    case.write(model.LINK_THRESH, 25)
+    case.request_in_cfg_reset(model.LINK_THRESH, rng.getrandbits(32))
+    case.read(model.LINK_THRESH)
+
+    case.step("stale_write_after_a_served_request")
+    case.request_in_core_reset(model.SEED_EXCL, 200)
+    case.reset_order(model.SEED_EXCL, rng.getrandbits(32), 4)
+    case.read(model.SEED_EXCL)
 
     case.step("end")
     case.drain()
@@ -1288,6 +1355,7 @@ RUNS = {
     "registers": run_registers,
     "reset_core": run_reset_core,
     "reset_cfg": run_reset_cfg,
+    "reset_order": run_reset_order,
     "random": run_random,
 }
 

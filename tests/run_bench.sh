@@ -5,16 +5,26 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/bench
+rtl=rtl
 period_ns=0.89285
 budget_s=40
-runs="workload findings fits malformed registers reset_core reset_cfg random"
+runs="workload findings fits malformed registers reset_core reset_cfg reset_order random"
+while [ $# -gt 0 ]; do
+  case $1 in
+    --build) build=$2; shift 2 ;;
+    --rtl) rtl=$2; shift 2 ;;
+    --runs) runs=$2; shift 2 ;;
+    *) echo "run_bench: unknown argument $1"; exit 2 ;;
+  esac
+done
 
 # build with two jobs, single-threaded model; VERILATE names the simulator's
 # Verilator front end, and Verilator itself stands in where it is unset
 mkdir -p "$build"
-echo "building egc_tb in $build/obj"
+sed "s#^rtl/#$rtl/#" tb/bench.f > "$build/bench.f"
+echo "building egc_tb on $rtl in $build/obj"
 if ! ${VERILATE:-verilator} --binary --timing -Wno-fatal -j 2 --threads 1 --top-module egc_tb \
-    -f tb/bench.f -Mdir "$build/obj" > "$build/build.log" 2>&1; then
+    -f "$build/bench.f" -Mdir "$build/obj" > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed, see $build/build.log"
   exit 1

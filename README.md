@@ -104,7 +104,7 @@ like.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model self-test, testbench, mutants and design checks at both levels, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks, and the early sign-off of both levels |
-| `make bench` | the testbench's eight runs |
+| `make bench` | the testbench's nine runs |
 | `python3 tests/gen_cases.py` | regenerates the case files in `tests/cases/` with the reference model |
 | `make signoff` | both levels from the sources to GDS, the whole sign-off of each, and every own check below, with a summary in `build/signoff_all/summary.txt` |
 | `make final-tile gds-tile` then `make abstract-tile` | the tile to GDS and its routed views |
