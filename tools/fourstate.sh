@@ -8,11 +8,13 @@ sim=${SIM:-poppy sim}
 rtl=rtl
 build=build/fourstate
 random_starts=4
+core_first_starts=16
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --random-starts) random_starts=$2; shift 2 ;;
+    --core-first-starts) core_first_starts=$2; shift 2 ;;
     *) echo "fourstate: unknown argument $1"; exit 2 ;;
   esac
 done
@@ -29,16 +31,16 @@ done
 mkdir -p "$build"
 
 # Run one start state, at most ten minutes, and compare its words with those of
-# the unknown start.
+# the unknown start of the same reset order.
 # The bench prints its verdict last, and Poppy exits 1 on $error.
 failed=0
 run() {
-  local name=$1
-  shift
+  local name=$1 reference=$2
+  shift 2
   local log=$build/$name.log
   local start status ms verdict problem=""
   start=$(date +%s%N)
-  timeout 600 $sim --top egc_reset_tb --seed 1 --threads 1 "$@" "${sources[@]}" > "$log" 2>&1
+  timeout 600 $sim --top egc_reset_tb --seed 1 --threads 1 --build-threads 1 "$@" "${sources[@]}" > "$log" 2>&1
   status=$?
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
   verdict=$(grep -e '^FOURSTATE ' "$log" | tail -n 1)
@@ -46,8 +48,8 @@ run() {
   if [ $status -ne 0 ] || [ "$verdict" != "FOURSTATE PASS" ] || grep -q -e '^ERROR' -e '^%Error' "$log"; then
     problem="exit $status, verdict '${verdict:-none}'"
   fi
-  if [ "$name" != unknown_start ] && ! cmp -s "$build/unknown_start.words" "$build/$name.words"; then
-    problem="${problem:+$problem, }words differ from those of the unknown start"
+  if [ "$name" != "$reference" ] && ! cmp -s "$build/$reference.words" "$build/$name.words"; then
+    problem="${problem:+$problem, }words differ from those of $reference"
   fi
   if [ -n "$problem" ]; then
     echo "fourstate: $name FAIL in $ms ms ($problem), log in $log"
@@ -61,17 +63,26 @@ run() {
 
 # every register and SRAM word unknown at the start
 echo "fourstate: egc_reset_tb on $rtl with $sim"
-run unknown_start
+run unknown_start unknown_start
 
 # A register without a reset whose unknown value an if inside the RTL takes as 0
 # shows no unknown at the ports. Random start states bring out such a register
 # as words that differ from those of the unknown start.
 for seed in $(seq 1 "$random_starts"); do
-  run "random_start_$seed" --two-state=random:"$seed" --two-state-module egc_top
+  run "random_start_$seed" unknown_start --two-state=random:"$seed" --two-state-module egc_top
+done
+
+# Release rst_core_n before rst_cfg_n. A request flop that starts high, with
+# the write bit high, is then still seen in clk_core after the core reset,
+# and must not be served.
+run core_first_unknown_start core_first_unknown_start +core_first
+for seed in $(seq 1 "$core_first_starts"); do
+  run "core_first_random_start_$seed" core_first_unknown_start +core_first \
+    --two-state=random:"$seed" --two-state-module egc_top
 done
 
 if [ $failed -ne 0 ]; then
   echo "fourstate: FAIL, $failed failures"
   exit 1
 fi
-echo "fourstate: PASS, unknown start and $random_starts random starts"
+echo "fourstate: PASS, unknown start and $random_starts random starts, and with rst_core_n released first, unknown start and $core_first_starts random starts"
