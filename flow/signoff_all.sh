@@ -57,7 +57,7 @@ step vt-broken 'vt-broken' $make_cmd vt-broken
 step floorplan-broken 'check-broken' $make_cmd check-broken
 step leakage-tile '^leakage' $make_cmd leakage-tile
 step leakage-top '^leakage' $make_cmd leakage-top
-step flat-timing 'wns_ps' $make_cmd TOP_THREADS=$threads flat-timing
+step flat-timing '^flat-timing: (PASS|FAIL)' $make_cmd TOP_THREADS=$threads flat-timing
 step handoff 'handoff: ' $make_cmd TOP_THREADS=$threads abstract-top handoff
 
 echo "finished $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$summary"

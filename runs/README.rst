@@ -96,3 +96,7 @@ Records of runs that decided something:
   and its flat timing.
 - make-signoff-1: both levels rebuilt from a clean checkout and signed off,
   with the project's own checks.
+- bench-reset-order: the register port's reset rule, a bench run that
+  fails on the old port and passes on the new.
+- flat-timing-1: flat timing counts its port budgets from the top's own
+  registers, in both modes.

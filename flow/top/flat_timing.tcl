@@ -3,18 +3,20 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/report_paths.tcl
 set start_time [clock seconds]
+set mode [string tolower $::env(MODE)]
 set corner [string toupper $::env(CORNER)]
-set tag [string tolower $corner]
+set tag "$mode [string tolower $corner]"
+set stem ${mode}_[string tolower $corner]
 
 # Clear the previous results, so that a failed run leaves none behind
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
-set summary_file $out_dir/${tag}_summary.txt
-set paths_file $out_dir/${tag}_paths.txt
+set summary_file $out_dir/${stem}_summary.txt
+set paths_file $out_dir/${stem}_paths.txt
 file delete -force $summary_file $paths_file
 
 # Keep each figure for the summary and print it
-set figures [dict create corner $corner]
+set figures [dict create mode $mode corner $corner]
 proc figure {key value} {
     dict set ::figures $key $value
     puts "flat: $::tag $key $value"
@@ -30,6 +32,7 @@ if {![llength $::env(LIB_FILES)]} { error "flat: LIB_FILES is empty" }
 foreach lib $::env(LIB_FILES) {
     if {![file readable $lib]} { error "flat: no readable Liberty file $lib" }
 }
+figure sdc $::env(SDC_FILE)
 
 # Read the kit's cells at this corner and the SRAM's single view
 puts "flat: $tag reading Liberty"
@@ -49,6 +52,18 @@ foreach name $tile_names {
     if {![get_property [get_cells $name] is_hierarchical]} { error "flat: $name is a leaf cell, not the tile's netlist" }
 }
 figure tiles [llength $tile_names]
+
+# Sort pins by the tile that holds them, or the top
+set tile_set [dict create]
+foreach name $tile_names { dict set tile_set $name 1 }
+proc owner {pin} {
+    set name [get_full_name $pin]
+    set slash [string first / $name]
+    if {$slash > 0 && [dict exists $::tile_set [string range $name 0 $slash-1]]} {
+        return [string range $name 0 $slash-1]
+    }
+    return top
+}
 
 # Read the parasitics of the top and of each tile
 puts "flat: $tag reading the parasitics"
@@ -79,11 +94,42 @@ if {[llength $loaded]} {
 if {$partial} { error "flat: $partial drivers are only partly annotated" }
 figure unannotated_drivers_without_load $unannotated
 
+# Hide the tiles' registers from the SDC's at_mean_arrival. Sign-off times
+# the top with the tile as a macro, so its port budgets count from the top's
+# own registers, while here the tiles' flops would outnumber them and put the
+# reference pin inside a tile. The SDC sources /opt/signoff/sdc.tcl itself,
+# which redefines its procedures, so their list of tree sinks is wrapped
+# after each source.
+proc top_register {pin} {
+    set cell [$pin instance]
+    expr {[owner $pin] eq "top" && ![get_property $cell is_memory] && ![get_property $cell is_macro]}
+}
+set top_sinks_body {
+    set kept {}
+    dict for {corner pins} [::clock_arrival::every_sink $clock] {
+        dict set kept $corner [dict filter $pins script {pin time} { top_register $pin }]
+    }
+    return $kept
+}
+set sinks_wrapped 0
+proc keep_top_sinks {args} {
+    if {[info procs ::clock_arrival::sinks] eq "" || [info body ::clock_arrival::sinks] eq $::top_sinks_body} return
+    if {[info procs ::clock_arrival::every_sink] ne ""} { rename ::clock_arrival::every_sink {} }
+    rename ::clock_arrival::sinks ::clock_arrival::every_sink
+    proc ::clock_arrival::sinks {clock} $::top_sinks_body
+    incr ::sinks_wrapped
+}
+
 # Read the constraints as sign-off does, with the tree built and the clocks
-# propagated. scan_en stays held at 0 by the SDC's case analysis.
+# propagated. scan_en is held by the SDC's case analysis in either mode.
 puts "flat: $tag reading the constraints"
 set ::clock_tree_built 1
+trace add execution source leave keep_top_sinks
 read_sdc $::env(SDC_FILE)
+trace remove execution source leave keep_top_sinks
+if {!$sinks_wrapped} {
+    error "flat: the SDC defined no ::clock_arrival::sinks to wrap, so its port budgets would count from the tiles' registers too"
+}
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { error "flat: clock [get_name $clock] is not propagated" }
 }
@@ -103,17 +149,7 @@ foreach side {max min} check {setup hold} {
     figure ${check}_failing_endpoints [llength $failing]
 }
 
-# Sort the registers' clock and data pins by the tile that holds them
-set tile_set [dict create]
-foreach name $tile_names { dict set tile_set $name 1 }
-proc owner {pin} {
-    set name [get_full_name $pin]
-    set slash [string first / $name]
-    if {$slash > 0 && [dict exists $::tile_set [string range $name 0 $slash-1]]} {
-        return [string range $name 0 $slash-1]
-    }
-    return top
-}
+# Split the registers' clock and data pins by owner
 set starts [dict create]
 set ends [dict create]
 foreach pin [all_registers -clock_pins] { dict lappend starts [owner $pin] $pin }
@@ -162,6 +198,15 @@ lappend classes tile_to_top [list [list -from $tile_starts -to [dict get $ends t
 lappend classes top [list [list -from [dict get $starts top] -to [dict get $ends top]]]
 lappend classes port [list [list -from [all_inputs]] [list -to [all_outputs]]]
 
+# Place a path inside one tile, across a tile port, or in the top
+proc path_place {path_end} {
+    set from [owner [get_property $path_end startpoint]]
+    set to [owner [get_property $path_end endpoint]]
+    if {$from eq "top" && $to eq "top"} { return top }
+    if {$from eq $to} { return inside_tile }
+    return across_tile_port
+}
+
 # List the worst paths of each class, and report the worst one in full
 set paths_channel [open $paths_file w]
 foreach side {max min} check {setup hold} {
@@ -173,7 +218,7 @@ foreach side {max min} check {setup hold} {
             continue
         }
         figure ${check}_${class}_ps [format %.1f [lindex $found 0 0]]
-        lappend class_worst [lindex $found 0 0]
+        lappend class_worst [list [lindex $found 0 0] $class [lindex $found 0 1]]
         foreach item $found {
             set path_end [lindex $item 1]
             set line [format "%s %s slack %.1f arrival %.1f required %.1f capture_clock %.1f stages %d from %s to %s" \
@@ -191,14 +236,22 @@ foreach side {max min} check {setup hold} {
             report_checks -path_delay $side -from $from -to [get_property $path_end endpoint] \
                 -format full_clock_expanded -fields {fanout cap slew} -digits 1
         }
+        if {![regexp -line {^\s*[-0-9.]+\s+[-0-9.]+\s+clock uncertainty$} $text]} {
+            error "flat: the worst $check path of class $class has no clock uncertainty"
+        }
         puts $paths_channel "\n# worst $check path, class $class\n$text"
     }
 
-    # Check that the classes hold the worst path of the design
-    set least [tcl::mathfunc::min {*}$class_worst]
-    if {abs($least - $worst_slack($check)) > 0.01} {
+    # Check that the classes hold the worst path of the design, and keep it
+    set least [lindex [lsort -real -index 0 $class_worst] 0]
+    lassign $least slack class path_end
+    if {abs($slack - $worst_slack($check)) > 0.01} {
         error "flat: the worst $check path ([format %.2f $worst_slack($check)] ps) falls in no class"
     }
+    figure ${check}_worst_class $class
+    figure ${check}_worst_place [path_place $path_end]
+    figure ${check}_worst_from [get_full_name [get_property $path_end startpoint]]
+    figure ${check}_worst_to [get_full_name [get_property $path_end endpoint]]
 }
 close $paths_channel
 
@@ -233,17 +286,26 @@ foreach group [concat top sram all_tiles $tile_names] {
 }
 figure clock_tile_minus_top_ps [format %.1f [expr {[dict get $clock_mean all_tiles] - [dict get $clock_mean top]}]]
 
-# Find the register that the port budgets count from. The SDC's helper
-# counts the tiles' flops here too, which sign-off on the tile's views does
-# not, so the port paths move by the shift against the top's own flops.
+# Check that the port budgets count from the top flop nearest the top's
+# mean, as at sign-off: its arrival may be off the mean by no more than the
+# nearest flop's is.
 set reference [at_mean_arrival clk_core]
 set at [lsearch $reference -reference_pin]
 if {$at < 0} { error "flat: the port budgets of clk_core have no reference pin" }
 set reference_pin [lindex $reference $at+1]
+if {![top_register $reference_pin]} {
+    error "flat: the port budgets count from [get_full_name $reference_pin], which is no register of the top"
+}
+set top_mean [dict get $clock_mean top]
 set reference_time [expr {([get_property $reference_pin arrival_min_rise] + [get_property $reference_pin arrival_max_rise]) / 2}]
+set nearest [tcl::mathfunc::min {*}[lmap time [dict get $arrivals top] { expr {abs($time - $top_mean)} }]]
 figure budget_reference_pin [get_full_name $reference_pin]
 figure budget_reference_ps [format %.1f $reference_time]
-figure budget_shift_ps [format %.1f [expr {$reference_time - [dict get $clock_mean top]}]]
+figure budget_shift_ps [format %.1f [expr {$reference_time - $top_mean}]]
+if {abs($reference_time - $top_mean) > $nearest + 0.05} {
+    error [format "flat: the reference pin is %.2f ps off the top's mean, the nearest flop %.2f ps" \
+        [expr {$reference_time - $top_mean}] $nearest]
+}
 
 # Write the summary, one figure a line
 figure runtime_s [expr {[clock seconds] - $start_time}]
