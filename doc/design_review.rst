@@ -9,9 +9,11 @@ step that exercise it, and the result.
 
 A result of pass means that the run ended with BENCH PASS on the RTL of
 commit 17e15ce, with every cluster word compared bit for bit against the
-reference model.
-All eight runs of the test plan (workload, findings, fits, malformed,
-registers, reset_core, reset_cfg and random) pass there.
+reference model, except for C5, whose result is on the RTL of commit
+1aff327.
+All nine runs of the test plan (workload, findings, fits, malformed,
+registers, reset_core, reset_cfg, reset_order and random) pass on the
+RTL of commit 1aff327.
 Rows that rest on a layout, the four-state check or the sign-off command
 name the run that gave their result.
 
@@ -97,8 +99,9 @@ Findings
        the port, or loses or repeats a write.
      - high
      - The handshake rules of `Interface of egc_top`, section `Resets`.
-     - reset_core and reset_cfg, step reset_in_mid_transfer of each and
-       their other reset steps
+     - reset_core and reset_cfg, step reset_in_mid_transfer of each,
+       their other reset steps, and step write_at_reset_end of each (a
+       write raised in the first cycle that the reset allows)
      - pass
    * - F9
      - An event without cell_last, or cut short by a new cell_first,
@@ -204,16 +207,22 @@ simulation of the RTL found one more (C7).
      - pass
    * - C5
      - Resets that are each legal at power-up can let a request flop that
-       came up high write a random register.
-     - The integrator holds rst_core_n low until rst_cfg_n has been low
-       for 4 clk_cfg cycles and then 3 clk_core cycles more, as
-       `Interface of egc_top`, section `Resets`, states. The logic does not
-       enforce the rule.
-     - gate-level simulation from random starting states by the sign-off
-       command. The testbench only applies the sequence.
-     - gate-level runs pass at both levels with the sequence applied; no
-       run breaks the sequence on purpose, so the case itself is covered
-       by the rule alone
+       came up high write a random register: rst_core_n released before
+       rst_cfg_n has cleared the request and before that low level has
+       reached clk_core.
+     - The clk_core side of the register port synchronizes rst_cfg_n
+       itself and serves a request only once it has seen that reset
+       released and the synchronized request low since then. A core reset
+       alone leaves this state, so a request raised during it is still
+       made once. The resets may be released in either order
+       (`Interface of egc_top`, section `Resets`).
+     - reset_order, steps stale_write_core_released_first,
+       stale_table_write_core_released_later, write_raised_as_cfg_reset_falls
+       and stale_write_after_a_served_request; the four-state check with
+       the core reset released first, from an unknown and 16 random
+       starts, reading every register back
+     - pass; the same steps fail on the register port of commit d756299
+       with four stale writes made (`Register requests across the reset order`)
    * - C6
      - Three layer runs can end on the last replay beat.
      - Each stored cell carries the bit that ends its run, and a run closes
