@@ -293,6 +293,18 @@ equiv-tile: $(TILE)/3_place.odb
 clean-tile:
 	rm -rf $(TILE)
 
+# ---------------------------------------------------------------- mutant survivors
+# Proofs of the mutants check's survivors, each at its own module
+MUTANT_PROOF_RUN = $(PYTHON) tools/mutant_proofs.py --threads $(THREADS) --wall 600 \
+  --libs $(SS_LIBS) --synth-libs $(SYNTH_LIBS) --dont-use "$(SYNTH_DONT_USE)"
+.PHONY: mutant-proofs-tile mutant-proofs-top
+mutant-proofs-tile:
+	$(MUTANT_PROOF_RUN) --design designs/egc_tile.json \
+	  --csv $(BUILD)/signoff/egc_tile/mutants/mutants.csv --folder $(BUILD)/mutant_proofs/tile
+mutant-proofs-top:
+	$(MUTANT_PROOF_RUN) --design designs/egc_top.json \
+	  --csv $(BUILD)/signoff/egc_top/mutants/mutants.csv --folder $(BUILD)/mutant_proofs/top
+
 # ---------------------------------------------------------------- bench
 bench:
 	VERILATE="$(SIM_VERILATE)" bash tests/run_bench.sh

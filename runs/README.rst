@@ -100,3 +100,4 @@ Records of runs that decided something:
   fails on the old port and passes on the new.
 - flat-timing-1: flat timing counts its port budgets from the top's own
   registers, in both modes.
+- mutants-3: the equivalence checker on every survivor of both levels.
