@@ -101,3 +101,5 @@ Records of runs that decided something:
 - flat-timing-1: flat timing counts its port budgets from the top's own
   registers, in both modes.
 - mutants-3: the equivalence checker on every survivor of both levels.
+- top-ir-1: the cause of the top's higher VSS drop, and the bump array
+  moved to the west edge.

@@ -45,13 +45,12 @@ def read_def(path):
     return die, straps
 
 
-def centres(length, offset):
-    """Bump centres along one side, 50 um apart about the middle, with the pad inside the die."""
-    first = length / 2 + offset
-    while first - PITCH - PAD / 2 >= 0:
-        first -= PITCH
+def centres(length, through):
+    """Bump centres along one side, 50 um apart through the given one, with the pad inside the die."""
+    centre = through
+    while centre - PITCH - PAD / 2 >= 0:
+        centre -= PITCH
     found = []
-    centre = first
     while centre + PAD / 2 <= length:
         if centre - PAD / 2 >= 0:
             found.append(round(centre, 3))
@@ -73,13 +72,20 @@ def main():
         sys.exit(f"power_sources: M9 straps found for {sorted(straps)}, not for VDD and VSS")
 
     # The rails' bumps form a checkerboard, VSS half a pitch off VDD in x and
-    # y. A source point lies every 2 um along each M9 strap of the rail that
-    # runs wholly under a pad.
+    # y. Start VDD's columns at the west edge and put a VDD row on the die's
+    # middle. The SRAMs and the logic strip draw most of the current at the
+    # west edge, and an array centred on the die put VSS's nearest column
+    # 55.5 um from it, which nearly doubled the VSS drop.
+    pads = {"VDD": (centres(die[0], PAD / 2), centres(die[1], die[1] / 2)),
+            "VSS": (centres(die[0], PAD / 2 + PITCH / 2), centres(die[1], die[1] / 2 + PITCH / 2))}
+
+    # Take a source point every 2 um along each M9 strap of the rail that
+    # runs wholly under a pad
     points = {}
-    for net, offset in (("VDD", -PITCH / 4), ("VSS", PITCH / 4)):
+    for net, (columns, rows) in pads.items():
         points[net] = []
-        for bump_x in centres(die[0], offset):
-            for bump_y in centres(die[1], offset):
+        for bump_x in columns:
+            for bump_y in rows:
                 for x, low, high, width in sorted(straps[net]):
                     if abs(x - bump_x) + width / 2 > PAD / 2:
                         continue
@@ -94,9 +100,12 @@ def main():
         with open(f"{args.vsrc}/{net}.vsrc", "w") as vsrc:
             for x, y in points[net]:
                 vsrc.write(f"{x}, {y}, {STEP}, {volts}\n")
-        print(f"power_sources: {net} {len(points[net])} points on {len(straps[net])} M9 straps")
+        print(f"power_sources: {net} {len(points[net])} points on {len(straps[net])} M9 straps, "
+              f"{len(columns)} x {len(rows)} pads from ({columns[0]}, {rows[0]}) um")
 
-    lines = [MARK, "# Each point lies on an M9 strap under a 16 um bump pad. The pads of each", "# rail are 50 um apart, and VSS is half a pitch off VDD in both directions.", "[power]"]
+    lines = [MARK, "# Each point lies on an M9 strap under a 16 um bump pad. The pads of each",
+             "# rail are 50 um apart, and VSS is half a pitch off VDD in both directions.",
+             "# VDD's first column lies against the west edge, and a VDD row on the die's middle.", "[power]"]
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
         lines += [f'  ["M9", {x}, {y}],' for x, y in points[net]]
