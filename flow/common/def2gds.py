@@ -51,7 +51,11 @@ def main():
     empty = sorted(name for name in used if layout.cell(name).bbox().empty())
     if empty:
         sys.exit(f"def2gds: no layout for {len(empty)} cells: {', '.join(empty[:10])}")
-    layout.write(args.out)
+    # Leave the library's dates out, so that the same DEF always streams to
+    # the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"def2gds: wrote {args.out}, {len(used)} cells placed as instances, top {args.top}")
 
 

@@ -64,7 +64,11 @@ def main():
         sys.exit(f"stream: no layout for {len(missing)} cells: {', '.join(missing[:10])}")
     for name in empty:
         print(f"stream: {name} has no layout and stays a black box")
-    layout.write(args.out)
+    # Leave the library's dates out, so that the same DEF always streams to
+    # the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"stream: wrote {args.out}, {len(used)} cells placed as instances, top {args.top}")
 
 
