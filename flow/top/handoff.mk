@@ -52,6 +52,44 @@ $(TOP_BUILD)/egc_top_ff.lib: $(TOP_STAMPS)/abstract_ff.sha
 	  $(call PNR_RUN,$(TOP_BUILD)/logs/7_abstract_ff.tool.log,$(TOP_FLOW)/abstract.tcl))
 	@grep -h "^abstract:" $(TOP_BUILD)/logs/7_abstract_ff.log
 
+# ---------------------------------------------------------------- views after Vt recovery
+# The hand-off set comes from the databases after Vt recovery (make eco-tile
+# eco-top), whose folders the ECO stage fills. The top's views are written
+# as above, with the recovered tile's view of each corner.
+HANDOFF_TILE_SRC ?= $(BUILD)/egc_tile_vt
+HANDOFF_TOP_SRC ?= $(BUILD)/egc_top_vt
+HANDOFF_TOP_VIEW_ENV = DESIGN_NAME=$(TOP_DESIGN) PLATFORM_DIR=$(TOP_PLATFORM) IN_DB=$(HANDOFF_TOP_SRC)/6_final.odb \
+  SDC_FILE=$(TOP_FUNC_SDC)
+
+.PHONY: abstract-top-vt
+abstract-top-vt: $(HANDOFF_TOP_SRC)/reports/check_views.txt
+
+$(HANDOFF_TOP_SRC)/stamps/abstract_lef.sha: $(HANDOFF_TOP_SRC)/6_final.odb FORCE
+	$(call stamp,$(HANDOFF_TOP_SRC)/6_final.odb $(TOP_FLOW)/abstract.tcl)
+
+$(HANDOFF_TOP_SRC)/egc_top.lef: $(HANDOFF_TOP_SRC)/stamps/abstract_lef.sha
+	$(call logged,7_abstract_lef,$(HANDOFF_TOP_SRC),env $(HANDOFF_TOP_VIEW_ENV) VIEW=lef OUT_VIEW=$@ \
+	  $(call PNR_RUN,$(HANDOFF_TOP_SRC)/logs/7_abstract_lef.tool.log,$(TOP_FLOW)/abstract.tcl))
+
+# $(call top_vt_view,CORNER,CELL LIBRARIES,TILE VIEW,SPEF)
+define top_vt_view
+$(HANDOFF_TOP_SRC)/stamps/abstract_$(1).sha: $(HANDOFF_TOP_SRC)/6_final.odb $(3) FORCE
+	$$(call stamp,$(HANDOFF_TOP_SRC)/6_final.odb $(4) $(3) $(TOP_FUNC_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_SRAM_LIB),$(2))
+
+$(HANDOFF_TOP_SRC)/egc_top_$(1).lib: $(HANDOFF_TOP_SRC)/stamps/abstract_$(1).sha
+	$$(call logged,7_abstract_$(1),$(HANDOFF_TOP_SRC),env $$(HANDOFF_TOP_VIEW_ENV) VIEW=$(shell echo $(1) | tr a-z A-Z) OUT_VIEW=$$@ \
+	  LIB_FILES="$(2)" ADDITIONAL_LIBS="$(TOP_SRAM_LIB) $(3)" SPEF=$(4) \
+	  $$(call PNR_RUN,$(HANDOFF_TOP_SRC)/logs/7_abstract_$(1).tool.log,$(TOP_FLOW)/abstract.tcl))
+endef
+$(eval $(call top_vt_view,ss,$(TOP_PLACE_LIBS),$(HANDOFF_TILE_SRC)/egc_tile_ss.lib,$(HANDOFF_TOP_SRC)/6_final_slow.spef))
+$(eval $(call top_vt_view,tt,$(TOP_TYPICAL_LIBS),$(HANDOFF_TILE_SRC)/egc_tile_tt.lib,$(HANDOFF_TOP_SRC)/6_final_slow.spef))
+$(eval $(call top_vt_view,ff,$(TOP_FAST_LIBS),$(HANDOFF_TILE_SRC)/egc_tile_ff.lib,$(HANDOFF_TOP_SRC)/6_final_fast.spef))
+
+$(HANDOFF_TOP_SRC)/reports/check_views.txt: $(addprefix $(HANDOFF_TOP_SRC)/egc_top_,ss.lib tt.lib ff.lib) $(CHECK_VIEWS)
+	@mkdir -p $(@D)
+	$(PYTHON) $(CHECK_VIEWS) --slow $(HANDOFF_TOP_SRC)/egc_top_ss.lib --typical $(HANDOFF_TOP_SRC)/egc_top_tt.lib \
+	  --fast $(HANDOFF_TOP_SRC)/egc_top_ff.lib | tee $@
+
 # ---------------------------------------------------------------- corner order of the views
 # Every clock-to-output arc and minimum period must be faster at FF than
 # at TT, and at TT than at SS.
@@ -90,7 +128,8 @@ define HANDOFF_TOP_README
 egc_top hand-off views
 ======================
 
-These are the views of the routed egc_top, collected by ``make handoff``.
+These are the views of the routed egc_top after its Vt recovery, collected
+by ``make handoff``.
 MANIFEST gives the commit that made them and the sha256 sum of each file.
 
 .. list-table::
@@ -119,6 +158,10 @@ the egc_tile hand-off, to be read for each tile instance.
 The kit has no layout of fakeram_256x64, so the eight SRAMs are black boxes
 in the GDS, and their layout must be merged where the SRAM's GDS is held.
 
+The kit gives fakeram_256x64 a typical timing view only, so the SRAM paths
+of egc_top_ss.lib and egc_top_ff.lib rest on typical SRAM timing and are
+estimates.
+
 The timing models are written from the functional constraints with scan_en
 free, and without their set_driving_cell line and their exceptions on scan
 ports, so that they also hold the setup and hold arcs of scan_en and
@@ -133,7 +176,8 @@ define HANDOFF_TILE_README
 egc_tile hand-off views
 =======================
 
-These are the views of the routed egc_tile, collected by ``make handoff``.
+These are the views of the routed egc_tile after its Vt recovery, collected
+by ``make handoff``.
 MANIFEST gives the commit that made them and the sha256 sum of each file.
 
 .. list-table::
@@ -178,35 +222,36 @@ define handoff_manifest
 	echo "handoff: $(1), $$(ls $(1) | wc -l) files, commit $$commit, tree $$tree"
 endef
 
-TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/egc_top.lef $(addprefix $(TOP_BUILD)/egc_top_,ss.lib tt.lib ff.lib) \
-  $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+TOP_HANDOFF_INPUTS := $(HANDOFF_TOP_SRC)/6_final.gds $(HANDOFF_TOP_SRC)/egc_top.lef \
+  $(addprefix $(HANDOFF_TOP_SRC)/egc_top_,ss.lib tt.lib ff.lib) $(HANDOFF_TOP_SRC)/6_final.v \
+  $(HANDOFF_TOP_SRC)/6_final_slow.spef $(HANDOFF_TOP_SRC)/6_final_fast.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 
-handoff-top: $(TOP_HANDOFF_INPUTS) check-views-top
-	@echo "handoff: collecting egc_top into $(HANDOFF_TOP)"
-	@cmp -s $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef || \
+handoff-top: $(TOP_HANDOFF_INPUTS) $(HANDOFF_TOP_SRC)/reports/check_views.txt
+	@echo "handoff: collecting egc_top into $(HANDOFF_TOP) from $(HANDOFF_TOP_SRC)"
+	@cmp -s $(HANDOFF_TOP_SRC)/6_final_slow.spef $(HANDOFF_TOP_SRC)/6_final_fast.spef || \
 	  { echo "handoff: the slow and fast SPEF differ, so the README's single extraction no longer holds"; exit 1; }
 	@rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
-	cp -L $(TOP_BUILD)/6_final.gds $(HANDOFF_TOP)/egc_top.gds
-	cp -L $(TOP_BUILD)/egc_top.lef $(addprefix $(TOP_BUILD)/egc_top_,ss.lib tt.lib ff.lib) $(HANDOFF_TOP)/
-	cp -L $(TOP_BUILD)/6_final.v $(HANDOFF_TOP)/egc_top.v
-	cp -L $(TOP_BUILD)/6_final_slow.spef $(HANDOFF_TOP)/egc_top_ss.spef
-	cp -L $(TOP_BUILD)/6_final_slow.spef $(HANDOFF_TOP)/egc_top_tt.spef
-	cp -L $(TOP_BUILD)/6_final_fast.spef $(HANDOFF_TOP)/egc_top_ff.spef
+	cp -L $(HANDOFF_TOP_SRC)/6_final.gds $(HANDOFF_TOP)/egc_top.gds
+	cp -L $(HANDOFF_TOP_SRC)/egc_top.lef $(addprefix $(HANDOFF_TOP_SRC)/egc_top_,ss.lib tt.lib ff.lib) $(HANDOFF_TOP)/
+	cp -L $(HANDOFF_TOP_SRC)/6_final.v $(HANDOFF_TOP)/egc_top.v
+	cp -L $(HANDOFF_TOP_SRC)/6_final_slow.spef $(HANDOFF_TOP)/egc_top_ss.spef
+	cp -L $(HANDOFF_TOP_SRC)/6_final_slow.spef $(HANDOFF_TOP)/egc_top_tt.spef
+	cp -L $(HANDOFF_TOP_SRC)/6_final_fast.spef $(HANDOFF_TOP)/egc_top_ff.spef
 	cp -L $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_TOP)/
 	@printf '%s\n' "$$HANDOFF_TOP_README" > $(HANDOFF_TOP)/README.rst
 	$(call handoff_manifest,$(HANDOFF_TOP))
 
-TILE_HANDOFF_INPUTS := $(TILE)/6_final.gds $(TILE)/egc_tile.lef $(addprefix $(TILE)/egc_tile_,ss.lib tt.lib ff.lib) \
-  $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE_SDC) $(TILE_SHIFT_SDC)
+TILE_HANDOFF_INPUTS := $(HANDOFF_TILE_SRC)/6_final.gds $(HANDOFF_TILE_SRC)/egc_tile.lef \
+  $(addprefix $(HANDOFF_TILE_SRC)/egc_tile_,ss.lib tt.lib ff.lib) $(HANDOFF_TILE_SRC)/6_final.v \
+  $(HANDOFF_TILE_SRC)/6_final.spef $(TILE_SDC) $(TILE_SHIFT_SDC)
 
-handoff-tile: $(TILE_HANDOFF_INPUTS) check-views-tile
-	@[ "$(TILE_VIEWS)" = final ] || { echo "handoff: the tile's views come from $(TILE_VIEWS), not from the routed tile"; exit 1; }
-	@echo "handoff: collecting egc_tile into $(HANDOFF_TILE)"
+handoff-tile: $(TILE_HANDOFF_INPUTS) $(HANDOFF_TILE_SRC)/reports/check_views.txt
+	@echo "handoff: collecting egc_tile into $(HANDOFF_TILE) from $(HANDOFF_TILE_SRC)"
 	@rm -rf $(HANDOFF_TILE) && mkdir -p $(HANDOFF_TILE)
-	cp -L $(TILE)/6_final.gds $(HANDOFF_TILE)/egc_tile.gds
-	cp -L $(TILE)/egc_tile.lef $(addprefix $(TILE)/egc_tile_,ss.lib tt.lib ff.lib) $(HANDOFF_TILE)/
-	cp -L $(TILE)/6_final.v $(HANDOFF_TILE)/egc_tile.v
-	for corner in ss tt ff; do cp -L $(TILE)/6_final.spef $(HANDOFF_TILE)/egc_tile_$$corner.spef; done
+	cp -L $(HANDOFF_TILE_SRC)/6_final.gds $(HANDOFF_TILE)/egc_tile.gds
+	cp -L $(HANDOFF_TILE_SRC)/egc_tile.lef $(addprefix $(HANDOFF_TILE_SRC)/egc_tile_,ss.lib tt.lib ff.lib) $(HANDOFF_TILE)/
+	cp -L $(HANDOFF_TILE_SRC)/6_final.v $(HANDOFF_TILE)/egc_tile.v
+	for corner in ss tt ff; do cp -L $(HANDOFF_TILE_SRC)/6_final.spef $(HANDOFF_TILE)/egc_tile_$$corner.spef; done
 	cp -L $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_TILE)/
 	@printf '%s\n' "$$HANDOFF_TILE_README" > $(HANDOFF_TILE)/README.rst
 	$(call handoff_manifest,$(HANDOFF_TILE))
