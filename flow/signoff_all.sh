@@ -8,6 +8,7 @@ make_cmd=${MAKE:-make}
 threads=${THREADS:-8}
 build=${BUILD:-build}
 signoff_args=${SIGNOFF_ARGS:-}
+release_args=${RELEASE_ARGS:---release}
 folder=$build/signoff_all
 summary=$folder/summary.txt
 mkdir -p "$folder"
@@ -36,10 +37,20 @@ step tile-layout 'done in|failed' $make_cmd THREADS=$threads final-tile gds-tile
 step tile-views 'done in|failed' $make_cmd THREADS=$threads TILE_VIEWS=final abstract-tile
 step top-layout 'done in|failed' $make_cmd TOP_THREADS=$threads final-top gds-top image-top
 
-# The sign-off command on each level, the tile first
+# Vt recovery on each closed database, the tile first, since the top's ECO
+# is timed with the recovered tile's views
+step eco-tile 'vt_report|failed' $make_cmd eco-tile
+step eco-top 'vt_report|failed' $make_cmd eco-top
+
+# The sign-off command on each closed level, then on each recovered one as a
+# release, the tile before the top each time. A release compares its figures
+# with runs/signoff.csv and can't record them, so SIGNOFF_ARGS (--record)
+# reaches the closed levels alone.
 step signoff-tile '^SIGNOFF' signoff run signoff/egc_tile.toml -j "$threads" $signoff_args
 step signoff-top '^SIGNOFF' signoff run signoff/egc_top.toml -j "$threads" $signoff_args
-for level in tile top; do
+step signoff-tile-vt '^SIGNOFF' signoff run signoff/egc_tile_vt.toml -j "$threads" $release_args
+step signoff-top-vt '^SIGNOFF' signoff run signoff/egc_top_vt.toml -j "$threads" $release_args
+for level in tile top tile-vt top-vt; do
   grep -q '^SIGNOFF PASS' "$folder/signoff-$level.log" || failed=1
 done
 
@@ -58,6 +69,21 @@ step floorplan-broken 'check-broken' $make_cmd check-broken
 step leakage-tile '^leakage' $make_cmd leakage-tile
 step leakage-top '^leakage' $make_cmd leakage-top
 step flat-timing '^flat-timing: (PASS|FAIL)' $make_cmd TOP_THREADS=$threads flat-timing
+
+# The same checks on the recovered databases, whose netlists keep every
+# chain and whose masters alone changed
+tile_vt=$build/egc_tile_vt
+top_vt=$build/egc_top_vt
+step scan-top-vt 'SCAN' $make_cmd THREADS=$threads SCAN_TOP_NETLIST=$top_vt/6_final.v \
+  SCAN_TOP_TILE_NETLIST=$tile_vt/6_final.v scan-top
+step vt-tile-vt 'SLVT' $make_cmd VT_TILE_DEF=$tile_vt/6_final.def vt-tile
+step vt-top-vt 'SLVT' $make_cmd VT_TOP_DEF=$top_vt/6_final.def vt-top
+step flat-timing-vt '^flat-timing: (PASS|FAIL)' $make_cmd TOP_THREADS=$threads TOP_BUILD=$top_vt \
+  FLAT_TILE_NETLIST=$tile_vt/6_final.v FLAT_TILE_SPEF=$tile_vt/6_final.spef \
+  -o $top_vt/6_final.v -o $top_vt/6_final_slow.spef -o $top_vt/6_final_fast.spef \
+  -o $tile_vt/6_final.v -o $tile_vt/6_final.spef flat-timing
+
+# hand-off views from the recovered databases
 step handoff 'handoff: ' $make_cmd TOP_THREADS=$threads abstract-top handoff
 
 echo "finished $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$summary"
@@ -65,4 +91,4 @@ if [ $failed -ne 0 ]; then
   echo "signoff_all: some steps failed or a level is not signed off, see $summary"
   exit 1
 fi
-echo "signoff_all: both levels signed off and every own check passed"
+echo "signoff_all: both levels and their Vt recovery signed off, and every own check passed"
