@@ -15,6 +15,22 @@ egc_tile,setup_slack_ns,0.011162
 egc_tile,synth_cells,29145
 egc_tile,timed_endpoints,22616
 egc_tile,wire_length_um,180730
+egc_tile_vt,bench_cells_per_event,1024
+egc_tile_vt,bench_clusters_per_event,14
+egc_tile_vt,bench_cycles_per_event,560
+egc_tile_vt,bench_latency_cycles,872
+egc_tile_vt,cell_area_um2,5057.42
+egc_tile_vt,core_area_um2,7667.91
+egc_tile_vt,die_area_um2,8055.62
+egc_tile_vt,excepted_endpoints,0
+egc_tile_vt,exceptions,2
+egc_tile_vt,hold_slack_ns,0.012368
+egc_tile_vt,period_ns,0.89285
+egc_tile_vt,power_mw,11.1703
+egc_tile_vt,setup_slack_ns,0.00934
+egc_tile_vt,synth_cells,29145
+egc_tile_vt,timed_endpoints,22616
+egc_tile_vt,wire_length_um,180730
 egc_top,bench_cells_per_event,1024
 egc_top,bench_clusters_per_event,14
 egc_top,bench_cycles_per_event,560
@@ -32,3 +48,20 @@ egc_top,setup_slack_ns,0.050871
 egc_top,synth_cells,30624
 egc_top,timed_endpoints,56612
 egc_top,wire_length_um,399688
+egc_top_vt,bench_cells_per_event,1024
+egc_top_vt,bench_clusters_per_event,14
+egc_top_vt,bench_cycles_per_event,560
+egc_top_vt,bench_latency_cycles,872
+egc_top_vt,cell_area_um2,6972.78
+egc_top_vt,core_area_um2,146210
+egc_top_vt,die_area_um2,148365
+egc_top_vt,excepted_endpoints,9388
+egc_top_vt,exceptions,22
+egc_top_vt,hold_slack_ns,0.007853
+egc_top_vt,max_delays_ns,10.8928
+egc_top_vt,period_ns,0.89285
+egc_top_vt,power_mw,214.912
+egc_top_vt,setup_slack_ns,0.00957
+egc_top_vt,synth_cells,30268
+egc_top_vt,timed_endpoints,56624
+egc_top_vt,wire_length_um,400853
