@@ -336,12 +336,11 @@ signoff:
 	THREADS=$(THREADS) MAKE="$(MAKE)" BUILD=$(BUILD) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash flow/signoff_all.sh
 
 # ---------------------------------------------------------------- documentation
-# The README's picture: the newest top layout picture, scaled down.
+# The README's picture: the released top, after Vt recovery, scaled down.
 .PHONY: readme-picture
-readme-picture:
-	@picture=$$(ls -t $(BUILD)/egc_top/*.png | head -n 1); \
-	echo "readme-picture: doc/egc_top.png from $$picture"; \
-	convert "$$picture" -resize 1000x doc/egc_top.png
+readme-picture: $(BUILD)/egc_top_vt/6_final.png
+	@echo "readme-picture: doc/egc_top.png from $<"
+	convert $< -resize 1000x doc/egc_top.png
 
 # ---------------------------------------------------------------- leakage at TT
 # Leakage of a level's newest database at the typical corner; at the top,

@@ -143,3 +143,12 @@ $(TOP_VT)/reports/vt_recovery.txt: $(TOP_VT)/6_final.def $(TOP_VT)/reports/leaka
 	  --closed-leakage $(TOP_VT)/reports/leakage_closed.txt --recovered-leakage $(TOP_VT)/reports/leakage_recovered.txt \
 	  --swap-log $(TOP_VT)/logs/6_vt_swap.log --kept $(TOP_VT)/reports/vt_kept.tsv \
 	  --tile-leakage $(TILE_VT)/reports/leakage_closed.txt $(TILE_VT)/reports/leakage_recovered.txt --tiles 14 --out $@
+
+# picture of the recovered top, drawn from its DEF over the recovered tile's LEF
+.PHONY: image-top-vt
+image-top-vt: $(TOP_VT)/6_final.png
+
+$(TOP_VT)/6_final.png: $(TOP_VT)/6_final.def $(TILE_VT)/egc_tile.lef $(TOP_FLOW)/image.tcl
+	$(call logged,6_final_image,$(TOP_VT),env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TOP_TECH_LEF) SC_LEF="$(TOP_CELL_LEFS)" \
+	  ADDITIONAL_LEFS="$(TOP_SRAM_LEF) $(TILE_VT)/egc_tile.lef" DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit $(TOP_FLOW)/image.tcl)
