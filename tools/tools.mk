@@ -21,3 +21,7 @@ SIM_CMD = $(SIM) sim
 
 # the simulator's Verilator front end, for the testbench build
 SIM_VERILATE = $(SIM) verilate
+
+# a script that a flat timing session sources after its constraints, so
+# that it times cell delays as the sign-off engine does
+TIMING_TABLES = tools/timing_tables.tcl
