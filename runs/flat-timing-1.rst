@@ -229,3 +229,52 @@ Not checked
 - The logs and stamp of the earlier target (``build/egc_top/logs/flat_*``
   and ``build/egc_top/stamps/flat.sha``) were left in place.
   This target writes only under ``build/egc_top/flat/``.
+
+Flat timing after Vt recovery
+-----------------------------
+
+On the recovered layouts of commit b266426, the first flat run failed at
+SS setup by -30.1 ps on 35 endpoints inside the tiles, at the hold
+registers of the dxdz and dydz dividers (for example
+``g_row[0].g_column[1].u_tile/u_pass1.u_fit.dydz_hold[17]``).
+The tile's own session read +12.7 ps on the same path, and sign-off's
+engine on the recovered tile +41.1 ps.
+
+The place and route tool adds a delay where it takes two inputs of one
+gate to switch together, on by default.
+In the flat session it added it to four more LVT cells of the divider's
+carry chain than in the tile's own session, each about 10 ps
+(``report_dcalc`` printed "Inputs that switch together: delay 9.91" beside
+a table value of 30.05 ps for ``_42731_`` A2 to Y).
+The sign-off engine adds no such term.
+On this path the two inputs do not switch together, since B has settled
+by 824 ps and A2 falls at about 1,200 ps, so the term is pessimism.
+What in the flat context makes the tool apply it to the extra cells was
+not found.
+
+The flat session now sources ``TIMING_TABLES`` after its constraints
+(``tools/timing_tables.tcl``), which turns the term off, so that it times
+cell delays by the Liberty tables alone, as sign-off does.
+The session stops when that script is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - setup at SS, before
+     - setup at SS, after
+     - hold at FF, after
+   * - closed (b266426)
+     - +5.8 ps, inside a tile
+     - +5.8 ps, inside a tile
+     - +7.5 ps, shift, top
+   * - recovered (b266426)
+     - -30.1 ps, inside a tile
+     - +5.0 ps, top
+     - +7.5 ps, shift, top
+
+The closed layouts' +5.8 ps lies 5.4 ps under the tile's own sign-off
+(+11.2 ps) on a path that the term does not touch, and that gap was not
+traced.
+The tile's own layout and ECO sessions keep the term, which leaves them
+pessimistic against sign-off, and was not changed.

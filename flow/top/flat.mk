@@ -19,7 +19,7 @@ FLAT_CHECK := $(TOP_FLOW)/flat_check.py
 FLAT_TILES := 14
 FLAT_STAMP := $(FLAT_DIR)/stamps/flat.sha
 FLAT_ENV = SRAM_LIB=$(TOP_SRAM_LIB) TOP_NETLIST=$(TOP_BUILD)/6_final.v TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  TILE_SPEF=$(FLAT_TILE_SPEF)
+  TILE_SPEF=$(FLAT_TILE_SPEF) TIMING_TABLES=$(TIMING_TABLES)
 
 # One session's settings: $(call flat_session,MODE,CORNER)
 flat_session = MODE=$(1) CORNER=$(2) SDC_FILE=$(FLAT_SDC_$(1)) LIB_FILES="$(FLAT_LIBS_$(2))" \
@@ -37,7 +37,7 @@ FLAT_ROUTED := $(addprefix $(TOP_BUILD)/,6_final.v 6_final_slow.spef 6_final_fas
 
 $(FLAT_STAMP): $(FLAT_ROUTED) FORCE
 	$(call stamp,$(FLAT_ROUTED) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_SRAM_LIB) $(FLAT_SCRIPT) \
-	  $(TOP_FLOW)/report_paths.tcl,$(TOP_PLACE_LIBS) $(TOP_FAST_LIBS))
+	  $(TOP_FLOW)/report_paths.tcl $(TIMING_TABLES),$(TOP_PLACE_LIBS) $(TOP_FAST_LIBS))
 
 # Time each mode and corner in a session of its own
 $(FLAT_DIR)/%_summary.txt: $(FLAT_STAMP)

@@ -127,6 +127,15 @@ set ::clock_tree_built 1
 trace add execution source leave keep_top_sinks
 read_sdc $::env(SDC_FILE)
 trace remove execution source leave keep_top_sinks
+
+# Time cell delays by the tables alone, as sign-off does. The extra delay
+# that the tool adds where it takes two inputs of a gate to switch together
+# cost up to 10 ps a gate on tile paths that the tile's own sessions and
+# sign-off read 40 ps better.
+if {![info exists ::env(TIMING_TABLES)] || ![file readable $::env(TIMING_TABLES)]} {
+    error "flat: no readable TIMING_TABLES script"
+}
+source $::env(TIMING_TABLES)
 if {!$sinks_wrapped} {
     error "flat: the SDC defined no ::clock_arrival::sinks to wrap, so its port budgets would count from the tiles' registers too"
 }
