@@ -131,8 +131,10 @@ Findings
        derived in `Floorplan, power and budgets`, section `Static drop`.
      - sign-off IR check at both levels, which needs routed layouts
      - tile: pass, 0.14% in its whole sign-off run (runs/tile-route-1);
-       top: pass, 0.83% VDD and 1.50% VSS in the whole sign-off run of the
-       scan-stitched top (runs/top-route-2), after 7.9% in the first run
+       top: pass, 0.69% VDD and 0.78% VSS after Vt recovery with the bump
+       array moved to the west edge (runs/top-ir-1, runs/make-signoff-2),
+       after 1.50% VSS with the array centred (runs/top-route-2) and 7.9%
+       in the first run
    * - F12
      - SRAMs clocked 60 ps early meet hold at SS, but the offset shrinks
        at FF.

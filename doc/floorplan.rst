@@ -9,9 +9,16 @@ data crosses the block in one direction, along the tile chains.
 The tile is closed once and placed 14 times.
 
 Both levels are routed, extracted and signed off.
-The layouts described here are those of commit d756299, which ``make
-signoff`` rebuilt from a clean checkout, byte for byte the same as the
-working build, and signed off at both levels (run record make-signoff-1).
+The tile described here is that of commit d756299, whose sources later
+commits keep, and which they rebuild with the same sign-off figures (run
+records make-signoff-1 and make-signoff-2).
+The top was rebuilt at commit 1aff327 for its register port's reset rule,
+and both levels then went through a Vt-recovery ECO.
+``make signoff`` rebuilt all of it from a clean checkout of commit 51f897e
+and signed off the closed and the recovered layouts (run record
+make-signoff-2).
+Figures of the closed layouts of commit d756299 name run record
+make-signoff-1.
 A figure marked measured names the run or make target that produced it.
 Figures of the placed tile and top come from run records tile-place-2 and
 top-place-1, and first-synthesis counts from `Clusterer specification`,
@@ -468,8 +475,8 @@ Clock trees as routed
 ~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from ``make clock-report``, which times each level's
-routed database with its SPEF, one corner a session, on the layouts of
-commit d756299 (reports ``build/egc_tile/reports/clock_ss.txt`` and
+routed database with its SPEF, one corner a session, on the closed layouts
+of commit 51f897e, whose clock trees the Vt-recovery ECO keeps (reports ``build/egc_tile/reports/clock_ss.txt`` and
 ``clock_ff.txt``, and the same in ``build/egc_top/reports``).
 A register's arrival is the rising clock edge at its clock pin, midway
 between the early and the late arrival, from the clock port.
@@ -501,39 +508,39 @@ Clock gates, SRAMs and tiles are not counted as registers.
    * - egc_top
      - clk_core
      - SS
-     - 9,045
-     - 572.2 / 600.2 / 643.6
-     - 71.4
+     - 9,048
+     - 623.9 / 643.3 / 655.9
+     - 32.1
    * - egc_top
      - clk_core
      - FF
-     - 9,045
-     - 333.3 / 348.3 / 366.4
-     - 33.2
+     - 9,048
+     - 363.7 / 384.8 / 397.6
+     - 33.9
    * - egc_top
      - clk_cfg
      - SS
      - 89
-     - 83.5 / 84.2 / 84.8
-     - 1.2
+     - 84.7 / 85.3 / 86.2
+     - 1.5
    * - egc_top
      - clk_cfg
      - FF
      - 89
-     - 45.9 / 46.7 / 47.5
-     - 1.5
+     - 46.9 / 47.5 / 48.5
+     - 1.6
 
 The tree builder held the tile within its 30 ps bound.
-At the top the spread of clk_core is 71.4 ps at SS, from the merger's
-registers (earliest) to the register file's (latest).
+At the top the spread of clk_core is 32.1 ps at SS.
 The sign-off limit that matters here is the port skew, the spread of the
 registers on port paths about their mean.
-Sign-off measured it at 27.8 ps at SS for the top and 8.4 ps for the tile,
-against 44.6 ps (5% of the period), with clock slew at TT of 31.7 and
-26.6 ps against 60 ps (run record make-signoff-1).
-The mean from which sign-off's port skew check counts is 605.7 and
-354.4 ps for the top and 236.5 and 125.0 ps for the tile, at SS and FF,
-within about 6 ps of the report's.
+Sign-off measured it at 20.6 ps for the top and 8.4 ps for the tile,
+against 44.6 ps (5% of the period), with clock slew at TT of 32.8 and
+26.6 ps against 60 ps (whole runs of the recovered layouts, record
+eco-vt-1).
+The mean from which sign-off's port skew check counts is 643.5 and
+386.5 ps for the top and 236.5 and 125.0 ps for the tile, at SS and FF,
+within about 2 ps of the report's.
 
 The tiles' clock pins are clocked well before the top's registers, so that
 each tile's own tree brings its registers back to the top's mean.
@@ -548,29 +555,29 @@ each tile's own tree brings its registers back to the top's mean.
      - against the registers' mean (ps)
    * - 14 tiles
      - SS
-     - 351.3 to 365.1
-     - -248.9 to -235.0
+     - 393.5 to 410.4
+     - -249.7 to -232.9
    * - 14 tiles
      - FF
-     - 206.5 to 220.8
-     - -141.9 to -127.6
+     - 235.4 to 245.5
+     - -149.4 to -139.2
    * - 8 SRAMs
      - SS
-     - 517.4 to 541.3
-     - -82.8 to -58.9
+     - 582.6 to 586.6
+     - -60.6 to -56.7
    * - 8 SRAMs
      - FF
-     - 300.5 to 313.6
-     - -47.8 to -34.8
+     - 350.0 to 357.2
+     - -34.8 to -27.6
 
 Adding the tile's own mean insertion of 238.8 ps at SS puts the tiles'
-registers at about 590 to 604 ps, against the top's mean of 600.2 ps.
+registers at about 632 to 649 ps, against the top's mean of 643.3 ps.
 Flat timing of the top with every tile's netlist and SPEF measured the
-tiles' registers at 573.4 to 604.2 ps at SS (mean 585.1 ps) and 320.7 to
-350.8 ps at FF (mean 334.4 ps), 15.1 and 14.0 ps before the top's mean
-(``make flat-timing``, run record top-route-2).
+tiles' registers at 615.7 to 649.8 ps at SS (mean 632.0 ps) and 349.7 to
+375.7 ps at FF (mean 361.6 ps), 11.3 and 23.2 ps before the top's mean
+(``make flat-timing``, run record flat-timing-1).
 Because neighbouring tiles are identical, the spread between them comes
-only from the spine, 13.8 ps at SS across all 14 tile pins.
+only from the spine, 16.9 ps at SS across all 14 tile pins.
 
 SRAM clock
 ~~~~~~~~~~
@@ -587,8 +594,8 @@ BUFx12 beside its pins.
 Of the six taps whose arrival fits best, the flow keeps the one that lands
 nearest 60 ps ahead of the mean.
 
-In the routed top the SRAMs are clocked 58.9 to 82.8 ps ahead at SS and
-34.8 to 47.8 ps ahead at FF.
+In the routed top the SRAMs are clocked 56.7 to 60.6 ps ahead at SS and
+27.6 to 34.8 ps ahead at FF.
 The lead shrinks at FF with the tree's buffer delay, while the kit gives
 the SRAM a single timing view, whose 50 ps of hold stays the same at FF.
 Hold at the SRAM inputs is therefore met at FF with delay buffers beside
@@ -709,10 +716,11 @@ Above these lies a mesh of M8 and M9 straps 2 um wide, the kit's widest,
 with one strap of each rail every 6.4 um and VDD and VSS 3.2 um apart.
 M9 runs north to south and carries the supply pins.
 The SRAMs get M5 straps every 2.7 um across their M4 stripes.
-Each rail is fed from 52 bump pads of 16 um on a 50 um pitch, with VSS half
-a pitch off VDD in both directions.
+Each rail is fed from bump pads of 16 um on a 50 um pitch, 70 for VDD and
+52 for VSS, with VSS half a pitch off VDD in both directions and the first
+VDD column against the west edge.
 The sign-off sources lie every 2 um along the M9 straps under each pad,
-1,008 points for VDD and 1,044 for VSS.
+1,333 points for VDD and 1,008 for VSS.
 
 Static drop
 ~~~~~~~~~~~
@@ -740,13 +748,27 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
      - 0.14% (1.0 mV)
      - 0.4%, at a clock buffer (VDD) and near the north edge (VSS)
    * - egc_top
-     - 0.83% (5.8 mV)
-     - 1.50% (10.5 mV)
-     - 1.6%, beside the SRAMs in the west region
+     - 0.69% (4.84 mV)
+     - 0.78% (5.47 mV)
+     - 1.6%, beside SRAM set A in the west region
 
-These are the sign-off figures of run record make-signoff-1, on the present
-layouts, with each tile drawing its own measured power.
-The top's VSS drop leaves 0.1 points of its share.
+The figures are from the whole sign-off runs of the recovered layouts
+(run record make-signoff-2), with each tile drawing its own measured
+power.
+
+The bump array was first centred on the die, so that the VSS pads were the
+VDD pads turned by 180 degrees.
+On the 686.016 um die this left the first column of VSS pads 55.5 um from
+the west edge and that of VDD 30.5 um.
+The SRAMs and the logic strip draw most of the top's own current at that
+edge, and VSS dropped 1.50% against 0.83% on VDD (record top-route-2).
+The source generator now starts the array at the west edge, with the first
+VDD column against it (centres at 8 + 50 k um) and a VDD row on the die's
+middle (8.135 + 50 k um), and VSS half a pitch off in both directions
+(33 + 50 k and 33.135 + 50 k um).
+The grid itself is unchanged (record top-ir-1).
+The worst places of both rails lie beside SRAM set A, and VSS stays the
+higher because its first column is 25 um further from the west edge.
 
 The tile's grid is short and local, and an estimate shows it well inside
 its share.
@@ -874,10 +896,12 @@ the core reset stay in step along the row, and the latency of
 `Clusterer specification`, section `Schedule and latency`, counts each hop
 as two.
 The routed tile meets these budgets with +11.2 ps of setup at SS and
-+12.4 ps of hold at FF in sign-off (run record make-signoff-1).
-Timed flat inside the top, with every tile's netlist and SPEF, its worst
-setup path is +5.8 ps, inside the fit's determinant and away from the
-ports (``make flat-timing``, run record top-route-2).
++12.4 ps of hold at FF in sign-off (run record make-signoff-1), and with
++9.3 and +12.4 ps after its Vt recovery (run record eco-vt-1).
+Timed flat inside the top, with every tile's netlist and SPEF, the worst
+setup path is +5.8 ps before the recovery, inside the fit's determinant
+and away from the ports, and +5.0 ps after it, in the top
+(``make flat-timing``, run record flat-timing-1).
 
 Threshold voltages
 ------------------
@@ -929,10 +953,28 @@ to leave room for the repairs after the clock tree.
      - 7.5%
      - 15.0%
      - 77.5%
+   * - top's own cells, rebuilt at 1aff327 (eco-vt-1)
+     - 8.1%
+     - 14.8%
+     - 77.1%
+   * - tile, after Vt recovery (eco-vt-1)
+     - 8.1%
+     - 21.3%
+     - 70.6%
+   * - top's own cells, after Vt recovery (eco-vt-1)
+     - 2.1%
+     - 4.6%
+     - 93.4%
 
-Both routed levels already exceed 35% RVT.
-The Vt-recovery ECO (``make eco-tile`` and ``make eco-top``) has not run on
-these layouts, so the leakage in `Estimate` is from before it.
+Both routed levels already exceeded 35% RVT before the recovery.
+The Vt-recovery ECO (``make eco-tile`` and ``make eco-top``) moves every
+cell one Vt up whose move keeps setup and hold, in slack order, on the
+routed database (run record eco-vt-1).
+It cut the tile's leakage at TT from 38.6 to 31.7 uW and that of the top's
+own cells from 47.2 to 17.6 uW; with the SRAMs' 1,031 uW, which no swap
+touches, the block's leakage falls from 1,618.5 to 1,492.2 uW.
+The cells that stay LVT or SLVT lie mostly on the refit loop's determinant
+and dividers in the tile, which keep 6,248 of the tile's 9,983.
 Because an SLVT cell leaks about 100 times as much as an RVT cell at TT,
 every 1% of the block's cells moved from SLVT to RVT saves about 33 uW
 (estimate).

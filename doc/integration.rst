@@ -10,8 +10,10 @@ merger, which gathers the words of the three sectors.
 The blocks are identical and share no data signal, only the clocks,
 resets and scan controls that you distribute to all three.
 
-egc_top is a hardened block, routed and signed off at commit d756299 on
-ASAP7 at 1.12 GHz, and it holds 14 hardened egc_tile blocks.
+egc_top is a hardened block on ASAP7 at 1.12 GHz, and it holds 14
+hardened egc_tile blocks.
+Release 1.0 is the layouts of commit 51f897e after their Vt-recovery ECO,
+signed off at both levels (run record make-signoff-2).
 You integrate egc_top alone; the egc_tile views are handed over so that
 you can time the block flat or inspect it, not to place tiles yourself.
 Figures below name the run or make target that measured them, and the
@@ -63,19 +65,19 @@ VSS straps at 3.43 + 6.4 k um.
 Below them, M8 straps of the same width run east and west, VDD at
 5.01 + 6.4 k um and VSS at 1.81 + 6.4 k um from the south edge.
 Sign-off feeds the block from 16 um bump pads on a 50 um pitch for each
-rail, 52 a rail, with the VSS pads half a pitch off the VDD pads in both
-directions.
-The pad centres are at (30.508 + 50 i, 45.635 + 50 j) um for VDD and
-(55.508 + 50 i, 20.635 + 50 j) um for VSS, with i from 0 to 12 and j from
-0 to 3, counted from the south-west corner.
+rail, with the VSS pads half a pitch off the VDD pads in both directions
+and the first VDD column against the west edge.
+The pad centres are at (8 + 50 i, 8.135 + 50 j) um for VDD, with i from 0
+to 13 and j from 0 to 4, and at (33 + 50 i, 33.135 + 50 j) um for VSS,
+with i from 0 to 12 and j from 0 to 3, counted from the south-west corner.
 Your bump grid must land on these straps and take at least this many
 pads, because the block's drop was measured with them.
 
-The block draws 216.1 mW at 1.12 GHz and TT on the workload's activity,
-of which the tiles take 14 x 11.2 mW (sign-off power check, run record
-make-signoff-1).
-Its leakage at TT is 1.61 mW (``make leakage-tile leakage-top`` in the same
-run).
+The block draws 214.9 mW at 1.12 GHz and TT on the workload's activity,
+of which the tiles take 14 x 11.2 mW (sign-off power check of the
+recovered layouts, run record make-signoff-2).
+Its leakage at TT is 1.49 mW, 1.03 mW of it in the SRAMs (``make eco-top``,
+run record eco-vt-1).
 The SRAM model carries only the power that its Liberty states, so the
 SRAMs' share of both figures is an estimate.
 
@@ -99,11 +101,11 @@ top at the bump pads.
      - 0.14%
    * - egc_top, mesh from the pads to the tile pins
      - 1.6%
-     - 0.83%
-     - 1.50%
+     - 0.69%
+     - 0.78%
 
-The figures are those of the present layout, from the sign-off run of run
-record make-signoff-1.
+The figures are those of the recovered layouts of commit 51f897e, from the
+sign-off runs of run record make-signoff-2.
 The two shares use the whole 2%, so nothing is left for the chip.
 Your supply network must hold VDD and VSS at the block's bump pads to
 their nominal values, and any drop in the bumps, the package or the chip's
@@ -247,32 +249,32 @@ The timing views already hold the insertion delay in their arcs.
      - registers
    * - clk_core
      - SS
-     - 572.2 / 600.2 / 643.6
-     - 71.4
-     - 9,045
+     - 623.9 / 643.3 / 655.9
+     - 32.1
+     - 9,048
    * - clk_core
      - FF
-     - 333.3 / 348.3 / 366.4
-     - 33.2
-     - 9,045
+     - 363.7 / 384.8 / 397.6
+     - 33.9
+     - 9,048
    * - clk_cfg
      - SS
-     - 83.5 / 84.2 / 84.8
-     - 1.2
+     - 84.7 / 85.3 / 86.2
+     - 1.5
      - 89
    * - clk_cfg
      - FF
-     - 45.9 / 46.7 / 47.5
-     - 1.5
+     - 46.9 / 47.5 / 48.5
+     - 1.6
      - 89
 
-The figures are from ``make clock-report`` on the layout of commit d756299,
-a corner a session.
+The figures are from ``make clock-report`` on the closed layout of commit
+51f897e, a corner a session; the Vt-recovery ECO keeps every clock tree.
 The clk_core rows count the top's own registers.
-The tiles' registers are clocked within the same range (573 to 604 ps at
-SS in flat timing), and the SRAMs 59 to 83 ps ahead of the mean on
+The tiles' registers are clocked within the same range (616 to 650 ps at
+SS in flat timing), and the SRAMs 57 to 61 ps ahead of the mean on
 purpose.
-The registers on port paths are held within 27.8 ps of the mean at SS, in
+The registers on port paths are held within 20.6 ps of the mean, in
 sign-off's port skew check.
 
 Resets
@@ -318,8 +320,8 @@ output, and one scan_en for all of them.
 In the shift mode, set scan_en to 1 and run both clocks at 10 ns.
 Each port then has 4 ns in and 4 ns out of the 10 ns period.
 The longest chain needs 2,655 shift cycles, 26.6 us a load.
-Every chain shifts intact through the routed netlists (``make scan-top``,
-run record make-signoff-1).
+Every chain shifts intact through the routed netlists, before and after
+the Vt recovery (``make scan-top``, run record make-signoff-2).
 Reset the block as in `Resets` before functional use after shifting.
 
 Timing views
@@ -365,9 +367,16 @@ The views leave out the following, so you must allow for them:
   is the same extraction, and no corner has its own wire values.
 - No crosstalk or noise analysis was run, and on-chip variation is a flat
   5% derate on cells and wires.
-- A view holds the block's boundary arcs only. The worst path inside a
-  tile, +5.8 ps of setup at SS, shows only in flat timing of the top with
-  every tile's netlist and SPEF (``make flat-timing``).
+- A view holds the block's boundary arcs only. The worst paths inside a
+  tile (+9.3 ps of setup at SS in the recovered tile's sign-off) show only
+  in the tile's own sign-off and in flat timing of the top with every
+  tile's netlist and SPEF (``make flat-timing``).
+- The tile's views and the SPEF of both levels come from the place and
+  route tool's extraction, which gives about 10% more capacitance than
+  sign-off's extraction of the same layout (run record flat-timing-1,
+  section `The gap to the tile's sign-off`). Setup read from them is
+  pessimistic, and hold across the tile's ports slightly optimistic; flat
+  timing keeps +29.7 ps of hold at FF on those paths.
 - The views are written from the functional constraints with scan_en free
   and without the exceptions on the scan ports, so that they also hold the
   scan arcs. The setup arc of scan_en is longer than the functional period
@@ -415,29 +424,19 @@ the corner-order check.
 The kit has no layout of fakeram_256x64, so the eight SRAMs are empty
 cells in the GDS, and their layout must be merged where it is held.
 
-A Vt-recovery ECO of both levels is being added (``make eco-tile`` and
-``make eco-top``).
-Once its databases exist, ``make handoff`` takes the views from them
-instead of from the signed-off layouts.
-Check the MANIFEST for the commit of the set that you receive, and take
-figures for an ECO set from its own runs, not from this page.
+``make handoff`` takes every view from the databases after the
+Vt-recovery ECO (``make eco-tile`` and ``make eco-top``), which change
+only the threshold voltage of cells, so the netlists' connections, the
+pins and the wires equal those of the closed layouts.
+Check the MANIFEST for the commit of the set that you receive.
 
 Open items
 ----------
 
-- The reset rule of `Interface of egc_top`, section `Resets`, is newer than
-  the signed-off layouts of commit d756299 and their views.
-  A set whose MANIFEST names a commit without it needs the reset order that
-  the interface document of that commit gives.
-- The Vt-recovery ECO has not run on the signed-off layouts, so the leakage
-  above is from before it.
-- The top's VSS drop on the present layout is 1.50%, close to its 1.6%
-  share.
 - The sign-off DRC deck ran on sampled windows (304 of the top's 1,518 and
   36 of the tile's 88), and markers in rules that stock blocks also break
   were not judged.
 - The SRAM's timing is typical only, its power is only what its Liberty
   states, and its layout is not in the GDS.
-- Flat timing counts the port budgets from a tile register's clock
-  arrival, 13.5 ps before the top's own registers, so its port paths are
-  shifted by that much against sign-off's.
+- The kit's extraction rules hold one RC model, so the SPEF of each corner
+  is the same extraction.

@@ -80,6 +80,36 @@ clock tree it is with ideal clocks and estimated wires.
      - 0
      - 0
      - 686.0 x 216.3 um, 86%
+   * - top-route-3 (make-signoff-2)
+     - egc_top
+     - 1aff327
+     - register port's reset rule, routed, GDS, whole sign-off
+     - +36.2 ps (sign-off)
+     - 0
+     - +7.9 ps (FF)
+     - 0
+     - 0
+     - 686.0 x 216.3 um, 85.8%
+   * - eco-vt-1
+     - egc_tile
+     - 247994d
+     - Vt recovery of the routed tile, whole sign-off
+     - +9.3 ps (sign-off)
+     - 0
+     - +12.4 ps (FF)
+     - no new routing
+     - 0
+     - 76.9 x 104.8 um, 66.4%
+   * - eco-vt-1
+     - egc_top
+     - 247994d
+     - Vt recovery of the routed top, whole sign-off
+     - +9.6 ps (sign-off)
+     - 0
+     - +7.9 ps (FF)
+     - no new routing
+     - 0
+     - 686.0 x 216.3 um, 85.8%
 
 Records of runs that decided something:
 
@@ -103,3 +133,8 @@ Records of runs that decided something:
 - mutants-3: the equivalence checker on every survivor of both levels.
 - top-ir-1: the cause of the top's higher VSS drop, and the bump array
   moved to the west edge.
+- eco-vt-1: the Vt-recovery ECO of both levels, with the Vt mix and the
+  leakage at TT before and after, and where the fast cells stay.
+- make-signoff-2: both levels and their Vt recovery rebuilt from a clean
+  checkout and signed off, the recovered ones as releases, with the
+  project's own checks.

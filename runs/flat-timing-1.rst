@@ -278,3 +278,55 @@ The closed layouts' +5.8 ps lies 5.4 ps under the tile's own sign-off
 traced.
 The tile's own layout and ECO sessions keep the term, which leaves them
 pessimistic against sign-off, and was not changed.
+
+The gap to the tile's sign-off
+------------------------------
+
+The +5.8 ps of the closed layouts was traced on the clean build of commit
+51f897e (the build of run record make-signoff-2), in sessions of the
+place-and-route tool run by hand in a scratch folder outside the
+repository, each reading that build's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - parasitics of the tile
+     - worst setup at SS
+   * - flat, functional mode (``flow/top/flat_timing.tcl``)
+     - the flow's ``6_final.spef``
+     - +5.8 ps, wide_held[13] to part[49]
+   * - the tile alone, its own functional SDC, clocks propagated
+     - the flow's ``6_final.spef``
+     - +5.8 ps, the same path
+   * - the tile alone, as above
+     - sign-off's own extraction (``parasitics/SS.spef``)
+     - +11.1 ps, narrow_held[8] to part[49]
+   * - sign-off (``timing/func/SS/setup.rpt``)
+     - sign-off's own extraction
+     - +11.2 ps, narrow_held[8] to part[49]
+
+So the flat context costs nothing on this path, and the gap is the
+parasitics.
+Both extractions read the same layout (the DEF of the routed tile) with the
+kit's rules and the same cut resistances, but the place-and-route tool's
+extraction gives 10.0% more capacitance over the tile's 37,000 nets than
+sign-off's (median +9.2% a net; 14.79 against 14.23 fF on the root net of
+the clock tree).
+The place-and-route tool gave the same figure when it read the DEF again
+instead of its database, so the difference lies in the extraction, not in
+the layout it reads.
+The last 0.1 ps was not traced; sign-off also reads its own copies of the
+flop Liberty files, which were not compared with the kit's.
+
+The flow times every layout step, the ECO and flat timing with its own
+extraction, so their setup is pessimistic against sign-off, by 5.3 ps on
+this path.
+Inside each level, sign-off judges hold with its own extraction.
+Paths across a tile's ports are judged at the top through the tile's timing
+views, which are written from the flow's extraction, so the tile's part of
+them is slower there than sign-off's extraction would make it, which is
+optimistic for hold.
+In the flat sessions at FF of the same build, the closest such classes keep
++29.7 ps (a tile's register to a top register) and +54.6 ps (tile to tile),
+against +7.5 ps for the worst hold path, a port of the top in shift mode.

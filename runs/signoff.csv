@@ -35,19 +35,19 @@ egc_top,bench_cells_per_event,1024
 egc_top,bench_clusters_per_event,14
 egc_top,bench_cycles_per_event,560
 egc_top,bench_latency_cycles,872
-egc_top,cell_area_um2,6898.32
+egc_top,cell_area_um2,6972.78
 egc_top,core_area_um2,146210
 egc_top,die_area_um2,148365
-egc_top,excepted_endpoints,9384
+egc_top,excepted_endpoints,9388
 egc_top,exceptions,22
-egc_top,hold_slack_ns,0.007105
+egc_top,hold_slack_ns,0.007853
 egc_top,max_delays_ns,10.8928
 egc_top,period_ns,0.89285
-egc_top,power_mw,216.111
-egc_top,setup_slack_ns,0.050871
-egc_top,synth_cells,30624
-egc_top,timed_endpoints,56612
-egc_top,wire_length_um,399688
+egc_top,power_mw,215.803
+egc_top,setup_slack_ns,0.03618
+egc_top,synth_cells,30268
+egc_top,timed_endpoints,56624
+egc_top,wire_length_um,400853
 egc_top_vt,bench_cells_per_event,1024
 egc_top_vt,bench_clusters_per_event,14
 egc_top_vt,bench_cycles_per_event,560
