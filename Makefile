@@ -64,6 +64,7 @@ endef
 -include flow/top/handoff.mk
 -include flow/top/flat.mk
 -include flow/common/clock.mk
+-include flow/common/power.mk
 -include flow/eco/eco.mk
 
 # ---------------------------------------------------------------- tile
