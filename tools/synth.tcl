@@ -39,6 +39,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Turn register enables into clock gates where SYNTH_CLOCK_GATE names the
+# cell; registers behind an instantiated gate keep it alone.
+set gate_cell [setting SYNTH_CLOCK_GATE none]
+if {$gate_cell ne "none"} {
+  unset_dont_use $gate_cell
+  set_clock_gating -cells $gate_cell -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 4] \
+    -max_bits [setting SYNTH_CLOCK_GATE_MAX_BITS 32] -not_behind_gates
+}
+
 # set the variables of SYNTH_VARS and read the constraints
 foreach word [setting SYNTH_VARS none] {
   if {$word ne "none"} { set ::[lindex [split $word =] 0] [lindex [split $word =] 1] }
