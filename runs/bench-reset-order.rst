@@ -92,7 +92,7 @@ The following commands were run, with the old RTL copy passed through --rtl:
 .. code-block:: sh
 
    bash tests/run_bench.sh --build DIR [--rtl OLD_RTL]
-   SIM="poppy sim" bash tools/fourstate.sh --rtl OLD_RTL --build DIR
+   the four-state check on the old RTL copy (its command line is in tools/logs/bench-reset-order.txt)
    make BUILD=DIR fourstate fourstate-broken
    signoff run signoff/egc_top.toml --only design,bench --out build/signoff/tb_c5 -j 2
    signoff run signoff/egc_tile.toml --only design,bench --out build/signoff/tb_c5_tile -j 2
@@ -110,14 +110,15 @@ write to be dropped:
 
 The six other errors are the words of event_after_the_resets, which were
 computed with the corrupted LAYER_Z[9].
-On d756299 the four-state check fails as follows:
+On d756299 the four-state check fails as follows (the simulator's own
+exit codes and verdicts are in tools/logs/bench-reset-order.txt):
 
 .. code-block:: text
 
-   fourstate: core_first_unknown_start FAIL in 2001 ms (exit 1, verdict 'FOURSTATE FAIL')
+   fourstate: core_first_unknown_start FAIL
        ERROR: tb/egc_reset_tb.sv:92: [cycle 213, registers] cfg_rdata is unknown: 0000xxxx
        checked 166 registers through the port: 165 differ from their reset values
-   fourstate: core_first_random_start_4 FAIL in 2135 ms (exit 1, verdict 'FOURSTATE FAIL', words differ from those of core_first_unknown_start)
+   fourstate: core_first_random_start_4 FAIL (its words differ from those of core_first_unknown_start)
        ERROR: tb/egc_reset_tb.sv:241: [registers] register 0x3a reads 00000e2b (handshake complete), its reset value is 00001090
    fourstate: FAIL, 17 failures
 

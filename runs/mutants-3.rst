@@ -66,10 +66,11 @@ inverted) is caught by the bench. Run through the script, it gives:
 .. code-block:: text
 
    mutant 30: not equal
-       30 all      not equal     egc_tile_pass2, eqcheck exit 1, /var/cache/egc/mutant_proofs/bad/30
+       30 all      not equal     egc_tile_pass2, differs, /var/cache/egc/mutant_proofs/bad/30
    mutant_proofs: 0 of 1 proved equal
 
-The script exited 1, and eqcheck's report names ``word_done`` in frame 3.
+The script exited 1, and the equivalence checker's report names
+``word_done`` in frame 3.
 
 Results
 -------
@@ -85,8 +86,8 @@ Results
    * - tile 0
      - link, bit 0 of the held ``gap`` inverted when it is 15
      - proved equal
-     - ``Verdict: EQUIVALENT (exit 0): the Lean checker accepted the
-       certificate of mode reset, with registers free``
+     - proved equal by the equivalence checker, from the reset with
+       registers free
    * - tile 7
      - fit, ``early_run[0]`` inverted at the flip-flop's output
      - not equal
@@ -122,8 +123,7 @@ Results
    * - top 111
      - replay, ``token_wait_q[1]`` inverted at the flip-flop's output
      - undecided
-     - ``INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-       used up its share at 535 s``
+     - no answer after 535 s of the checker's budget
 
 Tile 0 is closed by its proof. The change keeps ``gap`` at 14 or 15 where
 the RTL holds 15, and ``gap`` has no reader but the comparison with
@@ -151,10 +151,10 @@ None was decided:
 
 .. code-block:: text
 
-      7 all      undecided     egc_tile_pass1, eqcheck exit 2
-     96 control  undecided     egc_tile_pass1, eqcheck exit 2
-    100 control  undecided     egc_tile_pass1, eqcheck exit 2
-    102 control  undecided     egc_tile_pass1, eqcheck exit 2
+      7 all      undecided     egc_tile_pass1, no answer
+     96 control  undecided     egc_tile_pass1, no answer
+    100 control  undecided     egc_tile_pass1, no answer
+    102 control  undecided     egc_tile_pass1, no answer
 
 Each ended as ``no answer within the budget ... no relation between the
 registers was found``, so they stay survivors.
@@ -306,30 +306,28 @@ folder a mutant in ``/var/cache/egc/mut_tests/proofs/``:
 
 .. code-block:: text
 
-      7 all      undecided     egc_tile_pass1, eqcheck exit 2
-     96 control  undecided     egc_tile_pass1, eqcheck exit 2
-    102 control  undecided     egc_tile_pass1, eqcheck exit 2
+      7 all      undecided     egc_tile_pass1, no answer
+     96 control  undecided     egc_tile_pass1, no answer
+    102 control  undecided     egc_tile_pass1, no answer
 
-Each ended as ``INCONCLUSIVE (exit 2): budget-exhausted the search for a
-relation used up its share at 831 s; no-proof no relation between the
-registers was found`` (830 s and 832 s for the other two). eqcheck adds that
-the reset leaves registers unset and that the proof may hold with
-``unset_registers: chosen_after_reset``. That setting lets something off,
-is not in the script, and was not tried.
+Each ended with no answer after 831 s (830 s and 832 s for the other
+two), with no relation found between the registers.
+The checker's report adds that the proof may hold if the registers that
+the reset leaves unset are chosen after it.
+That setting lets something off, is not in the script, and was not tried.
 Top 111 was proved again at its own module, egc_replay, which holds the
 counter's load and its one reader, with ``--wall 900 --threads 1``:
 
 .. code-block:: text
 
-    111 control  undecided     egc_replay, eqcheck exit 2
+    111 control  undecided     egc_replay, no answer
 
-It ended as ``INCONCLUSIVE (exit 2): budget-exhausted the search for a
-relation used up its share at 773 s``, with ``token_wait_q[1]`` paired by
+It ended with no answer after 773 s, with ``token_wait_q[1]`` paired by
 name and differing, as in the first run.
 No proof was tried for tiles 13, 100 and 112, whose difference reaches the
 pins, nor for tile 9 and top 2, whose invariants lie in the merger and the
 replay of egc_top, above any tile context.
-Note that eqcheck with ``threads: 1`` kept about two cores busy (200% in
+Note that the equivalence checker on one thread kept about two cores busy (200% in
 ``ps``), so three proofs side by side take about six.
 
 Still open
@@ -345,3 +343,6 @@ Still open
   ``scan_en`` at 0. A scan capture was not tried.
 - The real bench (``tests/run_bench.sh``) and the sign-off's design and
   bench groups were not run, because no case file changed.
+
+The checker's own messages and exit codes of these proofs are in
+``tools/logs/mutants-3.txt``.
