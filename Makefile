@@ -38,6 +38,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF SC_LEFS
+export TIMING_TABLES
+
+# Detailed extraction of a routed DEF, which the final stages and the ECO
+# call. It runs in OpenROAD, as sign-off's does, because the router's own
+# extraction of the same DEF gave 10% more wire capacitance.
+EXTRACT := flow/common/extract.tcl
+export SPEF_EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit $(CURDIR)/$(EXTRACT)
 
 # Content stamps: each stage depends on a file that holds the sha256 of its
 # inputs and is rewritten only when that sum changes, so a stage is redone
@@ -73,7 +80,8 @@ TILE_SDC := constraints/egc_tile.func.sdc
 TILE_SHIFT_SDC := constraints/egc_tile.shift.sdc
 TILE_STAMPS := $(TILE)/stamps
 TILE_SETTINGS := flow/tile/settings.tcl
-TILE_COMMON := flow/common/read_kit.tcl flow/common/open_stage.tcl flow/common/guard_queries.tcl $(TILE_SETTINGS) $(TILE_SDC)
+TILE_COMMON := flow/common/read_kit.tcl flow/common/open_stage.tcl flow/common/wire_rc.tcl $(TIMING_TABLES) \
+  flow/common/guard_queries.tcl $(TILE_SETTINGS) $(TILE_SDC)
 TILE_ENV = LIB_FILES="$(SS_LIBS)" SDC_FUNC=$(TILE_SDC) REPORTS=$(TILE)/reports
 
 synth-tile: $(TILE)/1_synth.v
@@ -167,7 +175,7 @@ $(TILE)/5_2_route.odb: $(TILE_STAMPS)/route.sha
 
 # final database, DEF, netlist and parasitics, and the tile's timing on them
 $(TILE_STAMPS)/final.sha: $(TILE)/5_2_route.odb FORCE
-	$(call stamp,$(TILE)/5_2_route.odb $(TILE_LATE) flow/tile/final.tcl,$(FF_LIBS))
+	$(call stamp,$(TILE)/5_2_route.odb $(TILE_LATE) flow/tile/final.tcl $(EXTRACT),$(FF_LIBS))
 
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE_STAMPS)/final.sha
 	$(call logged,6_final,$(TILE),env $(TILE_CORNER_ENV) IN_DB=$(TILE)/5_2_route.odb OUT_DB=$(TILE)/6_final.odb \

@@ -38,7 +38,8 @@ if {[sta::time_sta_ui 1e-12] != 1.0} { error "clock_report: the time unit is not
 
 # Read the extracted wires, then the constraints with the trees built
 puts "clock_report: $design $corner reading $::env(SPEF)"
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -29,7 +29,10 @@ read_sdc $::env(SDC_FUNC)
 # test enables, which the tree clocks well before the registers.
 set_false_path -setup -from [get_ports $scan_enable_port]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+# time cell delays as sign-off does
+source $::env(TIMING_TABLES)
+
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 set_dont_use $dont_use
 set_dont_use $slvt_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -6,7 +6,7 @@ ECO_THREADS := 4
 TILE_VT := $(BUILD)/egc_tile_vt
 TOP_VT := $(BUILD)/egc_top_vt
 ECO_TILE_SDC := constraints/egc_tile.func.sdc
-ECO_SCRIPTS := flow/eco/vt_swap.tcl flow/eco/footprints.py
+ECO_SCRIPTS := flow/eco/vt_swap.tcl flow/eco/footprints.py flow/common/wire_rc.tcl flow/common/extract.tcl $(TIMING_TABLES)
 ECO_REPORT := flow/eco/vt_report.py
 ECO_LEAKAGE := flow/eco/leakage.tcl
 

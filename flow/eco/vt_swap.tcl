@@ -1,9 +1,8 @@
 # Vt recovery by slack
 
 # Every endpoint keeps at least this much setup slack, or all that it had if
-# less, because the flow's extraction and sign-off's read a few ps apart (on
-# the closed tile, sign-off read each endpoint within 100 ps of failing 1.8
-# to 28 ps better). Hold keeps the flow's hold margin, or its start if less.
+# less, the margin that the ECO's sign-off configuration holds as a goal.
+# Hold keeps the flow's hold margin, or its start if less.
 set setup_margin 5.0
 set hold_floor 10.0
 set first_batch 256
@@ -34,7 +33,8 @@ set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 set_false_path -setup -from [get_ports scan_en]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 
 # print the slack of each corner
 proc report_slack {label} {
@@ -216,9 +216,17 @@ write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 write_verilog $::env(OUT_NETLIST)
 
-# One extraction serves every corner, as in the flow.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach spef $::env(OUT_SPEFS) { write_spef $spef }
+# Extract the DEF in OpenROAD, as the final stages do. One extraction
+# serves every corner, so the other SPEFs are copies of the first.
+set ::env(EXTRACT_DEF) $::env(OUT_DEF)
+set ::env(EXTRACT_SPEF) [lindex $::env(OUT_SPEFS) 0]
+if {[info exists ::env(LEF_FILES)]} {
+  set ::env(EXTRACT_LEFS) $::env(LEF_FILES)
+} else {
+  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEFS)]
+}
+exec {*}$::env(SPEF_EXTRACT) >@ stdout 2>@ stderr
+foreach spef [lrange $::env(OUT_SPEFS) 1 end] { file copy -force $::env(EXTRACT_SPEF) $spef }
 
 # time again on the new extraction
 read_spef -corner slow [lindex $::env(OUT_SPEFS) 0]

@@ -26,7 +26,8 @@ if {$::env(VIEW) eq "lef"} {
 
   # A routed tile is timed on its extracted wires with its tree propagated,
   # and a placed one on estimates with an ideal clock.
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(TIMING_TABLES)
+  source $::env(FLOW_DIR)/common/wire_rc.tcl
   if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set ::clock_tree_built 1

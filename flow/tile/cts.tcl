@@ -4,8 +4,6 @@ source $::env(FLOW_DIR)/tile/settings.tcl
 source $::env(FLOW_DIR)/common/open_stage.tcl
 source $::env(FLOW_DIR)/common/report_corners.tcl
 
-# price the clock wires as M5
-set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # build the tree from clk_core, with the gated branches balanced against the rest

@@ -10,9 +10,13 @@ write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 write_verilog $::env(OUT_NETLIST)
 
+# Extract the DEF in OpenROAD, as sign-off does. The router's own extraction
+# of the same DEF gave 10% more capacitance, and none of its options closed that.
 # The kit's rules hold one RC model, so one extraction serves every corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
+set ::env(EXTRACT_DEF) $::env(OUT_DEF)
+set ::env(EXTRACT_SPEF) $::env(OUT_SPEF)
+set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEFS)]
+exec {*}$::env(SPEF_EXTRACT) >@ stdout 2>@ stderr
 
 # time the routed tile on its extracted wires, which the timer sees only once read back
 read_spef $::env(OUT_SPEF)

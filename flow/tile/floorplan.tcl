@@ -7,7 +7,7 @@ read_verilog $::env(NETLIST)
 link_design $design
 set ::scan_en_free 1
 read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 
 # add up the cell area, each plain flop as the scan flop that replaces it
 set block [ord::get_db_block]

@@ -17,7 +17,10 @@ if {$setup_slack < -$route_setup_floor || $hold_slack < 0} {
 # route on the guides of the stage before
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# repair setup and hold on extracted wires, routing each round again
+# Repair setup and hold on extracted wires, routing each round again. This
+# extraction is the router's own, which reads about 10% more wire capacitance
+# than sign-off's and has no option to scale it down, so setup here stays
+# pessimistic by that much. The final stage extracts as sign-off does.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 puts [format "5_2_route: extracted, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

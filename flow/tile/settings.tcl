@@ -61,8 +61,6 @@ set slvt_cap 0.27
 set slvt_guards {40 20 0 -20 -40 -1e9}
 
 # clock tree
-# The platform prices clock wires at 51 ohm/um, and M5, where the trunk runs, has 19.
-set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R}
 # Sign-off holds the registers on port paths within 30 ps of their mean arrival.
 set clock_max_skew 30

@@ -43,9 +43,10 @@ puts "abstract: $sdc_copy without $dropped_drivers set_driving_cell and $dropped
 # Time the extracted wires with the trees propagated, as the final stage does
 set ::clock_tree_built 1
 set ::scan_en_free 1
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 read_spef $::env(SPEF)
 read_sdc $sdc_copy
+source $::env(TIMING_TABLES)
 set_propagated_clock [all_clocks]
 
 # Write the model of this corner

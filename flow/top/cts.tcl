@@ -18,13 +18,10 @@ set block [ord::get_db_block]
 set_dont_touch [get_cells port_buffer*]
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Price clock wires at M5, where the spine runs. The platform's estimate of
-# 51 ohm/um is nearly three times M5's.
-set_wire_rc -clock -layer M5
 
 # Take the SRAMs off clk_core. The tree builder puts them on one macro tree
 # with the tiles, far earlier than the flops that they talk to.

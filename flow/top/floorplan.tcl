@@ -12,7 +12,8 @@ link_design $::env(DESIGN_NAME)
 # their hold repair too
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Take the sizes of the tile and the SRAM from their LEF views

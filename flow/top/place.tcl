@@ -10,7 +10,8 @@ foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $l
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Spread the cells round the fixed macros, for timing and room to route.

@@ -25,7 +25,8 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -64,6 +64,9 @@ TOP_ENV = DESIGN_NAME=$(TOP_DESIGN) \
   RESULTS_DIR=$(TOP_BUILD) \
   REPORTS_DIR=$(TOP_BUILD)/reports
 
+# wire models, the timing tables and the extraction session of every stage
+TOP_MODELS := flow/common/wire_rc.tcl flow/common/extract.tcl $(TIMING_TABLES)
+
 # The layout's inputs that every stage from the clock tree on reads
 TOP_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_FUNC_SDC) \
   $(addprefix $(TOP_FLOW)/,corners.tcl report_paths.tcl)
@@ -99,7 +102,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_BUILD)/1_synth.v FORCE
-	$(call stamp,$(TOP_BUILD)/1_synth.v $(TOP_TILE_INTERFACE) $(TOP_FUNC_SDC) \
+	$(call stamp,$(TOP_BUILD)/1_synth.v $(TOP_TILE_INTERFACE) $(TOP_FUNC_SDC) $(TOP_MODELS) \
 	  $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl fences.tcl) flow/common/scan_swap.tcl,$(TOP_KIT))
 
 $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_STAMPS)/floorplan.sha
@@ -111,7 +114,7 @@ $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_STAMPS)/floor
 place-top: $(TOP_BUILD)/3_place.odb
 
 $(TOP_STAMPS)/place.sha: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_INTERFACE) $(TOP_FUNC_SDC) \
+	$(call stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_INTERFACE) $(TOP_FUNC_SDC) $(TOP_MODELS) \
 	  $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl report_paths.tcl),$(TOP_KIT))
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_STAMPS)/place.sha
@@ -124,7 +127,7 @@ $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_STAMPS)/place.sha
 cts-top: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_STAMPS)/cts.sha: $(TOP_BUILD)/3_place.def $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) FORCE
-	$(call stamp,$(TOP_BUILD)/3_place.def $(TOP_VIEWS) $(addprefix $(TOP_FLOW)/,cts.tcl sram_clock.tcl),$(TOP_KIT))
+	$(call stamp,$(TOP_MODELS) $(TOP_BUILD)/3_place.def $(TOP_VIEWS) $(addprefix $(TOP_FLOW)/,cts.tcl sram_clock.tcl),$(TOP_KIT))
 
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_STAMPS)/cts.sha
 	$(call logged,4_cts,$(TOP_BUILD),env $(TOP_ENV) \
@@ -136,7 +139,7 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_STAMPS)/cts.sha
 grt-top: $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_STAMPS)/grt.sha: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl,$(TOP_KIT))
+	$(call stamp,$(TOP_MODELS) $(TOP_BUILD)/4_cts.odb $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl,$(TOP_KIT))
 
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_summary.txt &: $(TOP_STAMPS)/grt.sha
 	$(call logged,5_1_grt,$(TOP_BUILD),env $(TOP_ENV) \
@@ -157,7 +160,7 @@ $(TOP_BUILD)/reports/5_1_congestion.png: $(TOP_STAMPS)/congestion.sha
 route-top: $(TOP_BUILD)/5_2_route.odb
 
 $(TOP_STAMPS)/route.sha: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_summary.txt $(TOP_VIEWS) \
+	$(call stamp,$(TOP_MODELS) $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_summary.txt $(TOP_VIEWS) \
 	  $(TOP_FLOW)/route.tcl,$(TOP_KIT))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route.sha
@@ -180,7 +183,7 @@ $(TOP_BUILD)/power/VDD.vsrc $(TOP_BUILD)/power/VSS.vsrc &: $(TOP_STAMPS)/power.s
 final-top: $(TOP_BUILD)/6_final.odb
 
 $(TOP_STAMPS)/final.sha: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/power/VDD.vsrc FORCE
-	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/power/VDD.vsrc $(TOP_BUILD)/power/VSS.vsrc \
+	$(call stamp,$(TOP_MODELS) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/power/VDD.vsrc $(TOP_BUILD)/power/VSS.vsrc \
 	  $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_KIT))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
