@@ -23,16 +23,27 @@ source $::env(FLOW_DIR)/common/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Take the SRAMs off clk_core. The tree builder puts them on one macro tree
-# with the tiles, far earlier than the flops that they talk to.
+# Take the SRAMs' clock gates off clk_core. The tree builder puts them on
+# one macro tree with the tiles, far earlier than the flops that they talk
+# to. Each SRAM's clock comes from its own gate, whose input is hung on the
+# register tree later.
 set sram_clock_pins {}
+set sram_gate_pins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     set pin [$inst findITerm clk]
-    $pin disconnect
+    set gate_pin ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            set gate_pin [[$iterm getInst] findITerm CLK]
+        }
+    }
+    if {$gate_pin eq ""} { error "cts: no clock gate drives [$inst getName]/clk" }
+    $gate_pin disconnect
     lappend sram_clock_pins $pin
+    dict set sram_gate_pins $pin $gate_pin
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clock_pins] SRAM clock gates taken off the tree"
 
 # Build the trees of both clocks
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}

@@ -43,13 +43,14 @@ proc sram_arrival {pins} {
     clock_arrival [get_pins [[[lindex $pins 0] getInst] getName]/clk] slow
 }
 
-# Hang the pins on a tap through one buffer, and return the buffer
+# Hang the pair's clock gates on a tap through one buffer, and return the buffer
 proc hang_pair {pins tap_net buffer_cell location name} {
-    foreach pin $pins {
-        if {[$pin getNet] ne "NULL"} { $pin disconnect }
-        $pin connect $tap_net
+    set gates [lmap pin $pins { dict get $::sram_gate_pins $pin }]
+    foreach gate $gates {
+        if {[$gate getNet] ne "NULL"} { $gate disconnect }
+        $gate connect $tap_net
     }
-    set load_pins [lmap pin $pins { get_pins [[$pin getInst] getName]/clk }]
+    set load_pins [lmap gate $gates { get_pins [[$gate getInst] getName]/CLK }]
     set buffer [insert_buffer -load_pins $load_pins -buffer_cell $buffer_cell -location $location \
         -buffer_name sram_clock_buffer_$name -net_name sram_clock_$name]
     estimate_parasitics -placement
@@ -108,7 +109,7 @@ foreach pair $pairs {
         set trial_cell [get_cells [get_full_name $buffer]]
         if {[llength $trial_cell] != 1} { error "sram_clock: trial buffer [get_full_name $buffer] not found" }
         remove_buffers $trial_cell
-        foreach pin $pins { $pin disconnect }
+        foreach pin $pins { [dict get $sram_gate_pins $pin] disconnect }
     }
     set buffer [hang_pair $pins $best $sram_buffer $location $index]
     set_dont_touch $buffer

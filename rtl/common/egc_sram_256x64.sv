@@ -2,6 +2,7 @@
 
 module egc_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -9,9 +10,20 @@ module egc_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  // rdata holds the word read one cycle after enable; it is undefined otherwise
+  logic ram_clk;
+
+  // The clock pin draws most of the macro's power, so the clock runs only
+  // in a cycle with an access. rdata is used only in the cycle after an
+  // access, and the macro holds it while its clock stands.
+  egc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -5,6 +5,7 @@ module egc_cell_map
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // held beat
   input  logic                          hold_live,
@@ -114,12 +115,13 @@ module egc_cell_map
     assign writing = write_enable[BANK] & (write_set == 1'(SET)) & !reading;
 
     egc_sram_256x64 u_sram (
-      .clk    (clk),
-      .enable (reading | writing),
-      .write  (writing),
-      .addr   (reading ? read_row : write_row[BANK]),
-      .wdata  ({{(CELL_W - MAP_WORD_W){1'b0}}, write_word[BANK]}),
-      .rdata  (rdata[ram])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (reading | writing),
+      .write   (writing),
+      .addr    (reading ? read_row : write_row[BANK]),
+      .wdata   ({{(CELL_W - MAP_WORD_W){1'b0}}, write_word[BANK]}),
+      .rdata   (rdata[ram])
     );
   end
 

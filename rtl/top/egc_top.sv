@@ -233,6 +233,7 @@ module egc_top
   egc_cell_map u_cell_map (
     .clk          (clk_core),
     .rst          (rst_core),
+    .scan_en      (scan_en),
     .hold_live    (hold_live),
     .hold_last    (hold_last),
     .hold_keep    (hold_keep),
