@@ -35,6 +35,11 @@ TT_LIBS := $(call kit_libs,RVT LVT SLVT,TT)
 # Synthesis takes RVT and LVT only, with flops on RVT cells that have a scan twin.
 SYNTH_LIBS := $(call kit_libs,RVT LVT,SS)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_L
+# Synthesis turns register enables of 4 bits or more into clock gates on the
+# cell that egc_clock_gate uses, with up to 32 flops behind a gate, because
+# every gate is itself clocked in every cycle.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+CLOCK_GATE_BITS := 4 32
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF SC_LEFS
@@ -96,11 +101,13 @@ tile: place-tile abstract-tile check-tile vt-tile
 
 # synthesis
 $(TILE_STAMPS)/synth.sha: FORCE
-	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_RTL) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_RTL) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS))
 
 $(TILE)/1_synth.v: $(TILE_STAMPS)/synth.sha
 	$(call logged,1_synth,$(TILE),env SYNTH_TOP=egc_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(word 1,$(CLOCK_GATE_BITS)) \
+	  SYNTH_CLOCK_GATE_MAX_BITS=$(word 2,$(CLOCK_GATE_BITS)) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_REPORTS=$(TILE)/reports SYNTH_STAGES=$(TILE)/1_synth_stages \
 	  SYNTH_OUT=$@ $(SYNTH_CMD))
 	@grep -h "^cells\|^registers\|^area\|^worst" $(TILE)/reports/synth_results.txt | paste -sd ' ' | sed 's/^/1_synth: /'

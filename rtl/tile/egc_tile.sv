@@ -22,6 +22,11 @@ module egc_tile
   logic [REPLAY_W-1:0]          replay;
   logic [CLUS_W-1:0]            clus;
 
+  logic                         live_load;
+  logic                         replay_load;
+  logic                         clus_east_load;
+  logic                         clus_east_marked;
+
   logic                         seed_valid;
   logic [LIVE_SEED_COLUMN_W-1:0] seed_column;
   logic                         seed_take;
@@ -66,19 +71,53 @@ module egc_tile
     end
   end
 
+  // An east register of the live or replay stream loads in reset and while
+  // the west register or the east register itself holds a beat with one of
+  // the marker bits below. Every reader qualifies the other fields with
+  // these bits, and the idle beat after a marked one is always passed on, so
+  // a held beat never looks like a new one. The west registers load in every
+  // cycle, because an enable from the late west ports would meet the early
+  // clock of its gate. The cluster register also loads around the words and
+  // tokens that this tile puts in.
+  assign live_load = rst
+                  || live[LIVE_FIRST_BIT] || live[LIVE_LAST_BIT]
+                  || (|live[LIVE_VALID_LSB +: 2]) || live[LIVE_SEED_VALID_BIT]
+                  || live_east[LIVE_FIRST_BIT] || live_east[LIVE_LAST_BIT]
+                  || (|live_east[LIVE_VALID_LSB +: 2]) || live_east[LIVE_SEED_VALID_BIT];
+
+  assign replay_load = rst
+                    || replay[REPLAY_FIRST_BIT] || replay[REPLAY_LAST_BIT]
+                    || (|replay[REPLAY_VALID_LSB +: 4])
+                    || replay[REPLAY_SLOT_INFO_LSB + SLOT_CLOSE_OFF]
+                    || replay[REPLAY_SLOT_INFO_LSB + REPLAY_SLOT_INFO_W + SLOT_CLOSE_OFF]
+                    || replay_east[REPLAY_FIRST_BIT] || replay_east[REPLAY_LAST_BIT]
+                    || (|replay_east[REPLAY_VALID_LSB +: 4])
+                    || replay_east[REPLAY_SLOT_INFO_LSB + SLOT_CLOSE_OFF]
+                    || replay_east[REPLAY_SLOT_INFO_LSB + REPLAY_SLOT_INFO_W + SLOT_CLOSE_OFF];
+
+  assign clus_east_load = rst || clus_east_marked
+                       || clus_next[CLUS_VALID_BIT] || clus_next[CLUS_TOKEN_BIT];
+
   // The kit's flops have only an inverted output, so the east-edge registers
   // hold the complement of the outputs and every east pin is driven straight
   // from a flop. Reset sets them, which drives the pins to 0.
   always_ff @(posedge clk_core) begin
     rst_east_n <= !rst;
+    clus_east_marked <= clus_next[CLUS_VALID_BIT] || clus_next[CLUS_TOKEN_BIT];
     if (rst) begin
       live_east_n <= '1;
       replay_east_n <= '1;
       clus_east_n <= '1;
     end else begin
-      live_east_n <= ~live_next;
-      replay_east_n <= ~replay;
-      clus_east_n <= ~clus_next;
+      if (live_load) begin
+        live_east_n <= ~live_next;
+      end
+      if (replay_load) begin
+        replay_east_n <= ~replay;
+      end
+      if (clus_east_load) begin
+        clus_east_n <= ~clus_next;
+      end
     end
   end
 

@@ -41,10 +41,12 @@ module egc_tile_output
     end
   end
 
-  // Sample the token fields in every cycle. They are read only in the
-  // cycle after an insertion, when they hold the delayed token.
+  // Sample the token fields at an insertion. They are read only in the
+  // cycle after it, when they hold the delayed token.
   always_ff @(posedge clk) begin
-    token_fields <= clus[TOKEN_LSB +: TOKEN_W];
+    if (insert) begin
+      token_fields <= clus[TOKEN_LSB +: TOKEN_W];
+    end
   end
 
   // put the word in the token's cycle and the token after it

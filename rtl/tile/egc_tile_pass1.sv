@@ -62,6 +62,7 @@ module egc_tile_pass1
   logic [3:0]            seed_index;
   logic                  deferred;
   logic [FINAL_DELAY-1:0] pending;
+  logic                  ending;
   logic                  emit;
 
   egc_tile_pass1_window u_window (
@@ -152,13 +153,18 @@ module egc_tile_pass1
 
   // Pulse once per event end. An open event and a one-beat event can end in
   // the same beat; the second pulse then goes a cycle later.
+  // shift the delay line only while it holds or takes a pulse
+  assign ending = (|event_ends) | deferred;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       deferred <= 1'b0;
       pending <= '0;
     end else begin
       deferred <= (&event_ends) | (deferred & (|event_ends));
-      pending <= {pending[FINAL_DELAY-2:0], (|event_ends) | deferred};
+      if (ending | (|pending)) begin
+        pending <= {pending[FINAL_DELAY-2:0], ending};
+      end
     end
   end
 
@@ -171,7 +177,8 @@ module egc_tile_pass1
       final_valid <= emit;
   end
 
-  // hold the outputs at zero between pulses
+  // Hold the outputs at zero between pulses. They load only for a pulse and
+  // the cycle after it, when final_valid is set.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_x0 <= '0;
@@ -181,7 +188,7 @@ module egc_tile_pass1
       final_seed <= '0;
       final_fitted <= 1'b0;
       final_held <= 1'b0;
-    end else begin
+    end else if (emit | final_valid) begin
       final_x0 <= emit ? axis_now[0 +: ICPT_W] : '0;
       final_dxdz <= emit ? axis_now[ICPT_W +: SLOPE_W] : '0;
       final_y0 <= emit ? axis_now[ICPT_W + SLOPE_W +: ICPT_W] : '0;

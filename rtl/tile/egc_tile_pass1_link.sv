@@ -89,11 +89,15 @@ module egc_tile_pass1_link
       best.linked <= after[1].linked;
   end
 
+  // The cell fields change only when a lane replaces them, which needs a
+  // candidate or the seed.
   always_ff @(posedge clk) begin
-    best.energy <= after[1].energy;
-    best.x <= after[1].x;
-    best.y <= after[1].y;
-    best.z <= after[1].z;
+    if ((|candidate) | (|seed_cell)) begin
+      best.energy <= after[1].energy;
+      best.x <= after[1].x;
+      best.y <= after[1].y;
+      best.z <= after[1].z;
+    end
     best.run <= lane[1].run;
   end
 

@@ -175,17 +175,21 @@ module egc_tile_pass1_window
     end
   end
 
+  // Lane fields and the window centre load only while the seed is followed,
+  // because every cell that can be linked comes from such a beat.
   always_ff @(posedge clk) begin
-    s1_energy <= lane_energy;
-    s1_x <= lane_x;
-    s1_y <= lane_y;
-    s1_z <= lane_z;
-    s1_window <= lane_window;
     s1_run <= lane_run;
-    s1_product_x <= product_x;
-    s1_product_y <= product_y;
-    s1_x0 <= window_axis[0 +: ICPT_W];
-    s1_y0 <= window_axis[ICPT_W + SLOPE_W +: ICPT_W];
+    if (tracked[1]) begin
+      s1_energy <= lane_energy;
+      s1_x <= lane_x;
+      s1_y <= lane_y;
+      s1_z <= lane_z;
+      s1_window <= lane_window;
+      s1_product_x <= product_x;
+      s1_product_y <= product_y;
+      s1_x0 <= window_axis[0 +: ICPT_W];
+      s1_y0 <= window_axis[ICPT_W + SLOPE_W +: ICPT_W];
+    end
   end
 
   // Form the centre once per run, from its first cell, and reuse it for the
@@ -232,11 +236,14 @@ module egc_tile_pass1_window
     end
   end
 
+  // The link reads these fields only for a candidate or the seed cell.
   always_ff @(posedge clk) begin
-    energy <= {s1_energy[1], s1_energy[0]};
-    x <= {s1_x[1], s1_x[0]};
-    y <= {s1_y[1], s1_y[0]};
-    z <= {s1_z[1], s1_z[0]};
+    if ((|s1_eligible) | (|s1_seed)) begin
+      energy <= {s1_energy[1], s1_energy[0]};
+      x <= {s1_x[1], s1_x[0]};
+      y <= {s1_y[1], s1_y[0]};
+      z <= {s1_z[1], s1_z[0]};
+    end
     run <= {s1_run[1], s1_run[0]};
   end
 

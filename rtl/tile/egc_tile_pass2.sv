@@ -81,6 +81,8 @@ module egc_tile_pass2
   logic [SLOTS-1:0][POS_W-1:0]    shift_y_s1;
 
   // slot and beat information down the pipeline
+  logic                           filled;
+  logic                           filled_s [1:2];
   logic [SLOTS-1:0][R2_W-1:0]     r2_s [1:3];
   logic [SLOTS-1:0][PILEUP_W-1:0] pileup_s [1:5];
   logic [SLOTS-1:0]               close_s [1:6];
@@ -97,6 +99,7 @@ module egc_tile_pass2
   logic [SLOT_E_W-1:0]            energy_first_s5;
   logic [SLOT_E_W-1:0]            energy_second_s5;
   logic [SLOT_E_W-1:0]            energy_both_s5;
+  logic                           inside_s5;
 
   // runs
   logic [CLUS_E_W-1:0]            open_run;
@@ -111,6 +114,7 @@ module egc_tile_pass2
   logic [SLOTS-1:0]               counted;
   logic [CLUS_E_W-1:0]            contribution_s7;
   logic [1:0]                     counted_s7;
+  logic                           closed_s7;
   logic [CLUS_E_W-1:0]            cluster_energy;
   logic [WORD_DEPTH_W-1:0]        depth;
 
@@ -118,6 +122,7 @@ module egc_tile_pass2
   assign first = replay[REPLAY_FIRST_BIT];
   assign last = replay[REPLAY_LAST_BIT];
   assign cell_valid = replay[REPLAY_VALID_LSB +: CELLS];
+  assign filled = |cell_valid;
   assign cell_slot = replay[REPLAY_SLOT_LSB +: CELLS];
   assign end_flags = {replay[REPLAY_SEED_OVERFLOW_BIT],
                       replay[REPLAY_CFG_CHANGED_BIT],
@@ -229,23 +234,39 @@ module egc_tile_pass2
     assign product_y[s] = $signed(slope_y) * $signed({1'b0, slot_z[s]});
 
     always_ff @(posedge clk) begin
-      shift_x_s1[s] <= product_x[s][PRODUCT_W-1:FRACTION_W];
-      shift_y_s1[s] <= product_y[s][PRODUCT_W-1:FRACTION_W];
+      if (filled) begin
+        shift_x_s1[s] <= product_x[s][PRODUCT_W-1:FRACTION_W];
+        shift_y_s1[s] <= product_y[s][PRODUCT_W-1:FRACTION_W];
+      end
     end
   end
 
-  // slot and beat information, delayed to where it is used
+  // Slot and beat information, delayed to where it is used. A radius moves
+  // only with a beat that has cells and a pileup only with its slot's close,
+  // because the cells' test and the close are the only readers.
   always_ff @(posedge clk) begin
-    r2_s[1] <= slot_r2;
-    pileup_s[1] <= slot_pileup;
+    filled_s[1] <= filled;
+    filled_s[2] <= filled_s[1];
+    if (filled) begin
+      r2_s[1] <= slot_r2;
+    end
+    for (int i = 2; i <= 3; i++) begin
+      if (filled_s[i-1]) begin
+        r2_s[i] <= r2_s[i-1];
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (close[s]) begin
+        pileup_s[1][s] <= slot_pileup[s];
+      end
+      for (int i = 2; i <= 5; i++) begin
+        if (close_s[i-1][s]) begin
+          pileup_s[i][s] <= pileup_s[i-1][s];
+        end
+      end
+    end
     close_s[1] <= close;
     first_s[1] <= first;
-    for (int i = 2; i <= 3; i++) begin
-      r2_s[i] <= r2_s[i-1];
-    end
-    for (int i = 2; i <= 5; i++) begin
-      pileup_s[i] <= pileup_s[i-1];
-    end
     for (int i = 2; i <= 6; i++) begin
       close_s[i] <= close_s[i-1];
     end
@@ -307,10 +328,15 @@ module egc_tile_pass2
     end
   end
 
+  // The sums are zero without an inside cell, so they load only for such a
+  // beat and the beat after it.
   always_ff @(posedge clk) begin
-    energy_first_s5 <= energy_first;
-    energy_second_s5 <= energy_second;
-    energy_both_s5 <= energy_both;
+    inside_s5 <= |inside_s4;
+    if (rst || (|inside_s4) || inside_s5) begin
+      energy_first_s5 <= energy_first;
+      energy_second_s5 <= energy_second;
+      energy_both_s5 <= energy_both;
+    end
   end
 
   // stage 6: extend the open run, and close slot 0 before slot 1
@@ -326,11 +352,15 @@ module egc_tile_pass2
       open_run <= '0;
     end else if (close_s[5][0]) begin
       open_run <= CLUS_E_W'(energy_second_s5);
-    end else begin
+    end else if (inside_s5) begin
       open_run <= run_joined;
     end
-    excess_s6[0] <= excess_first;
-    excess_s6[1] <= close_s[5][0] ? excess_split : excess_joined;
+    if (close_s[5][0]) begin
+      excess_s6[0] <= excess_first;
+    end
+    if (close_s[5][1]) begin
+      excess_s6[1] <= close_s[5][0] ? excess_split : excess_joined;
+    end
   end
 
   // stage 7: clamp at zero
@@ -339,9 +369,14 @@ module egc_tile_pass2
     assign counted[s] = close_s[6][s] && (excess_s6[s] > 0);
   end
 
+  // Both are zero without a close, so they load only for a close and the
+  // cycle after it.
   always_ff @(posedge clk) begin
-    contribution_s7 <= contribution[0] + contribution[1];
-    counted_s7 <= 2'(counted[0]) + 2'(counted[1]);
+    closed_s7 <= |close_s[6];
+    if (rst || (|close_s[6]) || closed_s7) begin
+      contribution_s7 <= contribution[0] + contribution[1];
+      counted_s7 <= 2'(counted[0]) + 2'(counted[1]);
+    end
   end
 
   // stage 8: add to the cluster
@@ -349,7 +384,7 @@ module egc_tile_pass2
     if (first_s[7]) begin
       cluster_energy <= contribution_s7;
       depth <= WORD_DEPTH_W'(counted_s7);
-    end else begin
+    end else if (closed_s7) begin
       cluster_energy <= cluster_energy + contribution_s7;
       depth <= depth + WORD_DEPTH_W'(counted_s7);
     end

@@ -64,12 +64,16 @@ module egc_tile_pass2_cell
   assign relative_x = RELATIVE_W'($signed(x)) - RELATIVE_W'($signed(x0));
   assign relative_y = RELATIVE_W'($signed(y)) - RELATIVE_W'($signed(y0));
 
+  // Each stage loads only for a valid cell, and from stage 3 on only for a
+  // near one, because every later use of its fields is qualified that way.
   always_ff @(posedge clk) begin
     valid_s1 <= valid;
-    slot_s1 <= slot;
-    energy_s1 <= energy;
-    relative_x_s1 <= relative_x;
-    relative_y_s1 <= relative_y;
+    if (valid) begin
+      slot_s1 <= slot;
+      energy_s1 <= energy;
+      relative_x_s1 <= relative_x;
+      relative_y_s1 <= relative_y;
+    end
   end
 
   // stage 2: offsets from the slot's centre and their range
@@ -81,20 +85,24 @@ module egc_tile_pass2_cell
 
   always_ff @(posedge clk) begin
     near_s2 <= near;
-    slot_s2 <= slot_s1;
-    energy_s2 <= energy_s1;
-    dx_s2 <= offset_x[NEAR_W-1:0];
-    dy_s2 <= offset_y[NEAR_W-1:0];
+    if (valid_s1) begin
+      slot_s2 <= slot_s1;
+      energy_s2 <= energy_s1;
+      dx_s2 <= offset_x[NEAR_W-1:0];
+      dy_s2 <= offset_y[NEAR_W-1:0];
+    end
   end
 
   // Stage 3: squares. They fit 20 bits only while the cell is near, and a far
   // offset can wrap to a small square, so near gates the compare below.
   always_ff @(posedge clk) begin
     near_s3 <= near_s2;
-    slot_s3 <= slot_s2;
-    energy_s3 <= energy_s2;
-    square_x_s3 <= dx_s2 * dx_s2;
-    square_y_s3 <= dy_s2 * dy_s2;
+    if (near_s2) begin
+      slot_s3 <= slot_s2;
+      energy_s3 <= energy_s2;
+      square_x_s3 <= dx_s2 * dx_s2;
+      square_y_s3 <= dy_s2 * dy_s2;
+    end
   end
 
   // stage 4: compare with the slot's radius, edge included
@@ -102,8 +110,10 @@ module egc_tile_pass2_cell
 
   always_ff @(posedge clk) begin
     in_cylinder <= near_s3 && (distance <= DISTANCE_W'(r2[slot_s3]));
-    slot_out <= slot_s3;
-    energy_out <= energy_s3;
+    if (near_s3) begin
+      slot_out <= slot_s3;
+      energy_out <= energy_s3;
+    end
   end
 
 endmodule
