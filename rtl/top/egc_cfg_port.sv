@@ -139,16 +139,23 @@ module egc_cfg_port (
   // The core reset clears the acknowledge and the read data only while the
   // request is low, so a transfer acknowledged before it completes.
   always_ff @(posedge clk_core) begin
-    if (rst_core & !request_seen) begin
+    if (rst_core & !request_seen)
       ack_q <= 1'b0;
-      rdata_q <= '0;
-    end else if (access) begin
+    else if (access)
       ack_q <= 1'b1;
-      rdata_q <= access_write ? '0 : access_rdata;
-    end else if (!request_seen) begin
+    else if (!request_seen)
       ack_q <= 1'b0;
+  end
+
+  // Clock the read data only for a read or to clear a non-zero value,
+  // because it stands at 0 between reads. The core reset needs no branch of
+  // its own, since access is low during it and a clear while the request is
+  // low is all that the reset does here.
+  always_ff @(posedge clk_core) begin
+    if (access)
+      rdata_q <= access_write ? '0 : access_rdata;
+    else if (!request_seen & (rdata_q != '0))
       rdata_q <= '0;
-    end
   end
 
 endmodule

@@ -137,7 +137,8 @@ module egc_merger
     word[WORD_FIT_HELD_BIT +: FIT_W] = kept[LOW_W +: FIT_W];
   end
 
-  // east ports, 0 between words
+  // East ports, 0 between words. clus_data is non-zero only with
+  // clus_valid, so it is clocked only for a word and in the cycle after.
   always_ff @(posedge clk) begin
     if (rst) begin
       clus_valid <= 1'b0;
@@ -145,8 +146,9 @@ module egc_merger
       clus_last <= 1'b0;
     end else begin
       clus_valid <= send;
-      clus_data <= send ? word : '0;
       clus_last <= send & last;
+      if (send | clus_valid)
+        clus_data <= send ? word : '0;
     end
   end
 

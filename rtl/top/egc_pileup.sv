@@ -176,8 +176,11 @@ module egc_pileup
     end
   end
 
+  // The slot is read only while waiting_valid is set, so it takes a request
+  // only when one comes: with the slot empty and the multiplier busy, or
+  // with the slot full and the multiplier free.
   always_ff @(posedge clk) begin
-    if ((start & waiting_valid) | (!start & !waiting_valid)) begin
+    if (request_valid & (waiting_valid ^ job_active)) begin
       waiting_set <= request_set;
       waiting_layer <= request_layer;
       waiting_ordinal <= request_ordinal;
@@ -203,6 +206,7 @@ module egc_pileup
     end
   end
 
+  // The multiplier is read only while a job runs, so it stands between jobs.
   always_ff @(posedge clk) begin
     if (start) begin
       job_set <= waiting_valid ? waiting_set : request_set;
@@ -215,7 +219,7 @@ module egc_pileup
       multiplicand <= step_result;
       multiplier <= cyl_area[job_layer * AREA_W +: AREA_W];
       accumulator <= '0;
-    end else begin
+    end else if (job_active) begin
       multiplier <= multiplier >> DIGIT_W;
       accumulator <= step_result;
     end

@@ -36,8 +36,9 @@ module egc_receiver
   output logic                         hold_changed,
   output logic                         hold_discarded,
 
-  // live beat without seed tags
-  output logic [LIVE_W-1:0]            live
+  // live beat without seed tags, and a flag set wherever it may be non-zero
+  output logic [LIVE_W-1:0]            live,
+  output logic                         live_busy
 );
 
   localparam int KEEP_W = CELL_MASKED_BIT + 1;
@@ -111,6 +112,7 @@ module egc_receiver
   logic [INDEX_W-1:0]  a_index;
 
   // lookup stage
+  logic                z_busy;
   logic                z_first;
   logic                z_last;
   logic [1:0]          z_keep;
@@ -313,20 +315,30 @@ module egc_receiver
     end
   end
 
+  // The lookup stage takes 0 unless hold_live is set, which needs a_valid or
+  // in_first. It is clocked only then and in the cycle after, and z_busy
+  // and live_busy mark where the stage and the live beat may be non-zero.
   always_ff @(posedge clk) begin
-    z_link_thresh <= hold_live ? link_thresh : '0;
-    z_new_run <= hold_new_run & hold_keep;
-    z_masked <= {hold_cell1[CELL_MASKED_BIT], hold_cell0[CELL_MASKED_BIT]};
-    z_energy[0] <= hold_cell0[CELL_E_LSB +: E_W];
-    z_energy[1] <= hold_cell1[CELL_E_LSB +: E_W];
-    z_xz[0] <= hold_cell0[CELL_XZ_LSB +: PROJ_W];
-    z_xz[1] <= hold_cell1[CELL_XZ_LSB +: PROJ_W];
-    z_yz[0] <= hold_cell0[CELL_YZ_LSB +: PROJ_W];
-    z_yz[1] <= hold_cell1[CELL_YZ_LSB +: PROJ_W];
-    z_z[0] <= hold_keep[0] ? lane_z[0] : '0;
-    z_z[1] <= hold_keep[1] ? lane_z[1] : '0;
-    z_window[0] <= hold_keep[0] ? lane_window[0] : '0;
-    z_window[1] <= hold_keep[1] ? lane_window[1] : '0;
+    z_busy <= rst | a_valid | in_first;
+    live_busy <= rst | z_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | a_valid | in_first | z_busy) begin
+      z_link_thresh <= hold_live ? link_thresh : '0;
+      z_new_run <= hold_new_run & hold_keep;
+      z_masked <= {hold_cell1[CELL_MASKED_BIT], hold_cell0[CELL_MASKED_BIT]};
+      z_energy[0] <= hold_cell0[CELL_E_LSB +: E_W];
+      z_energy[1] <= hold_cell1[CELL_E_LSB +: E_W];
+      z_xz[0] <= hold_cell0[CELL_XZ_LSB +: PROJ_W];
+      z_xz[1] <= hold_cell1[CELL_XZ_LSB +: PROJ_W];
+      z_yz[0] <= hold_cell0[CELL_YZ_LSB +: PROJ_W];
+      z_yz[1] <= hold_cell1[CELL_YZ_LSB +: PROJ_W];
+      z_z[0] <= hold_keep[0] ? lane_z[0] : '0;
+      z_z[1] <= hold_keep[1] ? lane_z[1] : '0;
+      z_window[0] <= hold_keep[0] ? lane_window[0] : '0;
+      z_window[1] <= hold_keep[1] ? lane_window[1] : '0;
+    end
   end
 
   // convert positions, four multipliers
@@ -363,7 +375,8 @@ module egc_receiver
   end
 
   always_ff @(posedge clk) begin
-    live <= live_next;
+    if (rst | z_busy | live_busy)
+      live <= live_next;
     if (rst) begin
       live[LIVE_FIRST_BIT] <= 1'b0;
       live[LIVE_LAST_BIT] <= 1'b0;

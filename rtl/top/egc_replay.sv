@@ -33,6 +33,7 @@ module egc_replay
 
   // replay beat and end token
   output logic [REPLAY_W-1:0]           replay,
+  output logic                          replay_busy,
   output logic                          token_valid,
   output logic [SEQ_W-1:0]              token_sequence,
   output logic                          token_malformed,
@@ -78,6 +79,7 @@ module egc_replay
   entry_t              queue_q [DEPTH];
   entry_t              queue_next [DEPTH];
   entry_t              incoming;
+  logic [DEPTH-1:0]    queue_load;
   logic [USED_W-1:0]   used_q;
   logic [SEQ_W-1:0]    sequence_q;
   logic                full;
@@ -130,6 +132,7 @@ module egc_replay
   logic [LAYER_W-1:0]  ordinal_q;
 
   // lookup stage
+  logic                beat_busy;
   logic                beat_first;
   logic                beat_end;
   logic [CELLS-1:0]    beat_cell_valid;
@@ -178,8 +181,17 @@ module egc_replay
     end
   end
 
+  // An entry changes only while it counts down, or on a push, a start or a
+  // register write, so it is clocked only then.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue_load
+    assign queue_load[i] = start | push | cfg_write | (queue_q[i].wait_cycles != '0);
+  end
+
   always_ff @(posedge clk) begin
-    queue_q <= queue_next;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (queue_load[i])
+        queue_q[i] <= queue_next[i];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -385,24 +397,35 @@ module egc_replay
     end
   end
 
+  // Every lookup register takes 0 from a row stage without a row, so the
+  // cells and slots are clocked only for a row and in the cycle after it.
+  // beat_busy and replay_busy are set wherever the stage or the beat may be
+  // non-zero, reset included.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CELLS; c++) begin
-      if (row_valid & mask[c] & !masked[c]) begin
-        beat_energy[c] <= row_cell[c][CELL_E_LSB +: E_W];
-        beat_xz[c] <= row_cell[c][CELL_XZ_LSB +: PROJ_W];
-        beat_yz[c] <= row_cell[c][CELL_YZ_LSB +: PROJ_W];
-      end else begin
-        beat_energy[c] <= '0;
-        beat_xz[c] <= '0;
-        beat_yz[c] <= '0;
+    beat_busy <= rst | row_valid;
+    replay_busy <= rst | beat_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | row_valid | beat_busy) begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (row_valid & mask[c] & !masked[c]) begin
+          beat_energy[c] <= row_cell[c][CELL_E_LSB +: E_W];
+          beat_xz[c] <= row_cell[c][CELL_XZ_LSB +: PROJ_W];
+          beat_yz[c] <= row_cell[c][CELL_YZ_LSB +: PROJ_W];
+        end else begin
+          beat_energy[c] <= '0;
+          beat_xz[c] <= '0;
+          beat_yz[c] <= '0;
+        end
       end
+      for (int slot = 0; slot < 2; slot++) begin
+        beat_z[slot] <= slot_used[slot] ? layer_z[slot_layer[slot] * Z_W +: Z_W] : '0;
+        beat_radius[slot] <= slot_used[slot] ? cyl_radius[slot_layer[slot] * RADIUS_W +: RADIUS_W] : '0;
+      end
+      beat_pileup[0] <= slot_used[0] ? pileup0 : '0;
+      beat_pileup[1] <= slot_used[1] ? pileup1 : '0;
     end
-    for (int slot = 0; slot < 2; slot++) begin
-      beat_z[slot] <= slot_used[slot] ? layer_z[slot_layer[slot] * Z_W +: Z_W] : '0;
-      beat_radius[slot] <= slot_used[slot] ? cyl_radius[slot_layer[slot] * RADIUS_W +: RADIUS_W] : '0;
-    end
-    beat_pileup[0] <= slot_used[0] ? pileup0 : '0;
-    beat_pileup[1] <= slot_used[1] ? pileup1 : '0;
   end
 
   // convert positions, eight multipliers
@@ -456,8 +479,10 @@ module egc_replay
     end
   end
 
+  // load the beat only while it may be non-zero
   always_ff @(posedge clk) begin
-    replay <= replay_next;
+    if (rst | beat_busy | replay_busy)
+      replay <= replay_next;
     if (rst) begin
       replay[REPLAY_FIRST_BIT] <= 1'b0;
       replay[REPLAY_LAST_BIT] <= 1'b0;

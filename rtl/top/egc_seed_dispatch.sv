@@ -71,6 +71,7 @@ module egc_seed_dispatch
   logic [PROJ_W-1:0]  h_yz [2];
   point_t             h_point [2];
   bounds_t            h_bounds [2];
+  logic [1:0]         h_seed_layer;
   logic [1:0]         h_candidate;
   logic [1:0]         h_stored;
   logic [1:0]         h_pair [2];
@@ -144,12 +145,12 @@ module egc_seed_dispatch
   assign h_point[0] = {h_xz[0], h_yz[0]};
   assign h_point[1] = {h_xz[1], h_yz[1]};
 
-  assign h_candidate[0] = hold_live & hold_keep[0] & !hold_cell0[CELL_MASKED_BIT]
-                        & ({1'b0, hold_cell0[CELL_LAYER_LSB +: LAYER_W]} < seed_layers)
-                        & (hold_cell0[CELL_E_LSB +: E_W] > seed_thresh);
-  assign h_candidate[1] = hold_live & hold_keep[1] & !hold_cell1[CELL_MASKED_BIT]
-                        & ({1'b0, hold_cell1[CELL_LAYER_LSB +: LAYER_W]} < seed_layers)
-                        & (hold_cell1[CELL_E_LSB +: E_W] > seed_thresh);
+  assign h_seed_layer[0] = hold_keep[0] & !hold_cell0[CELL_MASKED_BIT]
+                         & ({1'b0, hold_cell0[CELL_LAYER_LSB +: LAYER_W]} < seed_layers);
+  assign h_seed_layer[1] = hold_keep[1] & !hold_cell1[CELL_MASKED_BIT]
+                         & ({1'b0, hold_cell1[CELL_LAYER_LSB +: LAYER_W]} < seed_layers);
+  assign h_candidate[0] = hold_live & h_seed_layer[0] & (hold_cell0[CELL_E_LSB +: E_W] > seed_thresh);
+  assign h_candidate[1] = hold_live & h_seed_layer[1] & (hold_cell1[CELL_E_LSB +: E_W] > seed_thresh);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_bounds
     assign h_bounds[lane].x_low = low_bound(h_xz[lane], seed_excl);
@@ -201,13 +202,29 @@ module egc_seed_dispatch
     s1_stored <= h_stored;
     s1_pair <= h_pair;
     s1_lane_pair <= h_lane_pair;
-    s1_xz <= h_xz;
-    s1_yz <= h_yz;
-    s1_set <= hold_set;
-    s1_count <= hold_count;
-    s1_malformed <= hold_malformed;
-    s1_changed <= hold_changed | cfg_write;
-    s1_discarded <= hold_discarded;
+  end
+
+  // A lane's place is read only with its s1_candidate bit, so it is loaded
+  // only for an unmasked cell of a seed layer.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst | h_seed_layer[lane]) begin
+        s1_xz[lane] <= h_xz[lane];
+        s1_yz[lane] <= h_yz[lane];
+      end
+    end
+  end
+
+  // The close record is read only with close_valid, so it is loaded only
+  // on an event's last beat.
+  always_ff @(posedge clk) begin
+    if (rst | hold_last) begin
+      s1_set <= hold_set;
+      s1_count <= hold_count;
+      s1_malformed <= hold_malformed;
+      s1_changed <= hold_changed | cfg_write;
+      s1_discarded <= hold_discarded;
+    end
   end
 
   // accept seeds in stream order
@@ -301,12 +318,14 @@ module egc_seed_dispatch
   end
 
   always_ff @(posedge clk) begin
-    close_set <= s1_set;
-    close_count <= s1_count;
-    close_malformed <= s1_malformed;
-    close_changed <= s1_changed | cfg_write;
-    close_overflow <= overflow_now & !s1_discarded;
-    close_discarded <= s1_discarded;
+    if (rst | s1_close) begin
+      close_set <= s1_set;
+      close_count <= s1_count;
+      close_malformed <= s1_malformed;
+      close_changed <= s1_changed | cfg_write;
+      close_overflow <= overflow_now & !s1_discarded;
+      close_discarded <= s1_discarded;
+    end
   end
 
 endmodule

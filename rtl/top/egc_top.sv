@@ -74,6 +74,7 @@ module egc_top
   logic                          hold_changed;
   logic                          hold_discarded;
   logic [LIVE_W-1:0]             live;
+  logic                          live_busy;
   logic [TAG_W-1:0]              tag [2];
 
   logic                          close_valid;
@@ -93,6 +94,7 @@ module egc_top
   logic [PILEUP_W-1:0]           pileup0;
   logic [PILEUP_W-1:0]           pileup1;
   logic [REPLAY_W-1:0]           replay;
+  logic                          replay_busy;
   logic                          token_valid;
   logic [SEQ_W-1:0]              token_sequence;
   logic                          token_malformed;
@@ -102,7 +104,9 @@ module egc_top
   // row entry registers and tile chains
   logic                          rst_entry [2];
   logic [LIVE_W-1:0]             live_entry [2];
+  logic                          live_entry_busy [2];
   logic [REPLAY_W-1:0]           replay_entry [2];
+  logic                          replay_entry_busy [2];
   logic                          token_entry [2];
   logic [SEQ_W-1:0]              token_sequence_entry [2];
   logic [2:0]                    token_flags_entry [2];
@@ -193,7 +197,8 @@ module egc_top
     .hold_malformed (hold_malformed),
     .hold_changed   (hold_changed),
     .hold_discarded (hold_discarded),
-    .live           (live)
+    .live           (live),
+    .live_busy      (live_busy)
   );
 
   egc_seed_dispatch #(
@@ -290,6 +295,7 @@ module egc_top
     .pileup0         (pileup0),
     .pileup1         (pileup1),
     .replay          (replay),
+    .replay_busy     (replay_busy),
     .token_valid     (token_valid),
     .token_sequence  (token_sequence),
     .token_malformed (token_malformed),
@@ -302,11 +308,28 @@ module egc_top
   for (genvar row = 0; row < 2; row++) begin : g_entry
     always_ff @(posedge clk_core) begin
       rst_entry[row] <= rst_core;
-      live_entry[row] <= {live[LIVE_W-1:TAG_LSB+TAG_W], tag[row], live[TAG_LSB-1:0]};
-      replay_entry[row] <= replay;
       token_entry[row] <= token_valid;
-      token_sequence_entry[row] <= token_sequence;
-      token_flags_entry[row] <= {token_overflow, token_changed, token_malformed};
+    end
+
+    // A beat is 0 wherever its busy flag is clear, and the token fields
+    // change only after a replay beat, so each entry register is clocked
+    // only while its beat or the one it holds may be non-zero.
+    always_ff @(posedge clk_core) begin
+      live_entry_busy[row] <= rst_core | live_busy;
+      replay_entry_busy[row] <= rst_core | replay_busy;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core | live_busy | live_entry_busy[row])
+        live_entry[row] <= {live[LIVE_W-1:TAG_LSB+TAG_W], tag[row], live[TAG_LSB-1:0]};
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core | replay_busy | replay_entry_busy[row]) begin
+        replay_entry[row] <= replay;
+        token_sequence_entry[row] <= token_sequence;
+        token_flags_entry[row] <= {token_overflow, token_changed, token_malformed};
+      end
     end
 
     // a token holds the sequence and flags in their word positions
