@@ -26,6 +26,35 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Synthesis gives the clock gates that it infers a test enable tied low.
+# Put each on scan_en, as the instantiated gates are, so that the shift
+# clocks every flop behind a gate.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable_net} continue
+  set drivers [lmap iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    [[$iterm getInst] getMaster] getName
+  }]
+  if {[llength $drivers] != 1 || ![string match TIELO* [lindex $drivers 0]]} {
+    error "scan_swap: [$inst getName]/SE is on [$net getName], which no tie-low cell alone drives"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable_net
+  incr joined
+
+  # drop a tie cell that now drives nothing
+  if {[llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_swap: $joined inferred clock gates put on $scan_enable_port"
+
 # check that no plain flop is left
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
