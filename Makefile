@@ -77,6 +77,7 @@ endef
 -include flow/top/flat.mk
 -include flow/common/clock.mk
 -include flow/common/power.mk
+-include flow/common/equivalence.mk
 -include flow/eco/eco.mk
 
 # ---------------------------------------------------------------- tile
