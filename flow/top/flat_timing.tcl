@@ -71,7 +71,7 @@ read_spef $::env(TOP_SPEF)
 foreach name $tile_names { read_spef -path $name $::env(TILE_SPEF) }
 
 # Check the annotation. Only drivers without a load, such as unused adder
-# and SRAM outputs, may lack parasitics.
+# and SRAM outputs and the reserved input ports, may lack parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -83,7 +83,8 @@ foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     incr listed
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} { error "flat: the annotation report names $name, which is no single pin" }
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {[llength $pin] != 1} { error "flat: the annotation report names $name, which is no single pin or port" }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [get_property $net pin_capacitance] > 0} { lappend loaded [get_full_name $pin] }
 }
