@@ -588,12 +588,126 @@ Each reset input passes a two-stage egc_sync of plain scan flops, then acts
 synchronously, because ASAP7's scan flops have no asynchronous reset.
 The clocks run during reset.
 
-Every flop is a scan flop. Every clock gate is egc_clock_gate on the kit's
-integrated clock gate, with scan_en on its test enable.
+Every flop is a scan flop. Every clock gate is the kit's integrated clock
+gate (ICGx1), with scan_en on its test enable, either instantiated through
+egc_clock_gate or inferred by synthesis from a register's enable.
 Chains never mix clock domains. Each tile has two balanced chains on its
 south edge.
 In the shift mode every clock runs at 10 ns and scan_en is 1.
 A reset is needed before functional use after shifting.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group is clocked only in the cycles in which it may take a new
+value, because a flop's clock pin draws nearly all of its power whether its
+data moves or not.
+The groups below carry an enable in the RTL.
+Synthesis gives every enable of 4 bits or more a clock gate, with at most
+32 flops behind one gate, except for registers that already sit behind an
+instantiated gate.
+A gate's clock arrives early, so every enable comes from registers through
+a few gates, never from a port.
+The columns give the register group and the condition under which it is
+clocked.
+
+Tile, instantiated gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - group
+     - enable
+   * - divider data and operands
+     - ``load | busy``, and ``prime``
+   * - axis queue slots, current axis
+     - ``slot_load[i]``, ``seed | write``
+   * - determinant operands, products, totals, divisor
+     - ``|step[13:2]``, ``first_active``, ``second_active``, ``step[5]``
+   * - fit sums' operands, each sum
+     - ``starting | (|step[4:0])``, ``load[i]``
+   * - pass-2 pending and active axis, slopes
+     - ``final_valid``, ``first``, ``slope_load``
+
+Tile, inferred gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - group
+     - enable
+   * - east live register (``live_east_n``)
+     - reset, or a marker bit (first, last, a cell valid, the seed tag) in
+       ``live`` or ``live_east``
+   * - east replay register (``replay_east_n``)
+     - reset, or a marker bit (first, last, a cell valid, a slot's close)
+       in ``replay`` or ``replay_east``
+   * - east cluster register (``clus_east_n``)
+     - reset, a valid or token bit of ``clus_next``, or one in the cycle
+       before
+   * - pass-1 window, lane fields and centre (stage 1)
+     - the seed is followed (``tracked[1]``)
+   * - pass-1 window, cell fields (stage 2)
+     - a candidate or the seed cell in stage 1
+   * - pass-1 link, best cell fields
+     - a candidate or the seed cell
+   * - pass-1 event-end delay line, final axis
+     - an event end or a pulse in the line, and ``emit | final_valid``
+   * - pass-2 slot radius (``r2_s``), axis shifts
+     - a beat with a valid cell, piped with it
+   * - pass-2 slot pileup (``pileup_s``), run excess
+     - that slot's close, piped with it
+   * - pass-2 cell stages 1 and 2, stages 3 and 4
+     - the cell's valid, then its near flag
+   * - pass-2 slot sums (stage 5), open run
+     - reset, an inside cell in this or the last beat, and a first, close
+       or inside cell
+   * - pass-2 contributions (stage 7), cluster energy and depth
+     - reset, a close in this or the last cycle, and the first beat or a
+       close
+   * - output stage, token fields
+     - an insertion
+
+The west-edge registers of the three streams load in every cycle, because
+their enable would come from the west ports, which arrive 60% of the
+period late.
+
+Top, instantiated gates: the merger's row entries (``shift[row]``), the
+pileup table (one write a word), the register file (``rst | load``), the
+seed dispatch's store (``store_write[j]``), and each SRAM
+(egc_sram_256x64, ``enable``, so that an SRAM is clocked only in a cycle
+with an access; its read data is used only in the cycle after one).
+
+Top, inferred gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - group
+     - enable
+   * - row entry registers of the replay stream and the end token
+     - reset, a replay beat, or one held in the entry register
+   * - row entry registers of the live stream
+     - reset, a live beat, or one held in the entry register
+   * - replay beat (``u_replay.replay``), beat lookups (energy, positions,
+       z, radius, pileup)
+     - reset, a row or beat in flight
+   * - replay row cells, replay queue entries
+     - a read, and a start, push, write or count in that entry
+   * - receiver live word and lookup stage
+     - reset, or a beat in flight
+   * - seed dispatch positions, close records
+     - a kept seed-layer cell in that lane, and an event end
+   * - merger output word
+     - a send or a valid word held
+   * - pileup multiplier, accumulator, waiting request
+     - a job start or a running job, and a request that changes the
+       waiting state
+   * - register port read data
+     - an access, or held data to clear after the request falls
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
