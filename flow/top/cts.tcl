@@ -27,6 +27,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # one macro tree with the tiles, far earlier than the flops that they talk
 # to. Each SRAM's clock comes from its own gate, whose input is hung on the
 # register tree later.
+set db [ord::get_db]
+set sram_gate_cell ICGx4_ASAP7_75t_R
 set sram_clock_pins {}
 set sram_gate_pins [dict create]
 foreach inst [$block getInsts] {
@@ -39,6 +41,12 @@ foreach inst [$block getInsts] {
         }
     }
     if {$gate_pin eq ""} { error "cts: no clock gate drives [$inst getName]/clk" }
+
+    # The gate drives the macro's clock pin over some tens of um, which the
+    # smallest gate does at 0.39 ns of slew at SS, over the pin's 0.32 ns.
+    set gate [$gate_pin getInst]
+    $gate swapMaster [$db findMaster $sram_gate_cell]
+    set gate_pin [$gate findITerm CLK]
     $gate_pin disconnect
     lappend sram_clock_pins $pin
     dict set sram_gate_pins $pin $gate_pin
