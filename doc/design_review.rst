@@ -246,3 +246,74 @@ simulation of the RTL found one more (C7).
        the RTL without the fix with 2 word errors (see `Lost word after a
        discarded event`)
      - pass
+
+Clock gating review
+-------------------
+
+The clock gating of release 1.1 changed how the registers and the SRAMs
+are clocked, so it was worked through the same way.
+Each case below was found by running the design, not by reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 29 24 12
+
+   * - id
+     - case
+     - what the design does
+     - test
+     - result
+   * - G1
+     - An enable for the tile's west chain registers can only come from
+       the west ports, which arrive 60% of the period late, while a clock
+       gate's clock arrives about 130 ps before the flops'. With the west
+       registers gated, the tile's worst setup path ran from
+       ``replay_west[0]`` to a gate's enable at -29.1 ps at SS after the
+       clock tree.
+     - The west registers load in every cycle. The east registers take
+       their enable from the west and east registers' marker bits, so every
+       gate's enable comes from registers.
+     - tile layout, clock tree stage; sign-off slack of egc_tile
+     - met (run record `Dynamic power of release 1.1`)
+   * - G2
+     - Synthesis gives the gates that it infers a test enable tied low.
+       The scan shift then clocks none of the flops behind them while the
+       enable is low, and both chains of the tile failed the shift check.
+     - The floorplan's scan swap puts the test enable of every inferred
+       gate on scan_en and fails on any gate that it can't.
+     - scan shift of every chain at both levels, before and after the Vt
+       recovery
+     - pass
+   * - G3
+     - The SRAM's clock now passes its gate, which delays it and, on the
+       smallest gate, drove the macro's clock pin at 0.39 ns of slew at
+       SS, over the pin's 0.32 ns. Two SRAM pairs then landed 109 and
+       145 ps after the flops' mean at SS, where the plan clocks them about
+       60 ps before it, which moves time from the read path to the write
+       path and shortens hold at the SRAM inputs.
+     - The tree stage sizes each SRAM's gate up to ICGx4 and hangs each
+       pair's gates on the tap that brings the SRAM pins nearest 60 ps
+       ahead of the mean. Hold at the SRAM inputs is measured and repaired
+       at FF.
+     - sign-off electrical, setup at SS and hold at FF on the top
+     - met (run record `Dynamic power of release 1.1`)
+   * - G4
+     - A gated chain or pipeline register keeps a stale beat where it
+       used to take the idle one. A reader that took a field without its
+       marker or valid bit would see old data.
+     - Every reader qualifies the held fields with the beat's marker,
+       valid, near or close bits, and the idle beat after a marked one is
+       always passed on.
+     - the nine runs of the locked testbench; equivalence with release
+       1.0 (run record `RTL equivalence with release 1.0, first run`),
+       which shows the tile differing only in a data field of a beat
+       without markers
+     - pass
+   * - G5
+     - An SRAM whose clock stands keeps its read data, where the ungated
+       macro drove unknown read data in a cycle without an access.
+     - The cell map reads an SRAM's data only in the cycle after an
+       access, as before.
+     - the nine runs of the locked testbench and the four-state check
+     - pass
+
