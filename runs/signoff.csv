@@ -19,18 +19,18 @@ egc_tile_vt,bench_cells_per_event,1024
 egc_tile_vt,bench_clusters_per_event,14
 egc_tile_vt,bench_cycles_per_event,560
 egc_tile_vt,bench_latency_cycles,872
-egc_tile_vt,cell_area_um2,5057.42
+egc_tile_vt,cell_area_um2,5423.18
 egc_tile_vt,core_area_um2,7667.91
 egc_tile_vt,die_area_um2,8055.62
 egc_tile_vt,excepted_endpoints,0
 egc_tile_vt,exceptions,2
-egc_tile_vt,hold_slack_ns,0.012368
+egc_tile_vt,hold_slack_ns,0.010645
 egc_tile_vt,period_ns,0.89285
-egc_tile_vt,power_mw,11.1703
-egc_tile_vt,setup_slack_ns,0.00934
-egc_tile_vt,synth_cells,29145
-egc_tile_vt,timed_endpoints,22616
-egc_tile_vt,wire_length_um,180730
+egc_tile_vt,power_mw,8.75112
+egc_tile_vt,setup_slack_ns,0.004922
+egc_tile_vt,synth_cells,30433
+egc_tile_vt,timed_endpoints,22850
+egc_tile_vt,wire_length_um,186713
 egc_top,bench_cells_per_event,1024
 egc_top,bench_clusters_per_event,14
 egc_top,bench_cycles_per_event,560
