@@ -29,10 +29,14 @@ global_connect
 # Synthesis gives the clock gates that it infers a test enable tied low.
 # Put each on scan_en, as the instantiated gates are, so that the shift
 # clocks every flop behind a gate.
-set joined 0
-foreach inst [$block getInsts] {
+set gates [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test_pin [$inst findITerm SE]
+  set inst
+}]
+set joined 0
+set tie_nets {}
+foreach gate $gates {
+  set test_pin [$gate findITerm SE]
   set net [$test_pin getNet]
   if {$net eq $scan_enable_net} continue
   set drivers [lmap iterm [$net getITerms] {
@@ -40,20 +44,31 @@ foreach inst [$block getInsts] {
     [[$iterm getInst] getMaster] getName
   }]
   if {[llength $drivers] != 1 || ![string match TIELO* [lindex $drivers 0]]} {
-    error "scan_swap: [$inst getName]/SE is on [$net getName], which no tie-low cell alone drives"
+    error "scan_swap: [$gate getName]/SE is on [$net getName], which no tie-low cell alone drives"
   }
   $test_pin disconnect
   $test_pin connect $scan_enable_net
+  lappend tie_nets $net
   incr joined
+}
 
-  # drop a tie cell that now drives nothing
+# drop the tie cells that now drive nothing
+set dropped 0
+foreach net [lsort -unique $tie_nets] {
   if {[llength [$net getITerms]] == 1} {
-    set tie [[lindex [$net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
+    incr dropped
   }
 }
-puts "scan_swap: $joined inferred clock gates put on $scan_enable_port"
+puts "scan_swap: $joined inferred clock gates put on $scan_enable_port, $dropped tie cells dropped"
+
+# check that every gate's test enable is on scan_en
+foreach gate $gates {
+  if {[[$gate findITerm SE] getNet] ne $scan_enable_net} {
+    error "scan_swap: [$gate getName]/SE is not on $scan_enable_port"
+  }
+}
 
 # check that no plain flop is left
 foreach inst [$block getInsts] {
