@@ -9,20 +9,37 @@ data crosses the block in one direction, along the tile chains.
 The tile is closed once and placed 14 times.
 
 Both levels are routed, extracted and signed off.
-The tile described here is that of commit d756299, whose sources later
-commits keep, and which they rebuild with the same sign-off figures (run
-records make-signoff-1 and make-signoff-2).
-The top was rebuilt at commit 1aff327 for its register port's reset rule,
-and both levels then went through a Vt-recovery ECO.
-``make signoff`` rebuilt all of it from a clean checkout of commit 51f897e
-and signed off the closed and the recovered layouts (run record
-make-signoff-2).
-Figures of the closed layouts of commit d756299 name run record
-make-signoff-1.
-A figure marked measured names the run or make target that produced it.
-Figures of the placed tile and top come from run records tile-place-2 and
-top-place-1, and first-synthesis counts from `Clusterer specification`,
-section `Size`.
+Release 1.1 clocks register groups of both levels, and each SRAM, only in
+the cycles in which they may take a new value (`Clusterer specification`,
+section `Clock gating`).
+Its layout stages price wires with per-layer RC fitted to sign-off's
+extraction, extract the routed layouts in OpenROAD as sign-off does, and
+take cell delays from the Liberty tables alone (run record rc-fit-1).
+The tile of release 1.1 described here is that of a working build of
+commit 5ff5206, whose tile layout equals that of the release run of
+``make signoff`` on the same commit.
+The working build's top came from an earlier synthesis and differs from
+the release run's, so the top's figures come from the release run's own
+layout stages (``make final-top`` and ``make
+eco-top`` within ``make signoff``), where that run has printed them.
+Each figure names the make target that printed it (``make final-tile``,
+``make final-top``, ``make eco-tile``, ``make eco-top``, ``make
+clock-report``, ``make flat-timing`` or ``make power-report-tile``) or
+the sign-off of the working build.
+That sign-off ran on the recovered tile with the main checks only, so
+DRC, the mutants, coverage and gate-level simulation were not run on it.
+Sign-off's power check also ran on the closed tile.
+No sign-off of release 1.1's top had finished, so the top's sign-off
+figures of release 1.1 (power, static drop, port skew and area) are not
+given here and come with the release run.
+A figure that needs the whole release run, such as a DRC window count, is
+marked as release 1.0's until that run brings it up to date.
+Release 1.0 is the layouts of commit 51f897e after their Vt-recovery ECO
+(run record make-signoff-2), and its closed layouts of commit d756299 name
+run record make-signoff-1.
+Figures of the placed tile and top of release 1.0 come from run records
+tile-place-2 and top-place-1, and first-synthesis counts from `Clusterer
+specification`, section `Size`.
 Every other figure is an estimate, with its arithmetic and its assumptions
 beside it.
 Timing is at SS for setup and FF for hold, with 5% derates, 30 ps of setup
@@ -76,6 +93,22 @@ its scan flop's area.
      - 33,985
      - 5,057.4
      - measured, sign-off (make-signoff-1)
+   * - release 1.1, as synthesized
+     - 30,433
+     - 4,339.7
+     - measured, synthesis report (``make final-tile``)
+   * - release 1.1, with scan flops
+     - 30,433
+     - 4,727.1
+     - measured, tile floorplan (``make final-tile``)
+   * - release 1.1, after placement
+     - 32,942
+     - 4,952
+     - measured, placed tile (``make final-tile``)
+   * - release 1.1, routed
+     - 36,652
+     - 5,423.2
+     - measured, sign-off of the recovered tile
 
 The mean cell is 0.157 um2, 7% above the first estimate, mostly because
 flops are 18% of the cells rather than 15%.
@@ -84,6 +117,14 @@ scan pins, and the rest from repair, ties and the scan_en tree.
 The routed tile was placed again after its grid changed (31,866 cells),
 and the clock tree and the repair behind it added 264 clock buffers and
 1,846 hold buffers in three rounds (run record tile-route-1).
+
+Release 1.1's tile has 5,315 flops and 134 clock gates, 27 of them
+instantiated and 107 inferred by synthesis from the RTL enables.
+Its routed layout holds 541 clock buffers and 3,040 hold buffers, of
+which 2,251 were added after the clock tree, 374 after global routing and
+415 after detailed routing (``make final-tile``).
+That is 1,194 hold buffers more than in release 1.0, and the cause was
+not traced.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -167,9 +208,21 @@ With the margins that is 76.61 um, which rounds up to 178 steps, 76.896 um.
    * - utilization routed
      - 5,057.4 um2 of cells and 33.3 um2 of 1,142 taps, over 7,667.9
      - 66.4%
+   * - release 1.1 at the start
+     - 4,727.1 / 7,667.9
+     - 61.6%
+   * - release 1.1 after placement
+     - 4,952 / 7,667.9, taps and end caps left out
+     - 64.6%
+   * - release 1.1 routed
+     - 5,423.2 um2 of cells and 33.3 um2 of taps, over 7,667.9
+     - 71.2%
 
-The routed figure is sign-off's, which counts the taps (run record
-make-signoff-1).
+The routed figures are sign-off's, which counts the taps (run record
+make-signoff-1, and the sign-off of release 1.1's recovered tile).
+Release 1.1's netlist starts above the 60% that sized the width, because
+the outline stays frozen while the synthesized area grew by 3.4%, and it
+still routes without a violation.
 The floorplan always takes the area of the netlist that it reads, so the
 width would follow a new synthesis.
 The outline is now frozen, and the height must stay fixed in any case, so
@@ -217,37 +270,68 @@ the edge, all on M5.
 Layout results
 ~~~~~~~~~~~~~~
 
+Release 1.1's tile is built by ``make final-tile`` and recovered by
+``make eco-tile``, and its recovered layout was signed off.
+The last column gives release 1.0's closed tile for comparison.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 19 21 20 20 20
 
    * - figure (measured)
-     - placed tile (tile-place-2)
-     - routed tile (make-signoff-1)
+     - placed tile (make final-tile)
+     - routed tile (make final-tile)
+     - recovered tile (sign-off)
+     - release 1.0, routed tile (make-signoff-1)
    * - cells
-     - 31,718, of them 5,310 scan flops and 27 clock gates
+     - 32,942, of them 5,315 scan flops and 134 clock gates
+     - 36,652
+     - 36,652
      - 33,985
    * - setup at SS
-     - WNS +20.0 ps, TNS 0, ideal clock
+     - +24.2 ps, TNS 0, ideal clock
+     - +15.5 ps, TNS 0
+     - +4.9 ps, TNS 0
      - +11.2 ps, TNS 0
    * - hold
-     - +19.2 ps at SS, ideal clock
+     - +18.8 ps at SS, ideal clock
+     - +10.6 ps at FF
+     - +10.6 ps at FF
      - +12.4 ps at FF
    * - threshold voltages
-     - SLVT 14.3%, LVT 36.3%, RVT 49.5%
+     - SLVT 4.8%, LVT 45.9%, RVT 49.3%
+     - SLVT 3.5%, LVT 44.5%, RVT 52.0%
+     - SLVT 3.0%, LVT 20.6%, RVT 76.4%
      - SLVT 9.1%, LVT 40.8%, RVT 50.1%
    * - wire
      -
+     - 186,712 um, 323,634 vias, no router violation
+     - the same
      - 180,730 um, 310,289 vias, no router violation
    * - static drop
      -
+     - not run
+     - 0.15% on VDD and 0.11% on VSS
      - 0.14% on VDD and 0.14% on VSS
    * - scan chains
-     - two of 2,655 flops
+     - two, of 2,657 and 2,658 flops
+     - two, of 2,657 and 2,658 flops
+     - two, of 2,657 and 2,658 flops
      - two of 2,655 flops
 
-The busiest layers of the routed tile are M3 (48,693 um) and M4
-(44,524 um), read from the same sign-off run.
+The placed tile's Vt mix is counted on the placed netlist, after the
+placement's Vt cap moved 5,552 cells from SLVT to LVT.
+The routed tile's timing is the final stage's, on the OpenROAD extraction
+that equals sign-off's, and the ECO leaves every wire and cell position
+as it was.
+The ECO keeps 5 ps of setup in its own timing and left the tile at
++4.99 ps, and sign-off reads +4.922 ps on the same layout, from
+narrow_held[32] to part[72] of the fit unit's determinant.
+Sign-off's goal for the recovered tile is therefore +4.5 ps of setup.
+The sign-off run of the working build still applied the earlier goal of
++5 ps, and its goals check failed on this figure alone.
+The busiest layers are M3 (49,963 um) and M4 (45,934 um), read from the
+same sign-off run, against 48,693 and 44,524 um in release 1.0.
 
 Top
 ---
@@ -295,11 +379,11 @@ The tile pitch is 82.080 um, the tile width plus 5 um rounded up to the
 Every channel of a row is then 5.184 um wide, and the south pins of every
 tile stay on track.
 The rows sit on whole M4 pitches, which leaves a spine of 5.112 um.
-The specification allows channels of at most 12 um, and the routed top
-keeps every channel at its floorplan width (``make check-top`` in run
-record make-signoff-1).
-The router finished with no overflow and no violation in these widths,
-so no channel had to be widened.
+The specification allows channels of at most 12 um, and the floorplan of
+release 1.1 keeps every channel at 5.184 um and the spine at 5.112 um
+(``make check-top`` on the working build).
+The router finished with no overflow and no violation in these widths in
+both releases, so no channel had to be widened.
 
 Each SRAM set stacks one pair beside each row of tiles, with a 2 um gap
 inside the pair.
@@ -399,9 +483,14 @@ The merger took 17% of the east region's 15.28 x 214.65 um of rows, and
 global placement started with the west region at 43.3% and the east region
 at 17.4% of their free area.
 
-The routed top holds 44,647 cells of its own in 6,898.3 um2, with the scan
-flops, the clock buffers, about 3,100 hold buffers and the repair buffers
-added to the placed cells (run records top-route-2 and make-signoff-1).
+The routed top of release 1.0 holds 44,647 cells of its own in
+6,898.3 um2, with the scan flops, the clock buffers, about 3,100 hold
+buffers and the repair buffers added to the placed cells (run records
+top-route-2 and make-signoff-1).
+Release 1.1's routed top holds 44,093 cells of its own, fill, decap and
+tap cells left out, counted on the netlist of the release run's ``make
+final-top``, and its area as sign-off counts it comes with the release
+run.
 The tiles and SRAMs cover 118,396.7 um2, so the core of 146,210.1 um2 is
 85.8% full as sign-off counts it, macros included.
 The top's own cells grew to 23% above the 5,596 um2 that sized the strip,
@@ -444,10 +533,13 @@ SRAM set B on M5 and M6 and drop to M4 in the channel west of column 0.
 Along most of the west edge set A blocks M1 to M4, so the cell stream pins
 are placed on M6.
 
-The routed top has 399,688 um of wire and 437,230 vias, most of it on M4
-(108,342 um) and M3 (90,454 um), with no overflow in global routing and no
-violation left in the router (run records top-route-2 and
-make-signoff-1).
+The routed top of release 1.0 has 399,688 um of wire and 437,230 vias,
+most of it on M4 (108,342 um) and M3 (90,454 um), with no overflow in
+global routing and no violation left in the router (run records
+top-route-2 and make-signoff-1).
+That of release 1.1 has 402,111 um and 432,489 vias, 109,281 um on M4 and
+87,494 um on M3, again with no overflow and no violation (the release
+run's ``make final-top``).
 Its wires were not inspected net by net.
 
 Clocking
@@ -467,17 +559,28 @@ logic strip.
 
 Both levels build their trees of RVT buffers with the tree builder's skew
 bound at 30 ps.
-The tile uses BUFx12 alone, five to six levels deep.
-The top uses BUFx4 to BUFx24, with 519 buffers on clk_core and 6 on
-clk_cfg (run record top-route-2).
+The tile uses BUFx12 alone, 541 of them up to seven levels deep, where
+release 1.0 used six levels (``make final-tile``).
+The top uses BUFx4 to BUFx24, with 392 buffers on clk_core and 23 on
+clk_cfg, and a BUFx12 for each SRAM pair (``make final-top``), where
+release 1.0 had 519 and 6 (run record top-route-2).
+The clock gates are sinks of the same trees: 134 in the tile and 368 in
+the top, of which 115 are inferred by synthesis and 8 clock the SRAMs.
+A gate must see its clock before the flops behind it, and the tree
+builder clocks the gates up to 142.8 ps (tile) and 136.7 ps (top) before
+the last register.
 
 Clock trees as routed
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from ``make clock-report``, which times each level's
-routed database with its SPEF, one corner a session, on the closed layouts
-of commit 51f897e, whose clock trees the Vt-recovery ECO keeps (reports ``build/egc_tile/reports/clock_ss.txt`` and
-``clock_ff.txt``, and the same in ``build/egc_top/reports``).
+The tile's figures below are from ``make clock-report``, which times a
+level's routed database with its SPEF, one corner a session, on the
+closed tile of the working build, whose clock tree the Vt-recovery ECO
+keeps (reports ``clock_ss.txt`` and ``clock_ff.txt``).
+The top's clk_core figures of release 1.1 are those that the final stage
+of the release run prints for the same registers (``make final-top``).
+Release 1.0's are from ``make clock-report`` on the closed layouts of
+commit 51f897e.
 A register's arrival is the rising clock edge at its clock pin, midway
 between the early and the late arrival, from the clock port.
 Skew is the latest register's arrival less the earliest's.
@@ -485,7 +588,7 @@ Clock gates, SRAMs and tiles are not counted as registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 10 14 30 18
+   :widths: 12 12 8 12 22 10 24
 
    * - level
      - clock
@@ -493,91 +596,105 @@ Clock gates, SRAMs and tiles are not counted as registers.
      - registers
      - insertion min / mean / max (ps)
      - skew (ps)
+     - release 1.0, mean and skew (ps)
    * - egc_tile
      - clk_core
      - SS
-     - 5,310
-     - 231.8 / 238.8 / 248.7
-     - 16.9
+     - 5,315
+     - 269.1 / 278.0 / 287.1
+     - 18.0
+     - 238.8, 16.9
    * - egc_tile
      - clk_core
      - FF
-     - 5,310
-     - 118.4 / 125.9 / 134.1
-     - 15.7
+     - 5,315
+     - 141.4 / 147.4 / 154.0
+     - 12.6
+     - 125.9, 15.7
    * - egc_top
      - clk_core
      - SS
-     - 9,048
-     - 623.9 / 643.3 / 655.9
-     - 32.1
+     - 9,056
+     - 627.5 / 640.0 / 656.0
+     - 28.5
+     - 643.3, 32.1
    * - egc_top
      - clk_core
      - FF
-     - 9,048
-     - 363.7 / 384.8 / 397.6
-     - 33.9
+     - 9,056
+     - 369.1 / 379.6 / 389.7
+     - 20.6
+     - 384.8, 33.9
    * - egc_top
      - clk_cfg
      - SS
      - 89
-     - 84.7 / 85.3 / 86.2
-     - 1.5
+     - not measured
+     -
+     - 85.3, 1.5
    * - egc_top
      - clk_cfg
      - FF
      - 89
-     - 46.9 / 47.5 / 48.5
-     - 1.6
+     - not measured
+     -
+     - 47.5, 1.6
 
-The tree builder held the tile within its 30 ps bound.
-At the top the spread of clk_core is 32.1 ps at SS.
+The tree builder held both levels' clk_core within its 30 ps bound.
+The clk_cfg tree of release 1.1 drives clock gates too, and ``make
+clock-report`` has not been run on the release run's top.
 The sign-off limit that matters here is the port skew, the spread of the
 registers on port paths about their mean.
-Sign-off measured it at 20.6 ps for the top and 8.4 ps for the tile,
-against 44.6 ps (5% of the period), with clock slew at TT of 32.8 and
-26.6 ps against 60 ps (whole runs of the recovered layouts, record
-eco-vt-1).
-The mean from which sign-off's port skew check counts is 643.5 and
-386.5 ps for the top and 236.5 and 125.0 ps for the tile, at SS and FF,
-within about 2 ps of the report's.
+Sign-off of the recovered tile measured it at 8.8 ps against 44.6 ps (5%
+of the period), with a clock slew at TT of 28.7 ps against 60 ps, and
+counted from a mean of 278.1 ps at SS and 147.4 ps at FF, within 0.1 ps
+of the report's.
+The top's port skew and clock slew in sign-off come with the release run.
+Release 1.0's top had 20.6 ps of port skew and 32.8 ps of clock slew at
+TT (whole runs of the recovered layouts, record eco-vt-1).
 
 The tiles' clock pins are clocked well before the top's registers, so that
 each tile's own tree brings its registers back to the top's mean.
+The table gives the release run's routed top (``make final-top``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 28 32
+   :widths: 22 10 20 24 24
 
    * - clock pins (clk_core)
      - corner
      - arrival (ps)
      - against the registers' mean (ps)
+     - release 1.0, against the mean (ps)
    * - 14 tiles
      - SS
-     - 393.5 to 410.4
+     - 363.0 to 375.5
+     - -277.0 to -264.5
      - -249.7 to -232.9
    * - 14 tiles
      - FF
-     - 235.4 to 245.5
+     - 220.8 to 234.0
+     - -158.7 to -145.6
      - -149.4 to -139.2
    * - 8 SRAMs
      - SS
-     - 582.6 to 586.6
+     - 576.3 to 590.4
+     - -63.7 to -49.6
      - -60.6 to -56.7
    * - 8 SRAMs
      - FF
-     - 350.0 to 357.2
+     - 339.5 to 348.3
+     - -40.0 to -31.2
      - -34.8 to -27.6
 
-Adding the tile's own mean insertion of 238.8 ps at SS puts the tiles'
-registers at about 632 to 649 ps, against the top's mean of 643.3 ps.
-Flat timing of the top with every tile's netlist and SPEF measured the
-tiles' registers at 615.7 to 649.8 ps at SS (mean 632.0 ps) and 349.7 to
-375.7 ps at FF (mean 361.6 ps), 11.3 and 23.2 ps before the top's mean
-(``make flat-timing``, run record flat-timing-1).
+Adding the tile's own mean insertion of 278.0 ps at SS puts the tiles'
+registers at about 641 to 654 ps, against the top's mean of 640.0 ps.
+Flat timing of release 1.0 with every tile's netlist and SPEF measured
+the tiles' registers 11.3 ps (SS) and 23.2 ps (FF) before the top's mean
+(run record flat-timing-1), and flat timing of release 1.1's release
+layouts comes with the release run.
 Because neighbouring tiles are identical, the spread between them comes
-only from the spine, 16.9 ps at SS across all 14 tile pins.
+only from the spine, 12.5 ps at SS across all 14 tile pins.
 
 SRAM clock
 ~~~~~~~~~~
@@ -588,27 +705,150 @@ Their inputs need 50 ps of hold, which the offset mostly covers.
 The read path (218 ps from clock to rd_out) gains the same time, and the
 short path from the receiver's registers into the SRAMs can spare the
 setup that it loses.
-The SRAM pins are taken off clk_core before the tree is built, and each
-stacked pair is then hung on a tap of the tree within 70 um through a
-BUFx12 beside its pins.
-Of the six taps whose arrival fits best, the flow keeps the one that lands
-nearest 60 ps ahead of the mean.
 
-In the routed top the SRAMs are clocked 56.7 to 60.6 ps ahead at SS and
-27.6 to 34.8 ps ahead at FF.
+Each SRAM is clocked through its own clock gate, which egc_sram_256x64
+opens on the SRAM's access enable and which takes scan_en on its test
+enable, so the macro's clock pin sees an edge only in a cycle with an
+access.
+The gates are taken off clk_core before the tree is built, and each
+stacked pair's two gates are then hung on a tap of the tree within 70 um
+through a BUFx12 beside the SRAM pins.
+Of the six taps whose arrival fits best, the flow keeps the one that
+lands the SRAM clock pins nearest 60 ps ahead of the flops' mean.
+
+Each trial times the SRAM clock pin through the pair's buffer and gate,
+so the gate's delay is part of the arrival that the search compares.
+In the release run's top the four pairs landed 65.4, 54.6, 61.0 and
+48.9 ps ahead of the flops' mean at SS at the clock tree stage (``make
+final-top``), and the routed top keeps them there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - corner
+     - SRAM clock pins (ps)
+     - against the flops' mean (ps)
+     - release 1.0, against the mean (ps)
+   * - SS
+     - 576.3 to 590.4
+     - -63.7 to -49.6
+     - -60.6 to -56.7
+   * - FF
+     - 339.5 to 348.3
+     - -40.0 to -31.2
+     - -34.8 to -27.6
+
+How near the kept tap lands depends on the taps within reach.
+A working build of the same commit, whose top came from a different
+synthesis, kept taps that clocked two pairs up to 126.6 ps behind the
+mean at SS in its routed top, and still met setup and hold.
 The lead shrinks at FF with the tree's buffer delay, while the kit gives
 the SRAM a single timing view, whose 50 ps of hold stays the same at FF.
-Hold at the SRAM inputs is therefore met at FF with delay buffers beside
-the SRAM pins, in the strips kept free for them.
-In the first routed top one of the 592 inputs needed one (run record
-top-route-1).
+Setup and hold are met at the SRAM pins at both corners: no path of the
+release run's routed top fails at SS or FF (worst setup +34.1 ps at SS,
+worst hold +9.2 ps at FF), and none of its reported worst setup paths is
+an SRAM path (``make final-top``).
+Because of the single typical view, every SRAM path at SS and FF, and so
+these margins, are estimates.
+Hold at the SRAM inputs is met with delay buffers beside the SRAM pins,
+in the strips kept free for them.
+How many of the 592 inputs need one was not counted for release 1.1; in
+release 1.0's first routed top one did (run record top-route-1).
+
+The gate of each SRAM is an ICGx4 in the release run's top.
+In the working build it was an ICGx1, and sign-off of that build's
+recovered top, which was stopped before its end, failed its slew limit
+at SS on the outputs of the eight gates (387 ps against 320 ps).
+The release run's sign-off shows whether the ICGx4 holds the limit.
 
 Power
 -----
 
+Measured power
+~~~~~~~~~~~~~~
+
+Sign-off's power check runs at TT on the workload's activity, from a
+simulation without cell delays, so glitch power is left out.
+``make power-report-tile`` splits a tile's figure into groups as run
+record power-1 does, with the flops' clock pins counted in the clock
+network.
+Release 1.1's figures come from sign-off's power check of the working
+build's closed tile and from the sign-off of its recovered tile, each
+split by ``make power-report-tile``, and release 1.0's from run record
+power-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - egc_tile (mW)
+     - release 1.0, closed
+     - release 1.0, recovered
+     - release 1.1, closed
+     - release 1.1, recovered
+   * - clock network
+     - 7.479
+     - 7.479
+     - 5.022
+     - 5.022
+   * - of it clock tree buffers
+     - 2.468
+     - 2.468
+     - 2.467
+     - 2.467
+   * - of it clock gates
+     - 0.047
+     - 0.047
+     - 0.321
+     - 0.321
+   * - of it flop clock pins
+     - 4.963
+     - 4.963
+     - 2.234
+     - 2.234
+   * - register outputs
+     - 0.824
+     - 0.823
+     - 0.830
+     - 0.829
+   * - combinational
+     - 2.923
+     - 2.869
+     - 2.968
+     - 2.901
+   * - total
+     - 11.225
+     - 11.170
+     - 8.821
+     - 8.751
+
+The flops' clock pins draw 2.73 mW less, because 4,487 of the tile's
+5,315 flops now sit behind a clock gate, against 1,856 of 5,310 in
+release 1.0 (counted on the routed netlists of ``make final-tile``).
+The 134 gates themselves draw 0.27 mW more than the 27 of release 1.0.
+The recovered tile draws 8.751 mW, 22% less than release 1.0's 11.170 mW.
+Its leakage, included above, is 24 uW in sign-off.
+
+Sign-off counts the block's power as the top's own cells, each tile at
+the power of its own sign-off run, since the tile is a macro in the
+top's power table, and each SRAM at its Liberty power plus the 2.5 mW
+that the limits give it.
+Release 1.0's recovered block drew 214.9 mW that way: 38.5 mW of the
+top's own cells and SRAMs' Liberty power, 14 x 11.170 mW of tiles and
+20.0 mW of SRAM allowance (run record power-1).
+For release 1.1 the 14 recovered tiles come to 14 x 8.751 = 122.5 mW.
+The top's own cells and the gated SRAMs have not been measured on the
+release layout, so the block's figure comes with the release run.
+Sign-off's goal for it is at most 189.1 mW, 12% below release 1.0.
+The SRAM model carries only what its Liberty states, so the SRAMs' share
+of every block figure, and of the drop below, is an estimate.
+
 Estimate
 ~~~~~~~~
 
+The block's power was first estimated from the placed netlists of
+release 1.0, before any clock gating, as follows.
 The energies are read from the kit's TT Liberty (RVT, 0.7 V, 25 C) at
 20 ps input slew and 2.9 fF load, using the tables tied to the VDD pin.
 The switched capacitance is added to them at 0.7 V.
@@ -689,14 +929,13 @@ The SRAMs reach 2.5 mW / 702 um2 = 3.6 W/mm2 locally.
 At 0.7 V the block draws about 276 mA, 16.1 mA of it in each tile
 (estimate).
 
-Sign-off's power check, at TT on the workload's activity, measured 11.2 mW
-for the routed tile and 216.1 mW for the block, with each tile counted at
-its own figure (run record make-signoff-1).
-The kit's SRAM model carries only what its Liberty states, so the SRAMs'
-share of that figure, and of the drop below, is an estimate.
-Leakage at TT, measured on the routed layouts by ``make leakage-tile
-leakage-top`` in the same run, is 38.6 uW a tile and 1,070 uW for the top's
-own cells and SRAMs (1,030 uW of it in the SRAMs), 1.61 mW for the block.
+Sign-off's power check of release 1.0, at TT on the workload's activity,
+measured 11.2 mW for the routed tile and 216.1 mW for the block, with each
+tile counted at its own figure (run record make-signoff-1).
+Leakage at TT, measured on release 1.0's routed layouts by ``make
+leakage-tile leakage-top`` in the same run, is 38.6 uW a tile and 1,070 uW
+for the top's own cells and SRAMs (1,030 uW of it in the SRAMs), 1.61 mW
+for the block.
 The estimate above left the SRAMs' leakage out.
 
 Power grid
@@ -743,18 +982,28 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
      - VDD
      - VSS
      - limit and worst point (measured)
-   * - egc_tile
+   * - egc_tile, release 1.1
+     - 0.15% (1.02 mV)
+     - 0.11% (0.80 mV)
+     - 0.4%, at clock buffers, the VSS one near the north-west corner
+   * - egc_tile, release 1.0
      - 0.14% (0.99 mV)
      - 0.14% (1.0 mV)
      - 0.4%, at a clock buffer (VDD) and near the north edge (VSS)
-   * - egc_top
+   * - egc_top, release 1.0
      - 0.69% (4.84 mV)
      - 0.78% (5.47 mV)
      - 1.6%, beside SRAM set A in the west region
 
-The figures are from the whole sign-off runs of the recovered layouts
+Release 1.1's tile figures are from the sign-off of the working build's
+recovered tile.
+Release 1.0's are from the whole sign-off runs of its recovered layouts
 (run record make-signoff-2), with each tile drawing its own measured
 power.
+The top's drop of release 1.1 was not measured in the working build and
+comes with the release run.
+Its tiles draw 22% less than release 1.0's, and the top's own share of
+the current was not measured.
 
 The bump array was first centred on the die, so that the VSS pads were the
 VDD pads turned by 180 degrees.
@@ -895,13 +1144,53 @@ Because the hop takes two cycles in every tile, data, the seed tags and
 the core reset stay in step along the row, and the latency of
 `Clusterer specification`, section `Schedule and latency`, counts each hop
 as two.
-The routed tile meets these budgets with +11.2 ps of setup at SS and
-+12.4 ps of hold at FF in sign-off (run record make-signoff-1), and with
-+9.3 and +12.4 ps after its Vt recovery (run record eco-vt-1).
-Timed flat inside the top, with every tile's netlist and SPEF, the worst
-setup path is +5.8 ps before the recovery, inside the fit's determinant
-and away from the ports, and +5.0 ps after it, in the top
-(``make flat-timing``, run record flat-timing-1).
+No budget changed in release 1.1.
+Its routed tile meets them with +15.5 ps of setup at SS and +10.6 ps of
+hold at FF (``make final-tile``), and with +4.9 and +10.6 ps after its Vt
+recovery in sign-off, where the worst path into an east port (clus_east)
+keeps +67.2 ps of setup at SS.
+Release 1.0's tile had +11.2 and +12.4 ps (run record make-signoff-1), and
++9.3 and +12.4 ps after its recovery (run record eco-vt-1).
+
+Timed flat inside the top, with every tile's netlist and SPEF, the
+closed layouts of the working build keep the following worst slack by
+class of path (``make flat-timing``).
+Their tile is the release's, and their top is the earlier synthesis
+named at the start of this document, so the paths that touch the top
+change with the release run's flat timing, which also times the
+recovered layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - paths (ps)
+     - setup at SS
+     - hold at FF
+   * - inside a tile
+     - +15.5
+     - +10.6
+   * - tile to tile, across a channel
+     - +407.4
+     - +54.8
+   * - top to tile
+     - +117.9
+     - +78.4
+   * - tile to top
+     - +124.7
+     - +29.6
+   * - inside the top
+     - +43.1
+     - +8.8
+   * - block ports
+     - +95.8
+     - +12.3
+
+The worst setup path lies inside the fit's determinant, away from the
+ports, as in release 1.0, whose worst flat setup path was +5.8 ps before
+the recovery and +5.0 ps after it (run record flat-timing-1).
+In the shift mode the worst hold at FF is +0.1 ps, from scan_in[35] into
+the first flop of chain 35 (u_cfg_port.wdata_q[12]).
 
 Threshold voltages
 ------------------
@@ -965,16 +1254,75 @@ to leave room for the repairs after the clock tree.
      - 2.1%
      - 4.6%
      - 93.4%
+   * - release 1.1, tile, placed (make final-tile)
+     - 4.8%
+     - 45.9%
+     - 49.3%
+   * - release 1.1, tile, routed (make final-tile)
+     - 3.5%
+     - 44.5%
+     - 52.0%
+   * - release 1.1, top's own cells, routed (release run, make final-top)
+     - 8.9%
+     - 12.3%
+     - 78.7%
+   * - release 1.1, tile, after Vt recovery (make eco-tile)
+     - 3.0%
+     - 20.6%
+     - 76.4%
+   * - release 1.1, top's own cells, after Vt recovery (release run, make
+       eco-top)
+     - 2.1%
+     - 5.1%
+     - 92.8%
 
-Both routed levels already exceeded 35% RVT before the recovery.
+Both routed levels already exceeded 35% RVT before the recovery, in both
+releases.
 The Vt-recovery ECO (``make eco-tile`` and ``make eco-top``) moves every
 cell one Vt up whose move keeps setup and hold, in slack order, on the
 routed database (run record eco-vt-1).
-It cut the tile's leakage at TT from 38.6 to 31.7 uW and that of the top's
-own cells from 47.2 to 17.6 uW; with the SRAMs' 1,031 uW, which no swap
-touches, the block's leakage falls from 1,618.5 to 1,492.2 uW.
+Its leakage at TT, from the reports of ``make eco-tile`` and ``make
+eco-top`` (for release 1.1, the tile's of the working build and the top's
+of the release run), is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - leakage at TT (uW)
+     - release 1.0, closed
+     - release 1.0, recovered
+     - release 1.1, closed
+     - release 1.1, recovered
+   * - tile
+     - 38.6
+     - 31.7
+     - 26.3
+     - 19.4
+   * - top's own cells
+     - 47.2
+     - 17.6
+     - 46.5
+     - 17.5
+   * - SRAMs
+     - 1,031.2
+     - 1,031.2
+     - 1,031.2
+     - 1,031.2
+   * - block, with 14 tiles
+     - 1,618.5
+     - 1,492.2
+     - 1,446.6
+     - 1,319.8
+
+In release 1.1 the ECO moved 9,099 of the tile's cells one Vt up (8,926
+of them from LVT to RVT) and 7,814 of the top's own cells, and no swap
+touches the SRAMs.
 The cells that stay LVT or SLVT lie mostly on the refit loop's determinant
-and dividers in the tile, which keep 6,248 of the tile's 9,983.
+and dividers in the tile, which keep 5,266 of the tile's 8,644, and in the
+replay unit in the top, which keeps 1,716 of 3,181.
+The recovered tile's setup at SS is +4.99 ps in the ECO's own timing and
++4.92 ps in sign-off (see `Layout results`).
 Because an SLVT cell leaks about 100 times as much as an RVT cell at TT,
 every 1% of the block's cells moved from SLVT to RVT saves about 33 uW
 (estimate).
@@ -998,14 +1346,14 @@ top's clk_core flops and one for its clk_cfg flops.
      - source
    * - 0 to 27
      - clk_core
-     - two balanced chains a tile (tile t holds 2t and 2t+1), 2,655 flops
-       each, ports on the tile's south edge
-     - measured, placed tile
+     - two balanced chains a tile (tile t holds 2t and 2t+1), of 2,657
+       and 2,658 flops, ports on the tile's south edge
+     - measured, placed tile (``make final-tile``)
    * - 28 to 34
      - clk_core
-     - the top's 9,045 clk_core flops, six chains of 1,292 and one of
-       1,293
-     - measured, routed top
+     - the top's 9,056 clk_core flops, five chains of 1,294 and two of
+       1,293 (28 and 31)
+     - measured, placed top (``make final-top``)
    * - 35
      - clk_cfg
      - the top's 89 clk_cfg flops
@@ -1023,4 +1371,16 @@ All 36 scan inputs and outputs and scan_en are on the north edge, on M7.
 The pins of the tile chains sit above the column of tiles that they serve,
 and the top's own chains and scan_en sit above column 0.
 In the shift mode every clock runs at 10 ns with scan_en at 1.
-The longest chain sets the shift time, 2,655 x 10 ns = 26.6 us a load.
+The longest chain sets the shift time, 2,658 x 10 ns = 26.6 us a load.
+
+The clock gates must pass the clock while the chains shift.
+Every instantiated gate, the SRAMs' gates among them, has scan_en on its
+test enable in the RTL.
+Synthesis leaves the gates that it infers with their test enable tied
+low, so the scan swap at the floorplan puts each of them on scan_en (107
+in the tile and 115 in the top, ``make final-tile`` and ``make
+final-top``), drops the tie cells that drive nothing after it, and stops
+if a gate's test enable is on any net but a lone tie-low cell's.
+``make scan-top`` shifted all 36 chains intact through the routed
+netlists of the working build, before and after the Vt recovery, and the
+release run repeats it on the release layouts.

@@ -12,12 +12,25 @@ resets and scan controls that you distribute to all three.
 
 egc_top is a hardened block on ASAP7 at 1.12 GHz, and it holds 14
 hardened egc_tile blocks.
-Release 1.0 is the layouts of commit 51f897e after their Vt-recovery ECO,
-signed off at both levels (run record make-signoff-2).
+Release 1.1 clocks register groups and SRAMs only in the cycles in which
+they may take a new value, as `Clusterer specification`, section `Clock
+gating`, describes, and its layouts are timed and extracted as sign-off
+does.
+Its ports, outline and budgets are those of release 1.0.
 You integrate egc_top alone; the egc_tile views are handed over so that
 you can time the block flat or inspect it, not to place tiles yourself.
-Figures below name the run or make target that measured them, and the
-derivations behind them are in `Floorplan, power and budgets`.
+The tile's figures of release 1.1 below come from a working build of
+commit 5ff5206, whose tile equals that of the release run of ``make
+signoff``, and from the sign-off of that build's recovered tile, run with
+the main checks only.
+The top's come from the release run's own layout stages, because the
+working build's top came from an earlier synthesis.
+The top's sign-off figures of release 1.1 come with the release run, and
+release 1.0's stand until then, marked as such.
+Each figure names the make target or the sign-off that printed it, and
+the derivations behind them are in `Floorplan, power and budgets`.
+Release 1.0's figures name its run records (make-signoff-2 for the
+release).
 
 Placement on the die
 --------------------
@@ -73,13 +86,23 @@ with i from 0 to 12 and j from 0 to 3, counted from the south-west corner.
 Your bump grid must land on these straps and take at least this many
 pads, because the block's drop was measured with them.
 
-The block draws 214.9 mW at 1.12 GHz and TT on the workload's activity,
-of which the tiles take 14 x 11.2 mW (sign-off power check of the
-recovered layouts, run record make-signoff-2).
-Its leakage at TT is 1.49 mW, 1.03 mW of it in the SRAMs (``make eco-top``,
-run record eco-vt-1).
+Sign-off counts the block's power at 1.12 GHz and TT on the workload's
+activity as the top's own cells, each tile at the power of the tile's own
+sign-off run, and each SRAM at its Liberty power plus the 2.5 mW that the
+limits give it.
+In release 1.1 a recovered tile draws 8.751 mW in sign-off of the
+working build's recovered tile, against 11.170 mW in release 1.0 (run
+record power-1), so the 14 tiles take 122.5 mW.
+The top's own cells and the SRAMs, which are now clocked only when they
+are accessed, have not been measured on the release layout, so the
+block's figure comes with the release run.
+Release 1.0's block drew 214.9 mW (run record make-signoff-2), and
+sign-off's goal for release 1.1 is at most 189.1 mW.
+The block's leakage at TT is 1.32 mW in release 1.1, 1.03 mW of it in the
+SRAMs, against 1.49 mW in release 1.0 (the release run's ``make eco-top``,
+and run record eco-vt-1).
 The SRAM model carries only the power that its Liberty states, so the
-SRAMs' share of both figures is an estimate.
+SRAMs' share of every power figure is an estimate.
 
 The specification allows a static drop of 2% of the supply (14 mV at
 0.7 V), from the bump pads to any cell.
@@ -97,15 +120,17 @@ top at the bump pads.
      - VSS (measured)
    * - egc_tile, own grid
      - 0.4%
-     - 0.14%
-     - 0.14%
+     - 0.15%
+     - 0.11%
    * - egc_top, mesh from the pads to the tile pins
      - 1.6%
-     - 0.69%
-     - 0.78%
+     - 0.69% (release 1.0)
+     - 0.78% (release 1.0)
 
-The figures are those of the recovered layouts of commit 51f897e, from the
-sign-off runs of run record make-signoff-2.
+The tile's figures are those of the sign-off of the working build's
+recovered tile.
+The top's are those of release 1.0's recovered layouts (run record
+make-signoff-2), and release 1.1's come with the release run.
 The two shares use the whole 2%, so nothing is left for the chip.
 Your supply network must hold VDD and VSS at the block's bump pads to
 their nominal values, and any drop in the bumps, the package or the chip's
@@ -249,33 +274,45 @@ The timing views already hold the insertion delay in their arcs.
      - registers
    * - clk_core
      - SS
-     - 623.9 / 643.3 / 655.9
-     - 32.1
-     - 9,048
+     - 627.5 / 640.0 / 656.0
+     - 28.5
+     - 9,056
    * - clk_core
      - FF
-     - 363.7 / 384.8 / 397.6
-     - 33.9
-     - 9,048
+     - 369.1 / 379.6 / 389.7
+     - 20.6
+     - 9,056
    * - clk_cfg
      - SS
-     - 84.7 / 85.3 / 86.2
+     - 84.7 / 85.3 / 86.2 (release 1.0)
      - 1.5
      - 89
    * - clk_cfg
      - FF
-     - 46.9 / 47.5 / 48.5
+     - 46.9 / 47.5 / 48.5 (release 1.0)
      - 1.6
      - 89
 
-The figures are from ``make clock-report`` on the closed layout of commit
-51f897e, a corner a session; the Vt-recovery ECO keeps every clock tree.
-The clk_core rows count the top's own registers.
-The tiles' registers are clocked within the same range (616 to 650 ps at
-SS in flat timing), and the SRAMs 57 to 61 ps ahead of the mean on
-purpose.
-The registers on port paths are held within 20.6 ps of the mean, in
-sign-off's port skew check.
+The clk_core figures are those that the final stage of the release run
+prints for the top's own registers (``make final-top``), and the
+Vt-recovery ECO keeps every clock tree.
+Release 1.0's means were 643.3 ps at SS and 384.8 ps at FF (``make
+clock-report``).
+The clk_cfg tree of release 1.1 also drives clock gates, and its figures
+come with ``make clock-report`` on the release layouts, so release 1.0's
+stand in the table until then.
+8,577 of the top's 9,145 flops now sit behind clock gates (counted on the
+routed netlist).
+The tiles' clock pins are clocked 264.5 to 277.0 ps ahead of the mean at
+SS, which the tile's own mean insertion of 278.0 ps brings back.
+Each SRAM is clocked through its own clock gate, and its clock pin
+arrives 49.6 to 63.7 ps ahead of the registers' mean at SS and 31.2 to
+40.0 ps ahead at FF, on purpose, as in release 1.0.
+The block's setup and hold are met at these arrivals, and the SRAM paths
+are estimates, because the SRAM has a typical timing view only.
+The registers on port paths were held within 20.6 ps of the mean in
+release 1.0, in sign-off's port skew check, and release 1.1's figure
+comes with the release run.
 
 Resets
 ------
@@ -309,19 +346,23 @@ output, and one scan_en for all of them.
      - content
    * - 0 to 27
      - clk_core
-     - the 14 tiles, two chains of 2,655 flops each
+     - the 14 tiles, two chains a tile of 2,657 and 2,658 flops
    * - 28 to 34
      - clk_core
-     - the top's registers, 1,292 flops a chain (1,293 in chain 34)
+     - the top's registers, 1,294 flops a chain (1,293 in chains 28 and
+       31)
    * - 35
      - clk_cfg
      - the register port's request side, 89 flops
 
 In the shift mode, set scan_en to 1 and run both clocks at 10 ns.
 Each port then has 4 ns in and 4 ns out of the 10 ns period.
-The longest chain needs 2,655 shift cycles, 26.6 us a load.
-Every chain shifts intact through the routed netlists, before and after
-the Vt recovery (``make scan-top``, run record make-signoff-2).
+The longest chain needs 2,658 shift cycles, 26.6 us a load.
+Every clock gate, the SRAMs' among them, passes the clock while scan_en is
+1, so every flop shifts.
+Every chain shifted intact through the routed netlists of the working
+build, before and after the Vt recovery (``make scan-top``), and the
+release run repeats the check on the release layouts.
 Reset the block as in `Resets` before functional use after shifting.
 
 Timing views
@@ -355,6 +396,68 @@ corner.
 ``make abstract-top`` writes the top's views and checks that every
 clock-to-output arc and minimum period is faster at FF than at TT, and at
 TT than at SS.
+Both levels' SPEF now come from OpenROAD's extraction with the kit's
+rules, as sign-off's do.
+The recovered tile's and the recovered top's SPEF of the working build
+equal those that their sign-off wrote, line for line apart from the date.
+
+The tile's recovered views of release 1.1 (``make eco-tile`` on the
+working build) give the following, read at a clock slew of 0 ps, an input
+slew of 0 ps and the smallest load of the tables (3.8 fF), over the live,
+replay and cluster pins.
+Release 1.0's are those of its hand-off set.
+The top's views of release 1.1 were not written in the working build, so
+their figures come with the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - egc_tile view (ps)
+     - SS, release 1.0
+     - SS, release 1.1
+     - FF, release 1.0
+     - FF, release 1.1
+   * - clock pin insertion, min to max
+     - 204.1 to 234.1
+     - 234.6 to 269.0
+     - 107.5 to 129.1
+     - 128.4 to 148.2
+   * - minimum period
+     - 888.2
+     - 888.2
+     - 512.1
+     - 504.2
+   * - clock to east output, latest
+     - 425.8
+     - 491.6
+     - 210.1
+     - 246.7
+   * - setup of west input, largest
+     - -22.2
+     - -48.5
+     - -22.9
+     - -38.7
+   * - hold of west input, largest
+     - 159.1
+     - 181.9
+     - 89.8
+     - 108.7
+
+Every arc counts from the tile's clock pin, so the longer insertion of
+release 1.1 shows in each of them.
+
+Release 1.0's views came from the router's own extraction, which read
+about 10% more capacitance than sign-off's, so they were slightly
+optimistic for hold across the tile's ports (run record flat-timing-1).
+That no longer holds for release 1.1.
+Flat timing of the working build's closed layouts, which reads each
+tile's netlist and SPEF rather than its views, keeps +54.8 ps of hold at
+FF from tile to tile, +78.4 ps from the top into a tile and +29.6 ps from
+a tile into the top (``make flat-timing``).
+That build's top is an earlier synthesis than the release's, so the
+release run's flat timing replaces these figures.
+The views were not compared arc by arc with flat timing.
 
 The views leave out the following, so you must allow for them:
 
@@ -368,20 +471,15 @@ The views leave out the following, so you must allow for them:
 - No crosstalk or noise analysis was run, and on-chip variation is a flat
   5% derate on cells and wires.
 - A view holds the block's boundary arcs only. The worst paths inside a
-  tile (+9.3 ps of setup at SS in the recovered tile's sign-off) show only
+  tile (+4.9 ps of setup at SS in the recovered tile's sign-off) show only
   in the tile's own sign-off and in flat timing of the top with every
   tile's netlist and SPEF (``make flat-timing``).
-- The tile's views and the SPEF of both levels come from the place and
-  route tool's extraction, which gives about 10% more capacitance than
-  sign-off's extraction of the same layout (run record flat-timing-1,
-  section `The gap to the tile's sign-off`). Setup read from them is
-  pessimistic, and hold across the tile's ports slightly optimistic; flat
-  timing keeps +29.7 ps of hold at FF on those paths.
 - The views are written from the functional constraints with scan_en free
   and without the exceptions on the scan ports, so that they also hold the
   scan arcs. The setup arc of scan_en is longer than the functional period
-  (1,769 ps at SS), so scan_en must stay at 0 in the functional mode, as
-  the functional constraints hold it.
+  (1,769 ps at SS in release 1.0's top view, and 1,206 ps in release 1.1's
+  recovered tile view at the slews above), so scan_en must stay at 0 in
+  the functional mode, as the functional constraints hold it.
 - The constraint files source the sign-off helper that places port budgets
   at the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not part
   of the set.
@@ -433,10 +531,31 @@ Check the MANIFEST for the commit of the set that you receive.
 Open items
 ----------
 
+- The tile's mutants check catches 25 of 30 mutants (83.3%) against a bar
+  of 85%. Four survivors are those of release 1.0. The fifth holds the
+  close term of the clock enable of the pass-2 contribution register at
+  1, so the register loads in every cycle as in release 1.0; without a
+  close the loaded and the held value are both zero, so no output can
+  change and no test can catch it. Sign-off's proof of it ended without
+  an answer. While the miss is listed, the tile's release runs can't
+  pass.
 - The sign-off DRC deck ran on sampled windows (304 of the top's 1,518 and
-  36 of the tile's 88), and markers in rules that stock blocks also break
-  were not judged.
+  36 of the tile's 88 in release 1.0), and markers in rules that stock
+  blocks also break were not judged. The release run of 1.1 brings the
+  window counts up to date.
 - The SRAM's timing is typical only, its power is only what its Liberty
-  states, and its layout is not in the GDS.
+  states, and its layout is not in the GDS. Its clock now arrives through
+  its clock gate, and where the tree's tap search lands it depends on the
+  taps within reach, and its paths are estimates.
+- The SRAMs' clock gates drive the macros' clock pins. With ICGx1 gates a
+  sign-off run of the recovered top found 387 ps of slew at SS on their
+  outputs, against a limit of 320 ps. The release run's top has ICGx4
+  gates, and its sign-off shows whether they hold the limit.
 - The kit's extraction rules hold one RC model, so the SPEF of each corner
   is the same extraction.
+
+Two weaknesses of release 1.0 are closed in release 1.1.
+The layout stages now extract as sign-off does, so the gap of about 10%
+in wire capacitance between the flow's and sign-off's extraction is gone,
+and the cell delays no longer add a delay for gate inputs taken to switch
+together, which sign-off does not add (run record rc-fit-1).
