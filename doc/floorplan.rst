@@ -15,25 +15,31 @@ section `Clock gating`).
 Its layout stages price wires with per-layer RC fitted to sign-off's
 extraction, extract the routed layouts in OpenROAD as sign-off does, and
 take cell delays from the Liberty tables alone (run record rc-fit-1).
-The tile of release 1.1 described here is that of a working build of
-commit 5ff5206, whose tile layout equals that of the release run of
-``make signoff`` on the same commit.
+
+Release 1.1's sign-off figures come from the release run of ``make
+signoff`` on commit 5ff5206 (run record make-signoff-3), which ran every
+sign-off check on the closed tile, the closed top and the recovered tile.
+Both tiles passed every check except the mutants check, which caught 25
+of 30 mutants against a bar of 26.
+The closed tile's sign-off is therefore open, and the recovered tile's,
+which ran as a release, failed.
+The closed top passed every check except hold in the shift mode, which
+misses on one path at FF (see `Port budgets`), so its sign-off failed.
+Its levels check is open as well, because the tile's sign-off is.
+The release run's sign-off of the recovered top had not ended, so the
+recovered top's figures come from a sign-off run of the same recovered
+layout with the main checks, which leaves out DRC, LVS, the mutants,
+coverage and gate-level simulation.
+The layout stages' figures of the top come from the release run's own
+``make final-top`` and ``make eco-top``.
+The tile's come from a working build of the same commit, whose tile layout
+equals the release run's, so its ``make final-tile``, ``make eco-tile``,
+``make clock-report`` and ``make power-report-tile`` describe the
+release's tile.
 The working build's top came from an earlier synthesis and differs from
-the release run's, so the top's figures come from the release run's own
-layout stages (``make final-top`` and ``make
-eco-top`` within ``make signoff``), where that run has printed them.
-Each figure names the make target that printed it (``make final-tile``,
-``make final-top``, ``make eco-tile``, ``make eco-top``, ``make
-clock-report``, ``make flat-timing`` or ``make power-report-tile``) or
-the sign-off of the working build.
-That sign-off ran on the recovered tile with the main checks only, so
-DRC, the mutants, coverage and gate-level simulation were not run on it.
-Sign-off's power check also ran on the closed tile.
-No sign-off of release 1.1's top had finished, so the top's sign-off
-figures of release 1.1 (power, static drop, port skew and area) are not
-given here and come with the release run.
-A figure that needs the whole release run, such as a DRC window count, is
-marked as release 1.0's until that run brings it up to date.
+the release run's, so any figure of that top, such as those of ``make
+flat-timing``, is named as the working build's.
+Each figure names the run or the make target that printed it.
 Release 1.0 is the layouts of commit 51f897e after their Vt-recovery ECO
 (run record make-signoff-2), and its closed layouts of commit d756299 name
 run record make-signoff-1.
@@ -108,7 +114,7 @@ its scan flop's area.
    * - release 1.1, routed
      - 36,652
      - 5,423.2
-     - measured, sign-off of the recovered tile
+     - measured, sign-off (make-signoff-3)
 
 The mean cell is 0.157 um2, 7% above the first estimate, mostly because
 flops are 18% of the cells rather than 15%.
@@ -218,8 +224,8 @@ With the margins that is 76.61 um, which rounds up to 178 steps, 76.896 um.
      - 5,423.2 um2 of cells and 33.3 um2 of taps, over 7,667.9
      - 71.2%
 
-The routed figures are sign-off's, which counts the taps (run record
-make-signoff-1, and the sign-off of release 1.1's recovered tile).
+The routed figures are sign-off's, which counts the taps (run records
+make-signoff-1 and make-signoff-3).
 Release 1.1's netlist starts above the 60% that sized the width, because
 the outline stays frozen while the synthesized area grew by 3.4%, and it
 still routes without a violation.
@@ -271,7 +277,9 @@ Layout results
 ~~~~~~~~~~~~~~
 
 Release 1.1's tile is built by ``make final-tile`` and recovered by
-``make eco-tile``, and its recovered layout was signed off.
+``make eco-tile``.
+The release run signed off the closed and the recovered tile with every
+check (run record make-signoff-3).
 The last column gives release 1.0's closed tile for comparison.
 
 .. list-table::
@@ -280,8 +288,8 @@ The last column gives release 1.0's closed tile for comparison.
 
    * - figure (measured)
      - placed tile (make final-tile)
-     - routed tile (make final-tile)
-     - recovered tile (sign-off)
+     - routed tile (make final-tile, and sign-off in make-signoff-3)
+     - recovered tile (sign-off in make-signoff-3)
      - release 1.0, routed tile (make-signoff-1)
    * - cells
      - 32,942, of them 5,315 scan flops and 134 clock gates
@@ -310,7 +318,7 @@ The last column gives release 1.0's closed tile for comparison.
      - 180,730 um, 310,289 vias, no router violation
    * - static drop
      -
-     - not run
+     - 0.15% on VDD and 0.11% on VSS
      - 0.15% on VDD and 0.11% on VSS
      - 0.14% on VDD and 0.14% on VSS
    * - scan chains
@@ -322,16 +330,20 @@ The last column gives release 1.0's closed tile for comparison.
 The placed tile's Vt mix is counted on the placed netlist, after the
 placement's Vt cap moved 5,552 cells from SLVT to LVT.
 The routed tile's timing is the final stage's, on the OpenROAD extraction
-that equals sign-off's, and the ECO leaves every wire and cell position
-as it was.
-The ECO keeps 5 ps of setup in its own timing and left the tile at
-+4.99 ps, and sign-off reads +4.922 ps on the same layout, from
-narrow_held[32] to part[72] of the fit unit's determinant.
-Sign-off's goal for the recovered tile is therefore +4.5 ps of setup.
-The sign-off run of the working build still applied the earlier goal of
-+5 ps, and its goals check failed on this figure alone.
+that equals sign-off's.
+The release run's sign-off of the closed tile reads the same, +15.472 ps
+of setup at SS (from narrow_held[14] to part[47] of the fit unit's
+determinant) and +10.645 ps of hold at FF.
+The ECO leaves every wire and cell position as it was.
+It keeps 5 ps of setup in its own timing and left the tile at +4.99 ps,
+and the release run's sign-off reads +4.922 ps on the same layout, from
+narrow_held[32] to part[72].
+Sign-off's goal for the recovered tile is therefore +4.5 ps of setup, and
+the release run's goals check passed with it.
+An earlier sign-off run of the same recovered layout with the main checks
+still applied the goal of +5 ps and failed on this figure alone.
 The busiest layers are M3 (49,963 um) and M4 (45,934 um), read from the
-same sign-off run, against 48,693 and 44,524 um in release 1.0.
+release run's sign-off, against 48,693 and 44,524 um in release 1.0.
 
 Top
 ---
@@ -487,13 +499,13 @@ The routed top of release 1.0 holds 44,647 cells of its own in
 6,898.3 um2, with the scan flops, the clock buffers, about 3,100 hold
 buffers and the repair buffers added to the placed cells (run records
 top-route-2 and make-signoff-1).
-Release 1.1's routed top holds 44,093 cells of its own, fill, decap and
-tap cells left out, counted on the netlist of the release run's ``make
-final-top``, and its area as sign-off counts it comes with the release
-run.
+Release 1.1's routed top holds 44,093 cells of its own in 6,950.9 um2,
+fill, decap and tap cells left out, as the release run's sign-off counts
+them (run record make-signoff-3), and the netlist of its ``make
+final-top`` has the same count.
 The tiles and SRAMs cover 118,396.7 um2, so the core of 146,210.1 um2 is
 85.8% full as sign-off counts it, macros included.
-The top's own cells grew to 23% above the 5,596 um2 that sized the strip,
+The top's own cells grew to 24% above the 5,596 um2 that sized the strip,
 and the layout still routed without overflow.
 
 Routing layers
@@ -539,7 +551,7 @@ global routing and no violation left in the router (run records
 top-route-2 and make-signoff-1).
 That of release 1.1 has 402,111 um and 432,489 vias, 109,281 um on M4 and
 87,494 um on M3, again with no overflow and no violation (the release
-run's ``make final-top``).
+run's ``make final-top``, and the same in its sign-off).
 Its wires were not inspected net by net.
 
 Clocking
@@ -629,27 +641,38 @@ Clock gates, SRAMs and tiles are not counted as registers.
      - clk_cfg
      - SS
      - 89
+     - mean 182.3 (sign-off)
      - not measured
-     -
      - 85.3, 1.5
    * - egc_top
      - clk_cfg
      - FF
      - 89
+     - mean 97.4 (sign-off)
      - not measured
-     -
      - 47.5, 1.6
 
 The tree builder held both levels' clk_core within its 30 ps bound.
 The clk_cfg tree of release 1.1 drives clock gates too, and ``make
 clock-report`` has not been run on the release run's top.
+Its means in the table are those of the release run's sign-off (run
+record make-signoff-3), about twice release 1.0's, and its spread was not
+measured.
+The tree now has 23 buffers and clock gates in front of its flops,
+against 6 buffers in release 1.0.
+
 The sign-off limit that matters here is the port skew, the spread of the
 registers on port paths about their mean.
-Sign-off of the recovered tile measured it at 8.8 ps against 44.6 ps (5%
-of the period), with a clock slew at TT of 28.7 ps against 60 ps, and
-counted from a mean of 278.1 ps at SS and 147.4 ps at FF, within 0.1 ps
-of the report's.
-The top's port skew and clock slew in sign-off come with the release run.
+The release run's sign-off of the closed tile measured it at 8.8 ps
+against 44.6 ps (5% of the period), with a clock slew at TT of 28.7 ps
+against 60 ps, and counted from a mean of 278.1 ps at SS and 147.4 ps at
+FF, within 0.1 ps of the report's.
+Its sign-off of the recovered tile gives the same figures.
+On the closed top the release run measured 8.6 ps of port skew on clk_core
+at SS over 234 port registers, counted from a mean of 640.1 ps, and
+1.7 ps on clk_cfg, with a clock slew at TT of 37.5 ps.
+The sign-off run of the same recovered top with the main checks gives the
+same figures.
 Release 1.0's top had 20.6 ps of port skew and 32.8 ps of clock slew at
 TT (whole runs of the recovered layouts, record eco-vt-1).
 
@@ -745,10 +768,15 @@ synthesis, kept taps that clocked two pairs up to 126.6 ps behind the
 mean at SS in its routed top, and still met setup and hold.
 The lead shrinks at FF with the tree's buffer delay, while the kit gives
 the SRAM a single timing view, whose 50 ps of hold stays the same at FF.
-Setup and hold are met at the SRAM pins at both corners: no path of the
-release run's routed top fails at SS or FF (worst setup +34.1 ps at SS,
-worst hold +9.2 ps at FF), and none of its reported worst setup paths is
-an SRAM path (``make final-top``).
+Setup and hold are met at the SRAM pins at both corners.
+In the functional mode no path of the release run's routed top fails at
+SS or FF, with a worst setup of +34.1 ps at SS and a worst hold of
++9.2 ps at FF in ``make final-top``, and none of its reported worst setup
+paths is an SRAM path.
+The release run's sign-off reads +34.2 ps and +9.25 ps on the same
+layout (run record make-signoff-3).
+Its one failing path is a hold path of the shift mode at FF, from a scan
+input to the register port, away from the SRAMs (see `Port budgets`).
 Because of the single typical view, every SRAM path at SS and FF, and so
 these margins, are estimates.
 Hold at the SRAM inputs is met with delay buffers beside the SRAM pins,
@@ -760,7 +788,11 @@ The gate of each SRAM is an ICGx4 in the release run's top.
 In the working build it was an ICGx1, and sign-off of that build's
 recovered top, which was stopped before its end, failed its slew limit
 at SS on the outputs of the eight gates (387 ps against 320 ps).
-The release run's sign-off shows whether the ICGx4 holds the limit.
+The ICGx4 holds the limit.
+The release run's sign-off of the closed top found no pin over 320 ps at
+SS, with the worst slew of the layout, 215.2 ps, at a port buffer
+(port_buffer18359), and the sign-off run of the same recovered top with
+the main checks found the same.
 
 Power
 -----
@@ -773,10 +805,11 @@ simulation without cell delays, so glitch power is left out.
 ``make power-report-tile`` splits a tile's figure into groups as run
 record power-1 does, with the flops' clock pins counted in the clock
 network.
-Release 1.1's figures come from sign-off's power check of the working
-build's closed tile and from the sign-off of its recovered tile, each
-split by ``make power-report-tile``, and release 1.0's from run record
-power-1.
+Release 1.1's totals are those of the release run's sign-off of the
+closed and the recovered tile (run record make-signoff-3).
+Their split is that of ``make power-report-tile`` on the working build's
+closed and recovered tiles, whose totals are the same.
+Release 1.0's figures are from run record power-1.
 
 .. list-table::
    :header-rows: 1
@@ -828,7 +861,8 @@ The flops' clock pins draw 2.73 mW less, because 4,487 of the tile's
 release 1.0 (counted on the routed netlists of ``make final-tile``).
 The 134 gates themselves draw 0.27 mW more than the 27 of release 1.0.
 The recovered tile draws 8.751 mW, 22% less than release 1.0's 11.170 mW.
-Its leakage, included above, is 24 uW in sign-off.
+Its leakage, included above, is 24 uW in the release run's sign-off,
+against 33 uW for the closed tile.
 
 Sign-off counts the block's power as the top's own cells, each tile at
 the power of its own sign-off run, since the tile is a macro in the
@@ -837,10 +871,44 @@ that the limits give it.
 Release 1.0's recovered block drew 214.9 mW that way: 38.5 mW of the
 top's own cells and SRAMs' Liberty power, 14 x 11.170 mW of tiles and
 20.0 mW of SRAM allowance (run record power-1).
-For release 1.1 the 14 recovered tiles come to 14 x 8.751 = 122.5 mW.
-The top's own cells and the gated SRAMs have not been measured on the
-release layout, so the block's figure comes with the release run.
-Sign-off's goal for it is at most 189.1 mW, 12% below release 1.0.
+Release 1.1's closed block is from the release run, and its recovered
+block from the sign-off run of the same recovered layout with the main
+checks, which counts each tile at the recovered tile's 8.751 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - block power (mW)
+     - release 1.0, recovered
+     - release 1.1, closed
+     - release 1.1, recovered
+   * - top's own cells and SRAMs' Liberty power
+     - 38.5
+     - 17.9
+     - 17.7
+   * - of it SRAMs' Liberty power
+     -
+     - 7.7
+     - 7.7
+   * - 14 tiles
+     - 156.4
+     - 123.5
+     - 122.5
+   * - SRAM allowance
+     - 20.0
+     - 20.0
+     - 20.0
+   * - block
+     - 214.9
+     - 161.4
+     - 160.3
+
+The recovered block draws 25% less than release 1.0's, and sign-off's
+goal for it is at most 189.1 mW, 12% below release 1.0.
+The goals check of that sign-off run passed on this figure.
+The SRAMs' Liberty power and the top's own cells were not split in run
+record power-1.
 The SRAM model carries only what its Liberty states, so the SRAMs' share
 of every block figure, and of the drop below, is an estimate.
 
@@ -990,20 +1058,30 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
      - 0.14% (0.99 mV)
      - 0.14% (1.0 mV)
      - 0.4%, at a clock buffer (VDD) and near the north edge (VSS)
+   * - egc_top, release 1.1
+     - 0.38% (2.65 mV)
+     - 0.47% (3.27 mV)
+     - 1.6%, in the tile of row 1, column 0 (VDD) and at SRAM 0 of set A
+       (VSS)
    * - egc_top, release 1.0
      - 0.69% (4.84 mV)
      - 0.78% (5.47 mV)
      - 1.6%, beside SRAM set A in the west region
 
-Release 1.1's tile figures are from the sign-off of the working build's
-recovered tile.
+Release 1.1's figures are those of the release run's sign-off of the
+closed tile and the closed top (run record make-signoff-3), with each tile
+drawing the closed tile's 8.821 mW.
+The release run measured the same on the recovered tile, and the sign-off
+run of the same recovered top with the main checks measured 0.375%
+(2.62 mV) on VDD and 0.468% (3.27 mV) on VSS.
 Release 1.0's are from the whole sign-off runs of its recovered layouts
 (run record make-signoff-2), with each tile drawing its own measured
 power.
-The top's drop of release 1.1 was not measured in the working build and
-comes with the release run.
-Its tiles draw 22% less than release 1.0's, and the top's own share of
-the current was not measured.
+The top's drop is 45% lower on VDD and 40% lower on VSS than release
+1.0's.
+Its current is lower too, because the tiles draw 21% and the top's own
+cells and SRAMs 54% less than release 1.0's recovered layouts.
+The share of each in the drop was not measured.
 
 The bump array was first centred on the die, so that the VSS pads were the
 VDD pads turned by 180 degrees.
@@ -1016,8 +1094,12 @@ VDD column against it (centres at 8 + 50 k um) and a VDD row on the die's
 middle (8.135 + 50 k um), and VSS half a pitch off in both directions
 (33 + 50 k and 33.135 + 50 k um).
 The grid itself is unchanged (record top-ir-1).
-The worst places of both rails lie beside SRAM set A, and VSS stays the
-higher because its first column is 25 um further from the west edge.
+In release 1.0 the worst places of both rails lay beside SRAM set A.
+In release 1.1 only that of VSS does, at SRAM 0 (u_cell_map.g_ram[0]) in
+the south-west corner, and that of VDD lies in the tile of row 1,
+column 0 (g_row[1].g_column[0]).
+VSS stays the higher because its first column is 25 um further from the
+west edge.
 
 The tile's grid is short and local, and an estimate shows it well inside
 its share.
@@ -1146,11 +1228,48 @@ the core reset stay in step along the row, and the latency of
 as two.
 No budget changed in release 1.1.
 Its routed tile meets them with +15.5 ps of setup at SS and +10.6 ps of
-hold at FF (``make final-tile``), and with +4.9 and +10.6 ps after its Vt
-recovery in sign-off, where the worst path into an east port (clus_east)
-keeps +67.2 ps of setup at SS.
+hold at FF (``make final-tile``, and the release run's sign-off, run
+record make-signoff-3).
+After its Vt recovery it keeps +4.9 and +10.6 ps in the release run's
+sign-off, where the worst path into an east port (clus_east) keeps
++67.2 ps of setup at SS.
 Release 1.0's tile had +11.2 and +12.4 ps (run record make-signoff-1), and
 +9.3 and +12.4 ps after its recovery (run record eco-vt-1).
+
+Sign-off times the top with the tile's timing views rather than flat.
+The release run's closed top and the recovered top, in the sign-off run
+of the same recovered layout with the main checks, keep the following
+worst slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - egc_top (ps)
+     - closed (make-signoff-3)
+     - recovered (main checks)
+   * - setup at SS, functional mode
+     - +34.2
+     - +4.9
+   * - hold at FF, functional mode
+     - +9.25
+     - +9.25
+   * - hold at SS, shift mode
+     - +11.1
+     - +11.1
+   * - hold at FF, shift mode
+     - -2.452, failed
+     - -2.452, failed
+
+Hold in the shift mode misses at FF by 2.452 ps on one path, from
+scan_in[35] to the scan input of u_cfg_port.wdata_q[7], the first flop of
+chain 35, which is 1 of 28,239 endpoints.
+This miss fails the top's sign-off in the release run and the recovered
+top's goal that hold stays met.
+It is open, and ``signoff/pending`` lists it.
+Every other path of the top meets setup and hold in both modes at every
+corner.
+The recovered top meets its setup goal of +4.5 ps.
 
 Timed flat inside the top, with every tile's netlist and SPEF, the
 closed layouts of the working build keep the following worst slack by
@@ -1191,6 +1310,8 @@ ports, as in release 1.0, whose worst flat setup path was +5.8 ps before
 the recovery and +5.0 ps after it (run record flat-timing-1).
 In the shift mode the worst hold at FF is +0.1 ps, from scan_in[35] into
 the first flop of chain 35 (u_cfg_port.wdata_q[12]).
+That top is not the release's, whose sign-off misses hold on the same
+kind of path, as given above.
 
 Threshold voltages
 ------------------
@@ -1322,7 +1443,9 @@ The cells that stay LVT or SLVT lie mostly on the refit loop's determinant
 and dividers in the tile, which keep 5,266 of the tile's 8,644, and in the
 replay unit in the top, which keeps 1,716 of 3,181.
 The recovered tile's setup at SS is +4.99 ps in the ECO's own timing and
-+4.92 ps in sign-off (see `Layout results`).
++4.92 ps in the release run's sign-off (see `Layout results`), and the
+recovered top's is +4.94 ps in a sign-off run of the same recovered
+layout with the main checks (see `Port budgets`).
 Because an SLVT cell leaks about 100 times as much as an RVT cell at TT,
 every 1% of the block's cells moved from SLVT to RVT saves about 33 uW
 (estimate).
@@ -1384,3 +1507,6 @@ if a gate's test enable is on any net but a lone tie-low cell's.
 ``make scan-top`` shifted all 36 chains intact through the routed
 netlists of the working build, before and after the Vt recovery, and the
 release run repeats it on the release layouts.
+In the release's top, hold in the shift mode misses at FF by 2.452 ps
+from scan_in[35] into the first flop of chain 35 (see `Port budgets`),
+and the miss is open.

@@ -19,16 +19,22 @@ does.
 Its ports, outline and budgets are those of release 1.0.
 You integrate egc_top alone; the egc_tile views are handed over so that
 you can time the block flat or inspect it, not to place tiles yourself.
-The tile's figures of release 1.1 below come from a working build of
-commit 5ff5206, whose tile equals that of the release run of ``make
-signoff``, and from the sign-off of that build's recovered tile, run with
-the main checks only.
-The top's come from the release run's own layout stages, because the
-working build's top came from an earlier synthesis.
-The top's sign-off figures of release 1.1 come with the release run, and
-release 1.0's stand until then, marked as such.
-Each figure names the make target or the sign-off that printed it, and
-the derivations behind them are in `Floorplan, power and budgets`.
+Release 1.1's sign-off figures below come from the release run of
+``make signoff`` on commit 5ff5206 (run record make-signoff-3), which ran
+every sign-off check on the closed tile, the closed top and the recovered
+tile.
+Both tiles miss on their mutants check alone, and the closed top's
+sign-off failed on one hold path of the shift mode (see `Scan` and `Open
+items`).
+The release run's sign-off of the recovered top had not ended, so its
+figures come from a sign-off run of the same recovered layout with the
+main checks, which leaves out DRC, LVS, the mutants, coverage and
+gate-level simulation.
+The top's layout figures come from the release run's own layout stages.
+The tile's come from a working build of the same commit, whose tile
+equals the release run's.
+Each figure names the run or the make target that printed it, and the
+derivations behind them are in `Floorplan, power and budgets`.
 Release 1.0's figures name its run records (make-signoff-2 for the
 release).
 
@@ -90,14 +96,16 @@ Sign-off counts the block's power at 1.12 GHz and TT on the workload's
 activity as the top's own cells, each tile at the power of the tile's own
 sign-off run, and each SRAM at its Liberty power plus the 2.5 mW that the
 limits give it.
-In release 1.1 a recovered tile draws 8.751 mW in sign-off of the
-working build's recovered tile, against 11.170 mW in release 1.0 (run
-record power-1), so the 14 tiles take 122.5 mW.
-The top's own cells and the SRAMs, which are now clocked only when they
-are accessed, have not been measured on the release layout, so the
-block's figure comes with the release run.
-Release 1.0's block drew 214.9 mW (run record make-signoff-2), and
-sign-off's goal for release 1.1 is at most 189.1 mW.
+In release 1.1 the recovered block draws 160.3 mW in a sign-off run of
+the same recovered layout with the main checks, with each tile at the
+recovered tile's 8.751 mW, which the release run also measured.
+That is within sign-off's goal of 189.1 mW and 25% below release 1.0's
+214.9 mW (run record make-signoff-2).
+The closed block of the release run draws 161.4 mW, with each tile at the
+closed tile's 8.821 mW (run record make-signoff-3).
+The recovered block's figure is made up of 17.7 mW for the top's own
+cells and the SRAMs' Liberty power, 122.5 mW for the 14 tiles and the
+SRAMs' allowance of 20.0 mW.
 The block's leakage at TT is 1.32 mW in release 1.1, 1.03 mW of it in the
 SRAMs, against 1.49 mW in release 1.0 (the release run's ``make eco-top``,
 and run record eco-vt-1).
@@ -124,18 +132,23 @@ top at the bump pads.
      - 0.11%
    * - egc_top, mesh from the pads to the tile pins
      - 1.6%
-     - 0.69% (release 1.0)
-     - 0.78% (release 1.0)
+     - 0.38%
+     - 0.47%
 
-The tile's figures are those of the sign-off of the working build's
-recovered tile.
-The top's are those of release 1.0's recovered layouts (run record
-make-signoff-2), and release 1.1's come with the release run.
+The figures are those of the release run's sign-off of the closed tile
+and the closed top (run record make-signoff-3), with each tile drawing the
+closed tile's 8.821 mW.
+The release run measured the same on the recovered tile, and the sign-off
+run of the same recovered top with the main checks measured 0.375% on
+VDD and 0.468% on VSS.
+Release 1.0's top dropped 0.69% on VDD and 0.78% on VSS (run record
+make-signoff-2).
 The two shares use the whole 2%, so nothing is left for the chip.
 Your supply network must hold VDD and VSS at the block's bump pads to
 their nominal values, and any drop in the bumps, the package or the chip's
 own grid comes on top of the block's.
-The worst points of the top lie beside the SRAMs in the west region.
+The top's worst point of VSS lies at SRAM 0 in the south-west corner,
+and that of VDD in the tile of row 1, column 0.
 
 Ports and budgets
 -----------------
@@ -284,13 +297,13 @@ The timing views already hold the insertion delay in their arcs.
      - 9,056
    * - clk_cfg
      - SS
-     - 84.7 / 85.3 / 86.2 (release 1.0)
-     - 1.5
+     - mean 182.3, min and max not measured
+     - not measured
      - 89
    * - clk_cfg
      - FF
-     - 46.9 / 47.5 / 48.5 (release 1.0)
-     - 1.6
+     - mean 97.4, min and max not measured
+     - not measured
      - 89
 
 The clk_core figures are those that the final stage of the release run
@@ -298,9 +311,13 @@ prints for the top's own registers (``make final-top``), and the
 Vt-recovery ECO keeps every clock tree.
 Release 1.0's means were 643.3 ps at SS and 384.8 ps at FF (``make
 clock-report``).
-The clk_cfg tree of release 1.1 also drives clock gates, and its figures
-come with ``make clock-report`` on the release layouts, so release 1.0's
-stand in the table until then.
+The clk_cfg tree of release 1.1 also drives clock gates.
+Its means are those of the release run's sign-off (run record
+make-signoff-3), about twice release 1.0's 85.3 ps at SS and 47.5 ps at
+FF, and its spread was not measured, because ``make clock-report`` has
+not been run on the release layouts.
+The clk_cfg registers on port paths lie within 1.7 ps (SS) and 2.5 ps
+(FF) of that mean in the same sign-off.
 8,577 of the top's 9,145 flops now sit behind clock gates (counted on the
 routed netlist).
 The tiles' clock pins are clocked 264.5 to 277.0 ps ahead of the mean at
@@ -308,11 +325,13 @@ SS, which the tile's own mean insertion of 278.0 ps brings back.
 Each SRAM is clocked through its own clock gate, and its clock pin
 arrives 49.6 to 63.7 ps ahead of the registers' mean at SS and 31.2 to
 40.0 ps ahead at FF, on purpose, as in release 1.0.
-The block's setup and hold are met at these arrivals, and the SRAM paths
-are estimates, because the SRAM has a typical timing view only.
-The registers on port paths were held within 20.6 ps of the mean in
-release 1.0, in sign-off's port skew check, and release 1.1's figure
-comes with the release run.
+The block's setup and hold in the functional mode are met at these
+arrivals, and the SRAM paths are estimates, because the SRAM has a typical
+timing view only.
+Hold in the shift mode misses on one path (see `Scan`).
+The clk_core registers on port paths lie within 8.6 ps of the mean at SS
+in the release run's sign-off port skew check, against 44.6 ps allowed
+and 20.6 ps in release 1.0.
 
 Resets
 ------
@@ -364,6 +383,17 @@ Every chain shifted intact through the routed netlists of the working
 build, before and after the Vt recovery (``make scan-top``), and the
 release run repeats the check on the release layouts.
 Reset the block as in `Resets` before functional use after shifting.
+
+Hold in the shift mode is not met on one path of the release's top.
+At FF it misses by 2.452 ps from scan_in[35] to the scan input of
+u_cfg_port.wdata_q[7], the first flop of chain 35, which is 1 of 28,239
+endpoints.
+The release run's sign-off of the closed top failed on this path alone
+(run record make-signoff-3), and the sign-off run of the same recovered
+top with the main checks finds the same miss.
+The same path keeps +11.1 ps at SS and +2.8 ps at TT, and every other
+path meets hold in both modes at every corner.
+The miss is open, and ``signoff/pending`` lists it.
 
 Timing views
 ------------
@@ -471,9 +501,9 @@ The views leave out the following, so you must allow for them:
 - No crosstalk or noise analysis was run, and on-chip variation is a flat
   5% derate on cells and wires.
 - A view holds the block's boundary arcs only. The worst paths inside a
-  tile (+4.9 ps of setup at SS in the recovered tile's sign-off) show only
-  in the tile's own sign-off and in flat timing of the top with every
-  tile's netlist and SPEF (``make flat-timing``).
+  tile (+4.9 ps of setup at SS in the release run's sign-off of the
+  recovered tile) show only in the tile's own sign-off and in flat timing
+  of the top with every tile's netlist and SPEF (``make flat-timing``).
 - The views are written from the functional constraints with scan_en free
   and without the exceptions on the scan ports, so that they also hold the
   scan arcs. The setup arc of scan_en is longer than the functional period
@@ -531,26 +561,31 @@ Check the MANIFEST for the commit of the set that you receive.
 Open items
 ----------
 
+- Hold in the shift mode misses at FF by 2.452 ps on one path of the
+  top, from scan_in[35] to the scan input of u_cfg_port.wdata_q[7] (see
+  `Scan`). It failed the release run's sign-off of the closed top (run
+  record make-signoff-3) and the recovered top's goal that hold stays
+  met. It is open and listed in ``signoff/pending``.
 - The tile's mutants check catches 25 of 30 mutants (83.3%) against a bar
-  of 85%. Four survivors are those of release 1.0. The fifth holds the
-  close term of the clock enable of the pass-2 contribution register at
-  1, so the register loads in every cycle as in release 1.0; without a
-  close the loaded and the held value are both zero, so no output can
-  change and no test can catch it. Sign-off's proof of it ended without
-  an answer. While the miss is listed, the tile's release runs can't
-  pass.
-- The sign-off DRC deck ran on sampled windows (304 of the top's 1,518 and
-  36 of the tile's 88 in release 1.0), and markers in rules that stock
-  blocks also break were not judged. The release run of 1.1 brings the
-  window counts up to date.
+  of 85%, which needs 26, in the release run's sign-off of both the
+  closed and the recovered tile. Four survivors are those of release
+  1.0. The fifth holds the close term of the clock enable of the
+  pass-2 contribution register at 1, so the register loads in every cycle
+  as in release 1.0. Without a close the loaded and the held value are
+  both zero, so no output can change and no test can catch it. Sign-off's
+  proof of it ended without an answer. While the miss is listed, the
+  tile's release runs can't pass, and the top's levels check stays open.
+- The sign-off DRC deck ran on sampled windows, 304 of the top's 1,518
+  and 36 of the tile's 88 in the release run as in release 1.0, and found
+  no violation in the rules that it judges. Markers in rules that stock
+  blocks also break were not judged (522,202 in 15 rules on the top and
+  22,487 in 12 rules on the tile). The recovered tile gave the same in
+  the release run. The release run's sign-off of the recovered top had
+  not ended, so no DRC figure of that top is given.
 - The SRAM's timing is typical only, its power is only what its Liberty
   states, and its layout is not in the GDS. Its clock now arrives through
   its clock gate, and where the tree's tap search lands it depends on the
   taps within reach, and its paths are estimates.
-- The SRAMs' clock gates drive the macros' clock pins. With ICGx1 gates a
-  sign-off run of the recovered top found 387 ps of slew at SS on their
-  outputs, against a limit of 320 ps. The release run's top has ICGx4
-  gates, and its sign-off shows whether they hold the limit.
 - The kit's extraction rules hold one RC model, so the SPEF of each corner
   is the same extraction.
 
@@ -559,3 +594,11 @@ The layout stages now extract as sign-off does, so the gap of about 10%
 in wire capacitance between the flow's and sign-off's extraction is gone,
 and the cell delays no longer add a delay for gate inputs taken to switch
 together, which sign-off does not add (run record rc-fit-1).
+
+The SRAMs' clock gates drive the macros' clock pins.
+With ICGx1 gates a sign-off run of a working build's recovered top found
+387 ps of slew at SS on their outputs, against a limit of 320 ps.
+The release's top has ICGx4 gates, which hold the limit.
+Neither the release run's sign-off of the closed top nor the sign-off run
+of the same recovered top with the main checks found a pin over 320 ps at
+SS, and the worst slew of the layout is 215.2 ps, at a port buffer.

@@ -110,6 +110,46 @@ clock tree it is with ideal clocks and estimated wires.
      - no new routing
      - 0
      - 686.0 x 216.3 um, 85.8%
+   * - make-signoff-3
+     - egc_tile
+     - 5ff5206
+     - clock enables, wire models fitted to sign-off, routed, GDS, whole sign-off
+     - +15.5 ps (sign-off)
+     - 0
+     - +10.6 ps (FF)
+     - 0
+     - 0
+     - 76.9 x 104.8 um, 71.2%
+   * - make-signoff-3
+     - egc_top
+     - 5ff5206
+     - clock enables, SRAM clock gates, routed, GDS, whole sign-off
+     - +34.2 ps (sign-off)
+     - 0
+     - -2.5 ps (FF, shift)
+     - 0
+     - 0
+     - 686.0 x 216.3 um, 85.8%
+   * - power-2
+     - egc_tile
+     - 5ff5206
+     - Vt recovery of the routed tile, sign-off with the main checks
+     - +4.9 ps (sign-off)
+     - 0
+     - +10.6 ps (FF)
+     - no new routing
+     - not run
+     - 76.9 x 104.8 um
+   * - power-2
+     - egc_top
+     - 5ff5206
+     - Vt recovery of the routed top, sign-off with the main checks
+     - +4.9 ps (sign-off)
+     - 0
+     - -2.5 ps (FF, shift)
+     - no new routing
+     - not run
+     - 686.0 x 216.3 um
 
 Records of runs that decided something:
 
@@ -138,3 +178,13 @@ Records of runs that decided something:
 - make-signoff-2: both levels and their Vt recovery rebuilt from a clean
   checkout and signed off, the recovered ones as releases, with the
   project's own checks.
+- power-1: the power of release 1.0 by group and by unit, and the share of
+  cycles in which each register group takes a new value.
+- rc-fit-1: the layout steps' wire models fitted to sign-off's extraction
+  layer by layer, and the flow's extraction made equal to sign-off's.
+- rtl-equivalence-1: each module changed by the clock enables proved
+  against release 1.0's RTL where the checker could.
+- power-2: the power of release 1.1 by group and by unit, each change's
+  expected and measured saving, and the sign-off misses of the release.
+- make-signoff-3: both levels and their Vt recovery rebuilt from a clean
+  checkout of release 1.1 and judged, with the project's own checks.
