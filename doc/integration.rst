@@ -510,7 +510,7 @@ The views leave out the following, so you must allow for them:
   (1,769 ps at SS in release 1.0's top view, and 1,206 ps in release 1.1's
   recovered tile view at the slews above), so scan_en must stay at 0 in
   the functional mode, as the functional constraints hold it.
-- The constraint files source the sign-off helper that places port budgets
+- The constraint files source the sign-off command's script that places port budgets
   at the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not part
   of the set.
 
