@@ -254,7 +254,7 @@ Changes and their savings
        (+15.5 ps on the tile)
    * - Vt-recovery ECO, unchanged in method
      - leakage
-     - tile 8.821 to 8.751 mW, leakage at TT 26.3 to 19.4 uW; the top's own cells' leakage at TT 54.1 to 18.6 uW
+     - tile 8.821 to 8.751 mW, leakage at TT 26.3 to 19.4 uW; the top's own cells' leakage at TT 46.5 to 17.5 uW
 
 What limits more
 ----------------

@@ -13,25 +13,40 @@ The design targets ASAP7 at 1.12 GHz.
 
 ![Routed top level after Vt recovery: SRAM pairs and top logic in the west, two rows of seven tiles, merger in the east](doc/egc_top.png)
 
-The picture is the routed top level after its Vt recovery (686.0 x 216.3 um),
-made by `make image-top-vt readme-picture` with the scripts of commit 30e3207.
+The picture is the routed top level of release 1.1 after its Vt recovery
+(686.0 x 216.3 um), made by `make image-top-vt readme-picture` on the
+release run of commit 5ff5206.
 
 ## Status
 
-**Release 1.0: both levels and their Vt recovery are signed off.**
-`make signoff` ran on a clean checkout of commit 51f897e
-(`runs/make-signoff-2`); the commits after it change only documents and
-run records, the sign-off record `runs/signoff.csv` among them.
-It rebuilt egc_tile and egc_top from the sources to GDS, ran the
-Vt-recovery ECO of each level, and ran the sign-off command on egc_tile and
-egc_top, and then on egc_tile_vt and egc_top_vt (the recovered layouts) as
-releases (`signoff run --release`).
-All four ended in SIGNOFF PASS, in the functional and the shift mode, and
-every own check of the run passed.
-The lock was judged in that run.
-`signoff/pending` is empty.
+**Release 1.1: dynamic power recovered at both levels; not signed off.**
+The tile draws 8.75 mW at TT on the workload after its Vt recovery
+(release 1.0: 11.17 mW, target at most 9.49 mW), and the block
+160.3 mW (1.0: 214.9 mW, target at most 189.1 mW).
+Register groups of both levels are clocked only while they may take a new
+value, each SRAM is clocked only in a cycle with an access, and the layout
+steps time and extract as sign-off does (`runs/power-2`).
+`make signoff` ran on a clean checkout of commit 5ff5206
+(`runs/make-signoff-3`); the commits after it change only documents and
+run records, the picture and signoff/pending.
+That run gave egc_tile SIGNOFF OPEN (every check passed but mutants,
+which stands in `signoff/pending`), egc_top SIGNOFF FAIL on one hold path
+in the shift mode at FF (-2.5 ps, now in `signoff/pending`), and
+egc_tile_vt and egc_top_vt SIGNOFF FAIL as releases, which allow nothing
+open.
+Every own check of the run passed but flat timing, which found the same
+hold miss at the closed top and stopped on the recovered top (see Open).
 The continuous-integration run (`.ci/run`, which calls `make ci`) passed
-on commit 51f897e in a clean clone with an empty home folder.
+on commit 5ff5206 in a clean clone with an empty home folder.
+
+| release | commit | figures from | run record | sign-off |
+| --- | --- | --- | --- | --- |
+| 1.0 | a5e989a | `make signoff` on a clean checkout of 51f897e | `runs/make-signoff-2` | SIGNOFF PASS at egc_tile, egc_top, egc_tile_vt and egc_top_vt |
+| 1.1 | the commit that first carries this row | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
+
+Each release rebuilds from its commit with `git checkout COMMIT && make
+signoff`.
+The repository carries no tags.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -40,71 +55,78 @@ on commit 51f897e in a clean clone with an empty home folder.
 | event interval | at most 560 cycles | 560 | bench workload run |
 | cells per event | at least 1,024 | 1,024 | bench workload run |
 | clusters per event | at least 12 | 14 | bench workload run |
-| coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 95% | sign-off mutants |
-| tile setup at SS, hold at FF, after Vt recovery | met | +9.3 ps, +12.4 ps (before: +11.2 ps, +12.4 ps) | sign-off slack |
-| top setup at SS, hold at FF, after Vt recovery | met | +9.6 ps, +7.9 ps (before: +36.2 ps, +7.9 ps) | sign-off slack |
-| flat timing, setup at SS and hold at FF, after Vt recovery | met | +5.0 ps, +7.5 ps (before: +5.8 ps, +7.5 ps) | `make flat-timing` on each |
-| static IR drop | tile 0.4%, top 1.6% | tile 0.14% VDD, 0.14% VSS; top 0.69% VDD, 0.78% VSS | sign-off ir, after Vt recovery |
+| power at TT on the workload, after Vt recovery | tile at most 9.49 mW, block at most 189.1 mW | tile 8.75 mW, block 160.3 mW (1.0: 11.17 and 214.9 mW) | sign-off power |
+| coverage, lines and branches | 90% | tile 100%, 99.6%; top 100%, 99.8% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | tile **83.3%** (missed), 80%; top 93.3%, 90% | sign-off mutants |
+| tile setup at SS, hold at FF, after Vt recovery | met | +4.9 ps, +10.6 ps (before: +15.5 ps, +10.6 ps) | sign-off slack |
+| top setup at SS, hold at FF, after Vt recovery | met | +4.9 ps, **-2.5 ps** in the shift mode, missed (before: +34.2 ps, -2.5 ps) | sign-off slack |
+| flat timing, setup at SS and hold at FF | met | closed: setup +15.5 ps, **hold -2.5 ps** in the shift mode (the top's miss); recovered: stopped without figures | `make flat-timing` on each |
+| static IR drop | tile 0.4%, top 1.6% | tile 0.15%; top 0.38% VDD, 0.47% VSS | sign-off ir |
 | DRC, LVS | clean | clean at both levels, DRC on sampled windows | sign-off drc and lvs |
-| tile starting utilization | 60% | 59.8% at the start, 66.4% routed | `make check-tile`, sign-off placement |
+| tile starting utilization | 60% | 61.6% at the start, 71.2% routed | `make check-tile`, sign-off placement |
 | channels between tiles | at most 12 um | 5.184 um | `make check-top` |
 | outline | about 3:1, frozen | 686.016 x 216.270 um, 3.17:1; tile 76.896 x 104.760 um | sign-off goals on die_area_um2 |
-| SLVT share, each level | at most 28% of cells | tile 8.1%, top 2.1% (before: 9.1%, 8.1%) | `make vt-tile vt-top` on the recovered DEFs |
-| RVT share after Vt recovery | at least 35% of cells | tile 70.6%, top 93.4% (before: 50.1%, 77.1%) | `make eco-tile eco-top` |
-| leakage at TT, before and after Vt recovery | reported | tile 38.6 to 31.7 uW; top's own cells 47.2 to 17.6 uW; block with SRAMs and 14 tiles 1,618.5 to 1,492.2 uW | `make eco-tile eco-top`, `runs/eco-vt-1` |
-| scan shift through every chain | intact | all 36 chains of the routed top pass, before and after Vt recovery | `make scan-tile scan-top` |
+| SLVT share, each level | at most 28% of cells | tile 3.0%, top 2.1% (before: 3.5%, 8.9%) | `make vt-tile vt-top` |
+| RVT share after Vt recovery | at least 35% of cells | tile 76.4%, top 92.8% (before: 52.0%, 78.7%) | `make eco-tile eco-top` |
+| leakage at TT, before and after Vt recovery | reported | tile 26.3 to 19.4 uW; top's own cells 46.5 to 17.5 uW | `make eco-tile eco-top` |
+| scan shift through every chain | intact | the tile's 2 chains and all 36 chains of the routed top pass, before and after Vt recovery | `make scan-tile scan-top` |
 | four-state reset | no unknown control output, registers at their defaults | pass, both reset orders, unknown and 16 random starts | `make fourstate` |
 
-The figures come from the `make signoff` run on commit 51f897e
-(`runs/make-signoff-2`), which also ran every command that the table
-names; its ECO reports and sign-off figures are the same as those of the
-earlier working build that `runs/eco-vt-1`, `runs/top-ir-1` and
-`runs/flat-timing-1` describe.
-The top's figures before Vt recovery are those of the rebuilt top with the
-register port's reset rule.
+The figures come from the `make signoff` run on commit 5ff5206
+(`runs/make-signoff-3`), and the power split from `runs/power-2`.
+Release 1.0's figures are in its own README at commit a5e989a.
 
-### RTL freeze and the change after it
+### RTL freeze and the changes after it
 
 The RTL was frozen at commit d756299, with the die outline of egc_top at
 686.016 x 216.270 um (0.1484 mm2) and that of egc_tile at
 76.896 x 104.760 um (0.0081 mm2).
 The floorplan scripts state these sizes, and the floorplan check and the
 sign-off goals fail on any other.
-One change came after the freeze, with its reason from the design review:
-the register port now serves a request only once its clk_core side has
-seen rst_cfg_n released and the request low (review case C5, commit
-1aff327, `runs/bench-reset-order`).
-It touches the top only, and the tile's RTL and layout are those of the
-freeze.
+Two changes came after the freeze.
+The register port serves a request only once its clk_core side has seen
+rst_cfg_n released and the request low (review case C5, commit 1aff327,
+`runs/bench-reset-order`).
+Release 1.1 adds clock enables to register groups of both levels and a
+clock gate to each SRAM (`Clusterer specification`, section `Clock
+gating`, review cases G1 to G5); the outlines and ports are unchanged.
 
 ### Open
 
+- The tile's mutants check misses its bar by one draw: 25 of 30 caught
+  (83.3%, bar 85%). Four survivors are those of release 1.0, and the
+  fifth holds a term of the clock enable of `u_pass2.contribution_s7` at
+  1, which makes the register load in every cycle as in release 1.0 and
+  changes no output; sign-off's proof of it ran out of the command's
+  20 s of CPU, and no test can catch it (`signoff/pending`). With it
+  listed, egc_tile is OPEN, egc_top is open at its levels check, and the
+  recovered configurations can't pass as releases.
+- The top misses hold in the shift mode at FF by 2.5 ps, from scan_in[35]
+  to the register port's first scan flop (`u_cfg_port.wdata_q[7]`). The
+  functional constraints left the scan inputs without a hold check in the
+  layout steps, so no step repaired that path; release 1.0 kept +8.2 ps
+  there, and the register port's data flops now sit behind an inferred
+  clock gate, whose clock arrives later.
+- The tile's clock tree draws 2.47 mW of its 8.75 mW with 541 BUFx12
+  buffers, and the top's clk_core tree 3.64 mW; neither tree was rebuilt
+  for power (`runs/power-2`, section `What limits more`).
+- Equivalence with release 1.0 is proved for 4 of the 16 changed modules;
+  the others differ on data fields while their valid is low, can't be
+  compared at the gated SRAM clock pin, or were undecided in 600 s
+  (`runs/rtl-equivalence-1`). The locked testbench and the mutants stand
+  in for them.
 - The sign-off DRC deck runs on sampled windows (304 of the top's 1,518,
   36 of the tile's 88), and markers in rules that stock blocks also break
   are not judged.
 - The kit's extraction rules hold one RC model, so one SPEF serves every
   corner.
 - The SRAM has a typical timing view only, no layout in the kit, and only
-  the power that its Liberty states, so the top's SS and FF views and its
-  power are estimates on the SRAM's part, and the SRAMs are black boxes
-  in the GDS.
-- Nine mutant survivors stay open (tile 7, 9, 13, 96, 100, 102, 112, top
-  2, 111): six need inputs that the design never gives their module,
-  three show only in fields that the interface leaves undefined for
-  malformed words, and their proofs in a larger module ran out of time
-  (`runs/mutants-3`). Tile 0 is proved equal.
-- The place and route tool's own timing adds a delay for gate inputs that
-  it takes to switch together, which sign-off does not; flat timing turns
-  it off, while the layout and ECO steps keep it and are pessimistic by
-  up to 10 ps a gate.
-- The place and route tool's extraction gives 10% more capacitance than
-  sign-off's on the same tile layout. The layout steps, the ECO and flat
-  timing use it, so their setup is pessimistic (the tile's worst path reads
-  +5.8 ps there and +11.2 ps in sign-off), and the tile's timing views,
-  written from it, are slightly optimistic for hold across the tile's
-  ports, where flat timing keeps +29.7 ps at FF (`runs/flat-timing-1`,
-  section `The gap to the tile's sign-off`).
+  the power that its Liberty and the limits state, so the top's SS and FF
+  views and its power are estimates on the SRAM's part, and the SRAMs are
+  black boxes in the GDS.
+- The tile's routing stage repairs timing on the router's own extraction,
+  which reads about 10% more capacitance than sign-off's, so that stage
+  stays pessimistic; every later stage extracts as sign-off does.
 - In the layout steps, setup from scan_en is left out of the functional
   timing; the shift mode times it.
 
@@ -120,7 +142,7 @@ like.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, testbench, mutants and design checks at both levels, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks with the copies that they must fail on, and the early sign-off of both levels |
+| `make ci` | the test command: model self-test, design, testbench and coverage checks at both levels and mutants at the top, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks with the copies that they must fail on, and the early sign-off of both levels |
 | `make bench` | the testbench's nine runs |
 | `python3 tests/gen_cases.py` | regenerates the case files in `tests/cases/` with the reference model |
 | `make signoff` | both levels from the sources to GDS, both Vt-recovery ECOs, the whole sign-off of the four configurations (the recovered ones as releases), and every own check below, with a summary in `build/signoff_all/summary.txt`; `SIGNOFF_ARGS=--record` records the closed levels' figures |
@@ -133,6 +155,9 @@ like.
 | `make scan-tile scan-top fourstate` | scan shift through every chain, and the four-state reset check |
 | `make vt-tile vt-top check-tile check-top leakage-tile leakage-top` | Vt mix, utilization, outline, channels and leakage at TT |
 | `make mutant-proofs-tile mutant-proofs-top` | equivalence proofs of the mutants check's survivors |
+| `make power-report-tile power-report-top` | power by group and by unit from a sign-off run's power check, with each flop's clock-pin share |
+| `make enable-duty` | the share of cycles in which each register group takes a new value, from the RTL on the workload |
+| `make rtl-equivalence` | equivalence of each module changed since release 1.0 with that release's RTL |
 | `signoff run signoff/egc_tile.toml` | the tile's whole sign-off; likewise egc_top, egc_tile_vt and egc_top_vt |
 
 ## Documents
@@ -142,5 +167,5 @@ like.
 - `doc/floorplan.rst`: floorplan, clock trees, power and budgets of the routed design.
 - `doc/integration.rst`: the integrator's guide to the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `runs/`: the runs table and the records of runs that decided something; `runs/eco-vt-1.rst` is the Vt-mix and leakage report of both levels.
+- `runs/`: the runs table and the records of runs that decided something; `runs/eco-vt-1.rst` is the Vt-mix and leakage report of both levels, `runs/power-1.rst` and `runs/power-2.rst` the power of releases 1.0 and 1.1 by group and by unit.
 - `tools/README.rst`: the tools, their versions and which one runs each step.
