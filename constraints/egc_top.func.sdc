@@ -63,8 +63,19 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 # they are bounded like asynchronous inputs, to one clk_core period, the
 # shorter of the chains' two clocks.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 892.85
-# Unused scan inputs need no hold check in this mode.
-set_false_path -hold -from [get_ports {scan_in[*]}]
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+    # Unused scan inputs need no hold check in this mode.
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+} else {
+    # The layout steps give each scan input the shift mode's hold budget,
+    # 0 ps from its chain's clock, so that hold repair reaches the first
+    # flop of every chain. The last chain runs on clk_cfg.
+    set cfg_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+    for {set chain 0} {$chain < $cfg_chain} {incr chain} {
+        set_input_delay {*}$core_edge -min 0 [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}$cfg_edge -min 0 [get_ports "scan_in\[$cfg_chain\]"]
+}
 
 # scan_out shows the last register of its chain once the chains are
 # stitched, but has no use in this mode and no budget in it. The outputs are
