@@ -27,8 +27,10 @@ Register groups of both levels are clocked only while they may take a new
 value, each SRAM is clocked only in a cycle with an access, and the layout
 steps time and extract as sign-off does (`runs/power-2`).
 `make signoff` ran on a clean checkout of commit 5ff5206
-(`runs/make-signoff-3`); the commits after it change only documents and
-run records, the picture and signoff/pending.
+(`runs/make-signoff-3`); the commits after it up to the release record
+2738ba1 change only documents and run records, the picture and
+signoff/pending, and commit 9567b9f then changes the top's functional
+constraints for the layout steps (see Open).
 That run gave egc_tile SIGNOFF OPEN (every check passed but mutants,
 which stands in `signoff/pending`), egc_top SIGNOFF FAIL on one hold path
 in the shift mode at FF (-2.5 ps, now in `signoff/pending`), and
@@ -42,7 +44,7 @@ on commit 5ff5206 in a clean clone with an empty home folder.
 | release | commit | figures from | run record | sign-off |
 | --- | --- | --- | --- | --- |
 | 1.0 | a5e989a | `make signoff` on a clean checkout of 51f897e | `runs/make-signoff-2` | SIGNOFF PASS at egc_tile, egc_top, egc_tile_vt and egc_top_vt |
-| 1.1 | the commit that first carries this row | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
+| 1.1 | 2738ba1 | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
 
 Each release rebuilds from its commit with `git checkout COMMIT && make
 signoff`.
@@ -107,6 +109,11 @@ gating`, review cases G1 to G5); the outlines and ports are unchanged.
   layout steps, so no step repaired that path; release 1.0 kept +8.2 ps
   there, and the register port's data flops now sit behind an inferred
   clock gate, whose clock arrives later.
+  Commit 9567b9f, after the release record, gives the scan inputs the
+  shift mode's hold budget in the layout steps; on a build of it with the
+  release's tile, sign-off's slack check of the closed top gave setup
+  +39.6 ps and hold +10.0 ps, and flat timing passed with hold +10.0 ps.
+  No whole `make signoff` has run on it, so it is not part of release 1.1.
 - The tile's clock tree draws 2.47 mW of its 8.75 mW with 541 BUFx12
   buffers, and the top's clk_core tree 3.64 mW; neither tree was rebuilt
   for power (`runs/power-2`, section `What limits more`).
