@@ -589,7 +589,8 @@ synchronously, because ASAP7's scan flops have no asynchronous reset.
 The clocks run during reset.
 
 Every flop is a scan flop. Every clock gate is the kit's integrated clock
-gate (ICGx1), with scan_en on its test enable, either instantiated through
+gate (ICGx1, which the layout sizes up to ICGx4 in front of each SRAM),
+with scan_en on its test enable, either instantiated through
 egc_clock_gate or inferred by synthesis from a register's enable.
 Chains never mix clock domains. Each tile has two balanced chains on its
 south edge.
