@@ -766,7 +766,7 @@ How near the kept tap lands depends on the taps within reach.
 A working build of the same commit, whose top came from a different
 synthesis, kept taps that clocked two pairs up to 126.6 ps behind the
 mean at SS in its routed top, and still met setup and hold.
-The lead shrinks at FF with the tree's buffer delay, while the kit gives
+The SRAMs' early arrival shrinks at FF with the tree's buffer delay, while the kit gives
 the SRAM a single timing view, whose 50 ps of hold stays the same at FF.
 Setup and hold are met at the SRAM pins at both corners.
 In the functional mode no path of the release run's routed top fails at
