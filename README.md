@@ -114,6 +114,10 @@ gating`, review cases G1 to G5); the outlines and ports are unchanged.
   release's tile, sign-off's slack check of the closed top gave setup
   +39.6 ps and hold +10.0 ps, and flat timing passed with hold +10.0 ps.
   No whole `make signoff` has run on it, so it is not part of release 1.1.
+- Flat timing of the recovered layouts stopped without figures: the worst
+  setup path of its port class runs to scan_out[33] under a bound with no
+  capture clock (+35.2 ps), which the script takes as a fault. The
+  script was not changed in this release (`signoff/pending`).
 - The tile's clock tree draws 2.47 mW of its 8.75 mW with 541 BUFx12
   buffers, and the top's clk_core tree 3.64 mW; neither tree was rebuilt
   for power (`runs/power-2`, section `What limits more`).
