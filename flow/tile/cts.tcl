@@ -6,8 +6,9 @@ source $::env(FLOW_DIR)/common/report_corners.tcl
 
 estimate_parasitics -placement
 
-# build the tree from clk_core, with the gated branches balanced against the rest
-clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers -max_skew $clock_max_skew
+# build the tree from clk_core for power, with the gated branches balanced against the rest
+clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_tree_cells -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew
 report_cts -out_file $::env(REPORTS)/cts.txt
 
 # read the constraints again, so that the port budgets follow the tree

@@ -61,7 +61,16 @@ set slvt_cap 0.27
 set slvt_guards {40 20 0 -20 -40 -1e9}
 
 # clock tree
+# The root is a BUFx12. Below it the tree builder sizes each buffer by its load
+# from BUFx4 to BUFx12, and fills each leaf cluster with up to 30 registers or
+# gates at a slew of at most 50 ps at SS, against sign-off's 60 ps at TT. Built
+# from BUFx12 alone with the default clusters of about ten sinks, the tree took
+# 541 buffers and drew 2.47 mW of the recovered tile's 8.75 mW at TT on the
+# workload; built this way it takes 273 and about 1.43 mW.
 set clock_buffers {BUFx12_ASAP7_75t_R}
+set clock_tree_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 30
+set clock_max_slew 50
 # Sign-off holds the registers on port paths within 30 ps of their mean arrival.
 set clock_max_skew 30
 
