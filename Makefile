@@ -322,6 +322,19 @@ mutant-proofs-top:
 	$(MUTANT_PROOF_RUN) --design designs/egc_top.json \
 	  --csv $(BUILD)/signoff/egc_top/mutants/mutants.csv --folder $(BUILD)/mutant_proofs/top
 
+# Proof by induction of the invariant behind the clock enable of pass 2's
+# contribution_s7, which shows that the tile's mutant that holds a term of
+# that enable at 1 changes no output; and the same script on a false claim,
+# which must fail.
+PASS2_PROOF := $(PYTHON) tests/formal/pass2_contribution_proof.py
+.PHONY: pass2-proof pass2-proof-broken
+pass2-proof:
+	$(PASS2_PROOF) --folder $(BUILD)/formal/pass2
+pass2-proof-broken:
+	@if $(PASS2_PROOF) --bad --folder $(BUILD)/formal/pass2_bad; then \
+	  echo "pass2-proof-broken: the false claim passed"; exit 1; fi
+	@echo "pass2-proof-broken: the false claim failed, as it must"
+
 # ---------------------------------------------------------------- bench
 bench:
 	VERILATE="$(SIM_VERILATE)" bash tests/run_bench.sh

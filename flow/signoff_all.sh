@@ -69,6 +69,8 @@ step floorplan-broken 'check-broken' $make_cmd check-broken
 step leakage-tile '^leakage' $make_cmd leakage-tile
 step leakage-top '^leakage' $make_cmd leakage-top
 step flat-timing '^flat-timing: (PASS|FAIL)' $make_cmd TOP_THREADS=$threads flat-timing
+step pass2-proof 'pass2-proof:' $make_cmd pass2-proof
+step pass2-proof-broken 'pass2-proof-broken' $make_cmd pass2-proof-broken
 
 # The same checks on the recovered databases, whose netlists keep every
 # chain and whose masters alone changed
