@@ -87,6 +87,13 @@ EDITS = [
         "replace": [("assign word_done = last_s[7] && active_valid;", "assign word_done = !(last_s[7] && active_valid);")],
     },
     {
+        # The enable's reduction is shared by contribution_s7 and counted_s7.
+        "file": "rtl/tile/egc_tile_pass2.sv", "line": 376,
+        "change": r"bit 0 of 'close_s\[6\]' stuck at 1 in '\|close_s\[6\]', in the logic of \S*u_pass2\.contribution_s7 ",
+        "replace": [("if (rst || (|close_s[6]) || closed_s7) begin",
+                     "if (rst || (|{close_s[6][1], 1'b1}) || closed_s7) begin")],
+    },
+    {
         "file": "rtl/top/egc_replay.sv", "line": 472,
         "change": r"u_replay\.token_wait_q\[1\] inverted \(Yosys's \$dff, pin Q, bit 1 of 4\)",
         "replace": [("  logic [TOKEN_W-1:0]  token_wait_q;\n",
