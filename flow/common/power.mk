@@ -74,3 +74,24 @@ enable-duty: $(POWER_TILE_OUT)/power_registers.tsv $(POWER_TOP_OUT)/power_regist
 	@mkdir -p $(POWER_DUTY_OUT)
 	$(PYTHON) tests/enable_duty.py --rtl $(POWER_RTL) --build $(POWER_DUTY_OUT)/bench \
 	  --verilate "$(SIM_VERILATE)" --jobs 2 --registers $^ --out $(POWER_DUTY_OUT)/enable_duty.txt
+
+# Estimate of the current layouts' power at TT on the activity of an earlier
+# sign-off run (POWER_EST_FROM), for judging a layout change without a new
+# workload simulation: $(call power_estimate,SIGN-OFF FOLDER,DEF,SPEF,LEFS,CLOCKS,TABLE)
+.PHONY: power-estimate-tile power-estimate-top
+POWER_EST_FROM ?= $(BUILD)/signoff
+POWER_EST_SCRIPT := flow/common/power_estimate.tcl
+define power_estimate
+	@mkdir -p $(dir $(6))
+	@echo "power-estimate: $(2) on the activity of $(1), log in $(6:.tsv=.log)"
+	@env LIB_FILES="$(TT_LIBS) $(wildcard $(1)/power/macro*.lib)" LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(4)" \
+	  DEF=$(2) SPEF=$(3) PORTS_SDC=$(1)/power/ports.sdc ACTIVITY=$(1)/activity/activity.tcl CLOCKS="$(5)" \
+	  REPORT=$(6) $(POWER_STA) $(POWER_EST_SCRIPT) > $(6:.tsv=.log) 2>&1 || { tail -5 $(6:.tsv=.log); exit 1; }
+	@grep "^power_estimate:" $(6:.tsv=.log)
+endef
+
+power-estimate-tile:
+	$(call power_estimate,$(POWER_EST_FROM)/$(POWER_TILE_NAME),$(TILE)/6_final.def,$(TILE)/6_final.spef,,clk_core 0.89285,$(TILE)/reports/power_estimate.tsv)
+
+power-estimate-top:
+	$(call power_estimate,$(POWER_EST_FROM)/$(POWER_TOP_NAME),$(TOP_BUILD)/6_final.def,$(TOP_BUILD)/6_final_slow.spef,$(TOP_SRAM_LEF) $(TOP_TILE_LEF),clk_core 0.89285 clk_cfg 10,$(TOP_BUILD)/reports/power_estimate.tsv)
