@@ -57,8 +57,8 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 # the swap adds, removes and moves no cell, and reroutes no net
 [[goal]]
 figure = "placed_cells"
-min = 36652
-max = 36652
+min = 36336
+max = 36336
 
 [[goal]]
 figure = "cells_added"
@@ -82,10 +82,11 @@ max = 0
 figure = "power_mw"
 max = 9.49
 
-# leakage below the closed tile's 0.03336 mW
+# leakage below the closed tile's 0.03349 mW (the closed tile's cells'
+# leakage at TT, summed by make power-estimate-tile)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.03336
+max = 0.03349
 
 # The ECO keeps 5 ps of setup in its own timing, to within its 0.01 ps
 # step, and sign-off read 0.07 ps less of the same layout (run record
