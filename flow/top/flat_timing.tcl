@@ -246,16 +246,15 @@ foreach side {max min} check {setup hold} {
             report_checks -path_delay $side -from $from -to [get_property $path_end endpoint] \
                 -format full_clock_expanded -fields {fanout cap slew} -digits 1
         }
-        # A path that ends under a set_max_delay or set_min_delay bound with no
-        # capture clock, such as a scan input or output of the functional
-        # mode, has no clock edge for an uncertainty to move; every other
-        # worst path must show one.
+        # A path under a set_max_delay or set_min_delay bound that ignores
+        # clock latency, such as a scan input or output of the functional
+        # mode, is timed against the bound alone, with no clock edge for an
+        # uncertainty to move; every other worst path must show one.
         set capture [$path_end target_clk]
-        if {$capture eq "NULL" || $capture eq ""} {
-            if {![$path_end is_path_delay]} {
-                error "flat: the worst $check path of class $class has neither a capture clock nor a path delay bound"
-            }
-            puts "flat: $tag the worst $check path of class $class ends under a bound with no capture clock"
+        if {[$path_end is_path_delay]} {
+            puts "flat: $tag the worst $check path of class $class ends under a path delay bound"
+        } elseif {$capture eq "NULL" || $capture eq ""} {
+            error "flat: the worst $check path of class $class has neither a capture clock nor a path delay bound"
         } elseif {![regexp -line {^\s*[-0-9.]+\s+[-0-9.]+\s+clock uncertainty$} $text]} {
             error "flat: the worst $check path of class $class has no clock uncertainty"
         }
