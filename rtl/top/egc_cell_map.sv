@@ -125,9 +125,18 @@ module egc_cell_map
     );
   end
 
+  // The checks start once the cell map has seen its reset, before which its
+  // state is undefined. The flag serves the checks alone, so synthesis drops
+  // it with them.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // the schedule keeps a flush apart from new cells and reads apart from writes
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(flush_q & pending_valid & take0))
         else $error("egc_cell_map: a cell arrived while the last cell of an event was being written");
       assert (!(read_enable & (|write_enable) & (read_set == write_set)))

@@ -152,9 +152,18 @@ module egc_merger
     end
   end
 
+  // The checks start once the merger has seen its reset: until the reset
+  // has come along the row its state is undefined. The flag serves the
+  // checks alone, so synthesis drops it with them.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // the next event's words and tokens come after this one has left
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(send & (word_in[0] | word_in[1] | token_in[0] | token_in[1])))
         else $error("egc_merger: a word or token arrived while an event was being sent");
       assert (!(word_in[0] & (count_q[0] == COUNT_W'(DEPTH))) && !(word_in[1] & (count_q[1] == COUNT_W'(DEPTH))))

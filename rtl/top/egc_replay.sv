@@ -520,9 +520,18 @@ module egc_replay
     end
   end
 
+  // The check starts once the replay has seen its reset, before which its
+  // state is undefined. The flag serves the check alone, so synthesis drops
+  // it with the check.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // an accepted event always finds room in the queue
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && checks_on)
       assert (!(close_valid && full && !close_discarded))
         else $error("egc_replay: an accepted event found the replay queue full");
   end
