@@ -255,3 +255,8 @@ handoff-tile: $(TILE_HANDOFF_INPUTS) $(HANDOFF_TILE_SRC)/reports/check_views.txt
 	cp -L $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_TILE)/
 	@printf '%s\n' "$$HANDOFF_TILE_README" > $(HANDOFF_TILE)/README.rst
 	$(call handoff_manifest,$(HANDOFF_TILE))
+
+# The recovered tile's boundary figures that the integration guide gives
+.PHONY: view-figures-tile
+view-figures-tile:
+	$(PYTHON) flow/common/view_figures.py $(BUILD)/egc_tile_vt/egc_tile_ss.lib $(BUILD)/egc_tile_vt/egc_tile_ff.lib
