@@ -19,18 +19,18 @@ egc_tile_vt,bench_cells_per_event,1024
 egc_tile_vt,bench_clusters_per_event,14
 egc_tile_vt,bench_cycles_per_event,560
 egc_tile_vt,bench_latency_cycles,872
-egc_tile_vt,cell_area_um2,5423.18
+egc_tile_vt,cell_area_um2,5336.38
 egc_tile_vt,core_area_um2,7667.91
 egc_tile_vt,die_area_um2,8055.62
 egc_tile_vt,excepted_endpoints,0
 egc_tile_vt,exceptions,2
-egc_tile_vt,hold_slack_ns,0.010645
+egc_tile_vt,hold_slack_ns,0.011596
 egc_tile_vt,period_ns,0.89285
-egc_tile_vt,power_mw,8.75112
-egc_tile_vt,setup_slack_ns,0.004922
+egc_tile_vt,power_mw,7.80788
+egc_tile_vt,setup_slack_ns,0.004957
 egc_tile_vt,synth_cells,30433
 egc_tile_vt,timed_endpoints,22850
-egc_tile_vt,wire_length_um,186713
+egc_tile_vt,wire_length_um,184298
 egc_top,bench_cells_per_event,1024
 egc_top,bench_clusters_per_event,14
 egc_top,bench_cycles_per_event,560
@@ -52,16 +52,16 @@ egc_top_vt,bench_cells_per_event,1024
 egc_top_vt,bench_clusters_per_event,14
 egc_top_vt,bench_cycles_per_event,560
 egc_top_vt,bench_latency_cycles,872
-egc_top_vt,cell_area_um2,6950.93
+egc_top_vt,cell_area_um2,6995.94
 egc_top_vt,core_area_um2,146210
 egc_top_vt,die_area_um2,148365
 egc_top_vt,excepted_endpoints,9388
 egc_top_vt,exceptions,22
-egc_top_vt,hold_slack_ns,-0.002452
+egc_top_vt,hold_slack_ns,0.009485
 egc_top_vt,max_delays_ns,10.8928
 egc_top_vt,period_ns,0.89285
-egc_top_vt,power_mw,160.263
-egc_top_vt,setup_slack_ns,0.004941
-egc_top_vt,synth_cells,29902
+egc_top_vt,power_mw,147.461
+egc_top_vt,setup_slack_ns,0.004937
+egc_top_vt,synth_cells,30492
 egc_top_vt,timed_endpoints,56886
-egc_top_vt,wire_length_um,402111
+egc_top_vt,wire_length_um,404833
