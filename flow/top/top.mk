@@ -87,8 +87,9 @@ $(TOP_TILE_INTERFACE): $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 # Synthesis
 synth-top: $(TOP_BUILD)/1_synth.v
 
+# Synthesis times the top against the tile's view, so a new view redoes it.
 $(TOP_STAMPS)/synth.sha: $(TOP_TILE_INTERFACE) FORCE
-	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_FUNC_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_INTERFACE) tools/synth.tcl,$(TOP_SYNTH_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS))
+	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_FUNC_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_LIB) $(TOP_TILE_LEF) $(TOP_TILE_INTERFACE) tools/synth.tcl,$(TOP_SYNTH_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	$(call logged,1_synth,$(TOP_BUILD),env SYNTH_TOP=$(TOP_DESIGN) SYNTH_REPORTS=$(TOP_BUILD)/reports \
