@@ -107,6 +107,11 @@ The top
 
 Each attempt was built from the placed top of commit b41405e over the
 kept tile's views, with ``make final-top`` at 4 threads.
+Those builds kept the top's synthesis made over the candidate tile's
+view, because the synthesis stage did not then hash the tile's view
+(mended in commit cd96640), so the three rows on the kept tile compare
+trees on one and the same netlist, not the netlist that a clean build
+gives; see `The top as built` below.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +148,26 @@ Both attempts to build it for power gave the tree builder a slower slew
 aim, and both took more buffers, mostly smaller ones that draw more
 together.
 Neither was kept, so the top's tree stays as release 1.1 built it.
-The kept tile saves 0.40 mW at the top itself, in repair cells.
+On the same netlist, the kept tile's views saved 0.40 mW at the top
+itself, in repair cells; a clean build does not keep that saving (below).
+
+The top as built
+~~~~~~~~~~~~~~~~
+
+A clean build over the kept tile's views synthesizes the top anew and
+builds release 1.1's tree with 450 buffers on clk_core and 15 on clk_cfg
+(the pre-build of commit f5d1f0a at 12 threads, ``/var/cache/egc/pre13_build``).
+Its estimate is 19.691 mW for the top's own cells and the SRAMs' Liberty
+power, of it 3.846 mW in the tree, against 18.910 mW for the candidate.
+Sign-off's power check of its recovered top (the run of that pre-build
+that recorded the figures, split by ``make power-report-top``) gives the
+top's own cells 10.449 mW against the candidate's 10.044 mW: the tree
+3.893 against 3.644 mW, the gates 0.548 against 0.505 mW, flop clock pins
+2.004 against 2.002 mW, register outputs 0.605 against 0.598 mW and logic
+3.399 against 3.295 mW.
+The top's own cells thus draw 0.41 mW more over the kept tile, while the
+14 tiles draw 13.21 mW less (109.310 against 122.516 mW).
+Why the new synthesis takes more tree buffers was not traced.
 
 What was not tried
 ------------------
