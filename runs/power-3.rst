@@ -1,5 +1,5 @@
 Dynamic power of release 1.1, with the tile's tree built for power
-=================================================================
+==================================================================
 
 Release 1.1's candidate (commit 5ff5206, run records power-2 and
 make-signoff-3) gated the register groups and the SRAM clocks of both
