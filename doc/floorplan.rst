@@ -17,28 +17,27 @@ extraction, extract the routed layouts in OpenROAD as sign-off does, and
 take cell delays from the Liberty tables alone (run record rc-fit-1).
 
 Release 1.1's sign-off figures come from the release run of ``make
-signoff`` on commit 5ff5206 (run record make-signoff-3), which ran every
-sign-off check on the closed tile, the closed top and the recovered tile.
+signoff`` on commit cd96640 (run record make-signoff-4), which ran every
+sign-off check on the closed and the recovered tile and top.
 Both tiles passed every check except the mutants check, which caught 25
-of 30 mutants against a bar of 26.
+of 30 mutants against a bar of 26; the one survivor that keeps it under
+the bar changes no output, which ``make pass2-proof`` shows and sign-off's
+own proof did not decide (run record mutants-4).
 The closed tile's sign-off is therefore open, and the recovered tile's,
-which ran as a release, failed.
-The closed top passed every check except hold in the shift mode, which
-misses on one path at FF (see `Port budgets`), so its sign-off failed.
-Its levels check is open as well, because the tile's sign-off is.
-The release run's sign-off of the recovered top had not ended, so the
-recovered top's figures come from a sign-off run of the same recovered
-layout with the main checks, which leaves out DRC, LVS, the mutants,
-coverage and gate-level simulation.
-The layout stages' figures of the top come from the release run's own
-``make final-top`` and ``make eco-top``.
-The tile's come from a working build of the same commit, whose tile layout
-equals the release run's, so its ``make final-tile``, ``make eco-tile``,
-``make clock-report`` and ``make power-report-tile`` describe the
-release's tile.
-The working build's top came from an earlier synthesis and differs from
-the release run's, so any figure of that top, such as those of ``make
-flat-timing``, is named as the working build's.
+which ran as a release, failed on that check.
+The closed top passed every check, its levels check aside, which is open
+because the tile's sign-off is; the recovered top, which ran as a
+release, failed on its levels check alone.
+The layout stages' figures come from the release run's own ``make
+final-tile``, ``make final-top``, ``make eco-tile`` and ``make eco-top``,
+and ``make clock-report`` ran on its layouts.
+The power split of the recovered levels comes from ``make
+power-report-tile`` and ``make power-report-top`` on the sign-off runs
+that recorded the recovered configurations' figures, on a pre-build of
+the same layouts (run record power-3).
+Release 1.1's candidate, commit 5ff5206 with its figures in run record
+make-signoff-3, kept the tile's clock tree of release 1.0 and missed hold
+in the shift mode at the top; its figures are named as the candidate's.
 Each figure names the run or the make target that printed it.
 Release 1.0 is the layouts of commit 51f897e after their Vt-recovery ECO
 (run record make-signoff-2), and its closed layouts of commit d756299 name
@@ -111,10 +110,14 @@ its scan flop's area.
      - 32,942
      - 4,952
      - measured, placed tile (``make final-tile``)
-   * - release 1.1, routed
+   * - release 1.1 candidate, routed
      - 36,652
      - 5,423.2
      - measured, sign-off (make-signoff-3)
+   * - release 1.1, routed
+     - 36,336
+     - 5,336.4
+     - measured, sign-off (make-signoff-4)
 
 The mean cell is 0.157 um2, 7% above the first estimate, mostly because
 flops are 18% of the cells rather than 15%.
@@ -126,10 +129,11 @@ and the clock tree and the repair behind it added 264 clock buffers and
 
 Release 1.1's tile has 5,315 flops and 134 clock gates, 27 of them
 instantiated and 107 inferred by synthesis from the RTL enables.
-Its routed layout holds 541 clock buffers and 3,040 hold buffers, of
-which 2,251 were added after the clock tree, 374 after global routing and
-415 after detailed routing (``make final-tile``).
-That is 1,194 hold buffers more than in release 1.0, and the cause was
+Its routed layout holds 273 clock buffers and 2,968 hold buffers, of
+which 2,237 were added after the clock tree, 312 after global routing and
+419 after detailed routing (``make final-tile`` of the release run).
+The candidate's held 541 clock buffers and 3,040 hold buffers.
+That is 1,122 hold buffers more than in release 1.0, and the cause was
 not traced.
 
 Tile outline
@@ -220,12 +224,15 @@ With the margins that is 76.61 um, which rounds up to 178 steps, 76.896 um.
    * - release 1.1 after placement
      - 4,952 / 7,667.9, taps and end caps left out
      - 64.6%
-   * - release 1.1 routed
+   * - release 1.1 candidate routed
      - 5,423.2 um2 of cells and 33.3 um2 of taps, over 7,667.9
      - 71.2%
+   * - release 1.1 routed
+     - 5,336.4 um2 of cells and the taps, over 7,667.9
+     - 70.0%
 
 The routed figures are sign-off's, which counts the taps (run records
-make-signoff-1 and make-signoff-3).
+make-signoff-1, make-signoff-3 and make-signoff-4).
 Release 1.1's netlist starts above the 60% that sized the width, because
 the outline stays frozen while the synthesized area grew by 3.4%, and it
 still routes without a violation.
@@ -279,49 +286,58 @@ Layout results
 Release 1.1's tile is built by ``make final-tile`` and recovered by
 ``make eco-tile``.
 The release run signed off the closed and the recovered tile with every
-check (run record make-signoff-3).
-The last column gives release 1.0's closed tile for comparison.
+check (run record make-signoff-4).
+The last columns give the candidate's routed tile and release 1.0's
+closed tile for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 19 21 20 20 20
+   :widths: 16 18 17 17 16 16
 
    * - figure (measured)
      - placed tile (make final-tile)
-     - routed tile (make final-tile, and sign-off in make-signoff-3)
-     - recovered tile (sign-off in make-signoff-3)
+     - routed tile (make final-tile, and sign-off in make-signoff-4)
+     - recovered tile (sign-off in make-signoff-4)
+     - candidate, routed tile (make-signoff-3)
      - release 1.0, routed tile (make-signoff-1)
    * - cells
      - 32,942, of them 5,315 scan flops and 134 clock gates
-     - 36,652
+     - 36,336
+     - 36,336
      - 36,652
      - 33,985
    * - setup at SS
      - +24.2 ps, TNS 0, ideal clock
+     - +11.5 ps, TNS 0
+     - +5.0 ps, TNS 0
      - +15.5 ps, TNS 0
-     - +4.9 ps, TNS 0
      - +11.2 ps, TNS 0
    * - hold
      - +18.8 ps at SS, ideal clock
-     - +10.6 ps at FF
+     - +11.6 ps at FF
+     - +11.6 ps at FF
      - +10.6 ps at FF
      - +12.4 ps at FF
    * - threshold voltages
      - SLVT 4.8%, LVT 45.9%, RVT 49.3%
+     - SLVT 3.6%, LVT 44.8%, RVT 51.6%
+     - SLVT 3.2%, LVT 21.5%, RVT 75.3%
      - SLVT 3.5%, LVT 44.5%, RVT 52.0%
-     - SLVT 3.0%, LVT 20.6%, RVT 76.4%
      - SLVT 9.1%, LVT 40.8%, RVT 50.1%
    * - wire
      -
-     - 186,712 um, 323,634 vias, no router violation
+     - 184,298 um, 320,408 vias, no router violation
      - the same
+     - 186,712 um, 323,634 vias
      - 180,730 um, 310,289 vias, no router violation
    * - static drop
      -
-     - 0.15% on VDD and 0.11% on VSS
+     - 0.17% on VDD and 0.15% on VSS
+     - 0.17% on VDD and 0.15% on VSS
      - 0.15% on VDD and 0.11% on VSS
      - 0.14% on VDD and 0.14% on VSS
    * - scan chains
+     - two, of 2,657 and 2,658 flops
      - two, of 2,657 and 2,658 flops
      - two, of 2,657 and 2,658 flops
      - two, of 2,657 and 2,658 flops
@@ -331,18 +347,17 @@ The placed tile's Vt mix is counted on the placed netlist, after the
 placement's Vt cap moved 5,552 cells from SLVT to LVT.
 The routed tile's timing is the final stage's, on the OpenROAD extraction
 that equals sign-off's.
-The release run's sign-off of the closed tile reads the same, +15.472 ps
-of setup at SS (from narrow_held[14] to part[47] of the fit unit's
-determinant) and +10.645 ps of hold at FF.
+The release run's sign-off of the closed tile reads +11.508 ps of setup
+at SS (from narrow_held[10] to part[78] of the fit unit's determinant)
+and +11.596 ps of hold at FF; the final stage reads +11.5 ps and +11.1 ps.
+The static drop sits higher than the candidate's, at leaf buffers of the
+new tree (clkbuf_leaf_43 on VDD, clkbuf_leaf_11 on VSS), well within the
+tile's 0.4%.
 The ECO leaves every wire and cell position as it was.
-It keeps 5 ps of setup in its own timing and left the tile at +4.99 ps,
-and the release run's sign-off reads +4.922 ps on the same layout, from
-narrow_held[32] to part[72].
-Sign-off's goal for the recovered tile is therefore +4.5 ps of setup, and
-the release run's goals check passed with it.
-An earlier sign-off run of the same recovered layout with the main checks
-still applied the goal of +5 ps and failed on this figure alone.
-The busiest layers are M3 (49,963 um) and M4 (45,934 um), read from the
+It keeps 5 ps of setup in its own timing and left the tile at +5.00 ps,
+and the release run's sign-off reads +4.957 ps on the same layout.
+Sign-off's goal for the recovered tile is therefore +4.5 ps of setup.
+The busiest layers are M3 (49,597 um) and M4 (45,217 um), read from the
 release run's sign-off, against 48,693 and 44,524 um in release 1.0.
 
 Top
@@ -393,7 +408,7 @@ tile stay on track.
 The rows sit on whole M4 pitches, which leaves a spine of 5.112 um.
 The specification allows channels of at most 12 um, and the floorplan of
 release 1.1 keeps every channel at 5.184 um and the spine at 5.112 um
-(``make check-top`` on the working build).
+(``make check-top`` in the release run, run record make-signoff-4).
 The router finished with no overflow and no violation in these widths in
 both releases, so no channel had to be widened.
 
@@ -499,13 +514,14 @@ The routed top of release 1.0 holds 44,647 cells of its own in
 6,898.3 um2, with the scan flops, the clock buffers, about 3,100 hold
 buffers and the repair buffers added to the placed cells (run records
 top-route-2 and make-signoff-1).
-Release 1.1's routed top holds 44,093 cells of its own in 6,950.9 um2,
-fill, decap and tap cells left out, as the release run's sign-off counts
-them (run record make-signoff-3), and the netlist of its ``make
-final-top`` has the same count.
+Release 1.1's routed top holds 44,499 cells of its own in 6,995.9 um2,
+fill, decap and tap cells left out, as its recovered layout's sign-off
+counts them (the recording run of run record power-3, whose layout is the
+release run's), against the candidate's 44,093 cells in 6,950.9 um2 (run
+record make-signoff-3).
 The tiles and SRAMs cover 118,396.7 um2, so the core of 146,210.1 um2 is
-85.8% full as sign-off counts it, macros included.
-The top's own cells grew to 24% above the 5,596 um2 that sized the strip,
+about 85.8% full as sign-off counts it, macros included.
+The top's own cells grew to 25% above the 5,596 um2 that sized the strip,
 and the layout still routed without overflow.
 
 Routing layers
@@ -571,28 +587,35 @@ logic strip.
 
 Both levels build their trees of RVT buffers with the tree builder's skew
 bound at 30 ps.
-The tile uses BUFx12 alone, 541 of them up to seven levels deep, where
-release 1.0 used six levels (``make final-tile``).
-The top uses BUFx4 to BUFx24, with 392 buffers on clk_core and 23 on
-clk_cfg, and a BUFx12 for each SRAM pair (``make final-top``), where
-release 1.0 had 519 and 6 (run record top-route-2).
+The tile's tree is built for power (run record clock-tree-1): under a
+BUFx12 root the tree builder sizes each buffer by its load from BUFx4 to
+BUFx12, and fills each leaf cluster with up to 30 sinks at a slew aim of
+50 ps at SS.
+It takes 273 buffers (208 BUFx6f, 33 BUFx12, 27 BUFx4 and 5 BUFx8) up to
+five levels deep, where release 1.1's candidate of commit 5ff5206 took
+541 BUFx12 in seven levels and release 1.0 264 in six (``make
+final-tile``).
+The top uses BUFx4 to BUFx24, with 450 buffers on clk_core and 15 on
+clk_cfg, and a BUFx12 for each SRAM pair (``make final-top`` of the
+release run, run record make-signoff-4), where the candidate had 392 and
+23 and release 1.0 519 and 6 (run record top-route-2).
 The clock gates are sinks of the same trees: 134 in the tile and 368 in
 the top, of which 115 are inferred by synthesis and 8 clock the SRAMs.
 A gate must see its clock before the flops behind it, and the tree
-builder clocks the gates up to 142.8 ps (tile) and 136.7 ps (top) before
+builder clocks the gates up to 131.3 ps (tile) and 136.5 ps (top) before
 the last register.
 
 Clock trees as routed
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tile's figures below are from ``make clock-report``, which times a
-level's routed database with its SPEF, one corner a session, on the
-closed tile of the working build, whose clock tree the Vt-recovery ECO
-keeps (reports ``clock_ss.txt`` and ``clock_ff.txt``).
-The top's clk_core figures of release 1.1 are those that the final stage
-of the release run prints for the same registers (``make final-top``).
-Release 1.0's are from ``make clock-report`` on the closed layouts of
-commit 51f897e.
+The figures below are from ``make clock-report``, which times a level's
+routed database with its SPEF, one corner a session, here on the closed
+layouts of the release run (run record make-signoff-4), whose clock trees
+the Vt-recovery ECO keeps (reports ``clock_ss.txt`` and
+``clock_ff.txt``).
+The candidate's are those of run record make-signoff-3 and the working
+build of its commit, and release 1.0's are from ``make clock-report`` on
+the closed layouts of commit 51f897e.
 A register's arrival is the rising clock edge at its clock pin, midway
 between the early and the late arrival, from the clock port.
 Skew is the latest register's arrival less the earliest's.
@@ -600,7 +623,7 @@ Clock gates, SRAMs and tiles are not counted as registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 8 12 22 10 24
+   :widths: 10 10 7 10 20 8 18 17
 
    * - level
      - clock
@@ -608,116 +631,128 @@ Clock gates, SRAMs and tiles are not counted as registers.
      - registers
      - insertion min / mean / max (ps)
      - skew (ps)
+     - candidate, mean and skew (ps)
      - release 1.0, mean and skew (ps)
    * - egc_tile
      - clk_core
      - SS
      - 5,315
-     - 269.1 / 278.0 / 287.1
-     - 18.0
+     - 224.5 / 235.6 / 245.4
+     - 20.8
+     - 278.0, 18.0
      - 238.8, 16.9
    * - egc_tile
      - clk_core
      - FF
      - 5,315
-     - 141.4 / 147.4 / 154.0
-     - 12.6
+     - 114.3 / 123.1 / 130.0
+     - 15.8
+     - 147.4, 12.6
      - 125.9, 15.7
    * - egc_top
      - clk_core
      - SS
      - 9,056
-     - 627.5 / 640.0 / 656.0
-     - 28.5
+     - 572.8 / 597.8 / 616.2
+     - 43.3
+     - 640.0, 28.5
      - 643.3, 32.1
    * - egc_top
      - clk_core
      - FF
      - 9,056
-     - 369.1 / 379.6 / 389.7
-     - 20.6
+     - 338.5 / 349.7 / 363.2
+     - 24.7
+     - 379.6, 20.6
      - 384.8, 33.9
    * - egc_top
      - clk_cfg
      - SS
      - 89
-     - mean 182.3 (sign-off)
-     - not measured
+     - 130.0 / 131.6 / 133.6
+     - 3.6
+     - 182.3 (sign-off), not measured
      - 85.3, 1.5
    * - egc_top
      - clk_cfg
      - FF
      - 89
-     - mean 97.4 (sign-off)
-     - not measured
+     - 70.0 / 71.5 / 74.0
+     - 4.0
+     - 97.4 (sign-off), not measured
      - 47.5, 1.6
 
-The tree builder held both levels' clk_core within its 30 ps bound.
-The clk_cfg tree of release 1.1 drives clock gates too, and ``make
-clock-report`` has not been run on the release run's top.
-Its means in the table are those of the release run's sign-off (run
-record make-signoff-3), about twice release 1.0's, and its spread was not
-measured.
-The tree now has 23 buffers and clock gates in front of its flops,
-against 6 buffers in release 1.0.
+The tree builder held the tile's clk_core within its 30 ps bound, and
+the top's at the clock tree stage (32.5 ps at SS, ``make final-top``);
+routing and the repairs behind it then spread the top's registers over
+43.3 ps at SS.
+No limit applies to that spread, and setup and hold are met at it; the
+limit that sign-off applies, to the registers on port paths, follows.
+The clk_cfg tree drives clock gates too, with 15 buffers in front of its
+flops, against 6 buffers in release 1.0.
 
 The sign-off limit that matters here is the port skew, the spread of the
 registers on port paths about their mean.
-The release run's sign-off of the closed tile measured it at 8.8 ps
-against 44.6 ps (5% of the period), with a clock slew at TT of 28.7 ps
-against 60 ps, and counted from a mean of 278.1 ps at SS and 147.4 ps at
-FF, within 0.1 ps of the report's.
-Its sign-off of the recovered tile gives the same figures.
-On the closed top the release run measured 8.6 ps of port skew on clk_core
-at SS over 234 port registers, counted from a mean of 640.1 ps, and
-1.7 ps on clk_cfg, with a clock slew at TT of 37.5 ps.
-The sign-off run of the same recovered top with the main checks gives the
-same figures.
-Release 1.0's top had 20.6 ps of port skew and 32.8 ps of clock slew at
-TT (whole runs of the recovered layouts, record eco-vt-1).
+The release run's sign-off of the closed and the recovered tile measured
+it at 8.3 ps at SS over 1,337 port registers, against 44.6 ps (5% of the
+period), with a clock slew at TT of 39.5 ps against 60 ps, and counted
+from a mean of 235.7 ps at SS and 123.1 ps at FF, within 0.1 ps of the
+report's (run record make-signoff-4).
+On the closed top it measured 21.6 ps of port skew on clk_core at SS over
+234 port registers, counted from a mean of 597.8 ps, and 1.6 ps on
+clk_cfg, with a clock slew at TT of 40.0 ps.
+The candidate had 8.8 ps (tile) and 8.6 ps (top) of port skew, with
+28.7 ps and 37.5 ps of clock slew at TT, and release 1.0's top 20.6 ps
+and 32.8 ps (whole runs of the recovered layouts, record eco-vt-1).
 
 The tiles' clock pins are clocked well before the top's registers, so that
 each tile's own tree brings its registers back to the top's mean.
-The table gives the release run's routed top (``make final-top``).
+The table gives the release run's routed top (``make final-top``, run
+record make-signoff-4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 20 24 24
+   :widths: 20 8 18 18 18 18
 
    * - clock pins (clk_core)
      - corner
      - arrival (ps)
      - against the registers' mean (ps)
+     - candidate, against the mean (ps)
      - release 1.0, against the mean (ps)
    * - 14 tiles
      - SS
-     - 363.0 to 375.5
+     - 353.5 to 364.5
+     - -244.3 to -233.2
      - -277.0 to -264.5
      - -249.7 to -232.9
    * - 14 tiles
      - FF
-     - 220.8 to 234.0
+     - 209.4 to 221.3
+     - -140.3 to -128.4
      - -158.7 to -145.6
      - -149.4 to -139.2
    * - 8 SRAMs
      - SS
-     - 576.3 to 590.4
+     - 533.4 to 573.8
+     - -64.4 to -24.0
      - -63.7 to -49.6
      - -60.6 to -56.7
    * - 8 SRAMs
      - FF
-     - 339.5 to 348.3
+     - 307.6 to 332.4
+     - -42.0 to -17.3
      - -40.0 to -31.2
      - -34.8 to -27.6
 
-Adding the tile's own mean insertion of 278.0 ps at SS puts the tiles'
-registers at about 641 to 654 ps, against the top's mean of 640.0 ps.
-Flat timing of release 1.0 with every tile's netlist and SPEF measured
-the tiles' registers 11.3 ps (SS) and 23.2 ps (FF) before the top's mean
-(run record flat-timing-1), and flat timing of release 1.1's release
-layouts comes with the release run.
+Adding the tile's own mean insertion of 235.6 ps at SS puts the tiles'
+registers at about 589 to 600 ps, against the top's mean of 597.8 ps.
+Flat timing of the release layouts with every tile's netlist and SPEF
+measures the tiles' registers 20.5 ps before the top's mean at SS
+(``make flat-timing``, mean 577.3 against 597.8 ps), and that of release
+1.0 measured 11.3 ps (run record flat-timing-1).
 Because neighbouring tiles are identical, the spread between them comes
-only from the spine, 12.5 ps at SS across all 14 tile pins.
+only from the spine, 11.0 ps at SS across all 14 tile pins.
 
 SRAM clock
 ~~~~~~~~~~
@@ -741,42 +776,44 @@ lands the SRAM clock pins nearest 60 ps ahead of the flops' mean.
 
 Each trial times the SRAM clock pin through the pair's buffer and gate,
 so the gate's delay is part of the arrival that the search compares.
-In the release run's top the four pairs landed 65.4, 54.6, 61.0 and
-48.9 ps ahead of the flops' mean at SS at the clock tree stage (``make
-final-top``), and the routed top keeps them there:
+In the release run's top the four pairs landed 57.4, 35.7, 64.5 and
+26.1 ps ahead of the flops' mean at SS at the clock tree stage (``make
+final-top``), and the routed top keeps them near there:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 30 32
+   :widths: 12 22 22 22 22
 
    * - corner
      - SRAM clock pins (ps)
      - against the flops' mean (ps)
+     - candidate, against the mean (ps)
      - release 1.0, against the mean (ps)
    * - SS
-     - 576.3 to 590.4
+     - 533.4 to 573.8
+     - -64.4 to -24.0
      - -63.7 to -49.6
      - -60.6 to -56.7
    * - FF
-     - 339.5 to 348.3
+     - 307.6 to 332.4
+     - -42.0 to -17.3
      - -40.0 to -31.2
      - -34.8 to -27.6
 
-How near the kept tap lands depends on the taps within reach.
-A working build of the same commit, whose top came from a different
-synthesis, kept taps that clocked two pairs up to 126.6 ps behind the
-mean at SS in its routed top, and still met setup and hold.
+How near the kept tap lands depends on the taps within reach: in the
+release run two pairs land 26 to 36 ps ahead rather than 60.
+A working build of the candidate's commit, whose top came from a
+different synthesis, kept taps that clocked two pairs up to 126.6 ps
+behind the mean at SS in its routed top, and still met setup and hold.
 The SRAMs' early arrival shrinks at FF with the tree's buffer delay, while the kit gives
 the SRAM a single timing view, whose 50 ps of hold stays the same at FF.
 Setup and hold are met at the SRAM pins at both corners.
 In the functional mode no path of the release run's routed top fails at
-SS or FF, with a worst setup of +34.1 ps at SS and a worst hold of
-+9.2 ps at FF in ``make final-top``, and none of its reported worst setup
+SS or FF, with a worst setup of +54.6 ps at SS and a worst hold of
++6.7 ps at FF in ``make final-top``, and none of its reported worst setup
 paths is an SRAM path.
-The release run's sign-off reads +34.2 ps and +9.25 ps on the same
-layout (run record make-signoff-3).
-Its one failing path is a hold path of the shift mode at FF, from a scan
-input to the register port, away from the SRAMs (see `Port budgets`).
+Sign-off reads +54.7 ps and +9.5 ps on the same layout, and hold in the
+shift mode is met too (run record make-signoff-4).
 Because of the single typical view, every SRAM path at SS and FF, and so
 these margins, are estimates.
 Hold at the SRAM inputs is met with delay buffers beside the SRAM pins,
@@ -806,18 +843,22 @@ simulation without cell delays, so glitch power is left out.
 record power-1 does, with the flops' clock pins counted in the clock
 network.
 Release 1.1's totals are those of the release run's sign-off of the
-closed and the recovered tile (run record make-signoff-3).
-Their split is that of ``make power-report-tile`` on the working build's
-closed and recovered tiles, whose totals are the same.
-Release 1.0's figures are from run record power-1.
+closed and the recovered tile (run record make-signoff-4), and their
+split is that of ``make power-report-tile`` on the closed tile's run and
+on the recording run of the recovered tile (run record power-3), whose
+total is the release run's.
+The candidate's are from run record power-2 and release 1.0's from run
+record power-1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 22 13 13 13 13 13 13
 
    * - egc_tile (mW)
      - release 1.0, closed
      - release 1.0, recovered
+     - candidate, closed
+     - candidate, recovered
      - release 1.1, closed
      - release 1.1, recovered
    * - clock network
@@ -825,44 +866,60 @@ Release 1.0's figures are from run record power-1.
      - 7.479
      - 5.022
      - 5.022
+     - 4.064
+     - 4.064
    * - of it clock tree buffers
      - 2.468
      - 2.468
      - 2.467
      - 2.467
+     - 1.429
+     - 1.429
    * - of it clock gates
      - 0.047
      - 0.047
      - 0.321
      - 0.321
+     - 0.404
+     - 0.404
    * - of it flop clock pins
      - 4.963
      - 4.963
      - 2.234
      - 2.234
+     - 2.230
+     - 2.230
    * - register outputs
      - 0.824
      - 0.823
      - 0.830
      - 0.829
+     - 0.829
+     - 0.828
    * - combinational
      - 2.923
      - 2.869
      - 2.968
      - 2.901
+     - 2.982
+     - 2.917
    * - total
      - 11.225
      - 11.170
      - 8.821
      - 8.751
+     - 7.875
+     - 7.808
 
 The flops' clock pins draw 2.73 mW less, because 4,487 of the tile's
 5,315 flops now sit behind a clock gate, against 1,856 of 5,310 in
-release 1.0 (counted on the routed netlists of ``make final-tile``).
-The 134 gates themselves draw 0.27 mW more than the 27 of release 1.0.
-The recovered tile draws 8.751 mW, 22% less than release 1.0's 11.170 mW.
-Its leakage, included above, is 24 uW in the release run's sign-off,
-against 33 uW for the closed tile.
+release 1.0 (counted on the candidate's routed netlist).
+The 134 gates themselves draw 0.36 mW more than the 27 of release 1.0.
+The tree built for power draws 1.04 mW less than the candidate's, and its
+gates, which now drive more wire, 0.08 mW more (run record clock-tree-1).
+The recovered tile draws 7.808 mW, 30% less than release 1.0's 11.170 mW.
+Its leakage, included above, is 25.0 uW in the release run's
+sign-off, against 33.5 uW for the closed tile.
 
 Sign-off counts the block's power as the top's own cells, each tile at
 the power of its own sign-off run, since the tile is a macro in the
@@ -871,42 +928,49 @@ that the limits give it.
 Release 1.0's recovered block drew 214.9 mW that way: 38.5 mW of the
 top's own cells and SRAMs' Liberty power, 14 x 11.170 mW of tiles and
 20.0 mW of SRAM allowance (run record power-1).
-Release 1.1's closed block is from the release run, and its recovered
-block from the sign-off run of the same recovered layout with the main
-checks, which counts each tile at the recovered tile's 8.751 mW.
+Release 1.1's closed and recovered blocks are from the release run (run
+record make-signoff-4), which counts each tile at the closed tile's
+7.875 mW and at the recovered tile's 7.808 mW, and the candidate's from
+run record make-signoff-3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - block power (mW)
      - release 1.0, recovered
+     - candidate, recovered
      - release 1.1, closed
      - release 1.1, recovered
    * - top's own cells and SRAMs' Liberty power
      - 38.5
-     - 17.9
      - 17.7
+     - 18.3
+     - 18.2
    * - of it SRAMs' Liberty power
      -
      - 7.7
      - 7.7
+     - 7.7
    * - 14 tiles
      - 156.4
-     - 123.5
      - 122.5
+     - 110.2
+     - 109.3
    * - SRAM allowance
+     - 20.0
      - 20.0
      - 20.0
      - 20.0
    * - block
      - 214.9
-     - 161.4
      - 160.3
+     - 148.6
+     - 147.5
 
-The recovered block draws 25% less than release 1.0's, and sign-off's
+The recovered block draws 31% less than release 1.0's, and sign-off's
 goal for it is at most 189.1 mW, 12% below release 1.0.
-The goals check of that sign-off run passed on this figure.
+The goals check of the release run passed on this figure.
 The SRAMs' Liberty power and the top's own cells were not split in run
 record power-1.
 The SRAM model carries only what its Liberty states, so the SRAMs' share
@@ -1051,6 +1115,11 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
      - VSS
      - limit and worst point (measured)
    * - egc_tile, release 1.1
+     - 0.17% (1.22 mV)
+     - 0.15% (1.05 mV)
+     - 0.4%, at leaf buffers of the clock tree, the VDD one near the
+       north edge
+   * - egc_tile, candidate
      - 0.15% (1.02 mV)
      - 0.11% (0.80 mV)
      - 0.4%, at clock buffers, the VSS one near the north-west corner
@@ -1059,6 +1128,11 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
      - 0.14% (1.0 mV)
      - 0.4%, at a clock buffer (VDD) and near the north edge (VSS)
    * - egc_top, release 1.1
+     - 0.38% (2.67 mV)
+     - 0.47% (3.28 mV)
+     - 1.6%, at a clock leaf buffer in the logic strip (VDD) and at SRAM 0 of set A
+       (VSS)
+   * - egc_top, candidate
      - 0.38% (2.65 mV)
      - 0.47% (3.27 mV)
      - 1.6%, in the tile of row 1, column 0 (VDD) and at SRAM 0 of set A
@@ -1069,18 +1143,17 @@ The tile gets 0.4% (2.8 mV) and the top 1.6% (11.2 mV).
      - 1.6%, beside SRAM set A in the west region
 
 Release 1.1's figures are those of the release run's sign-off of the
-closed tile and the closed top (run record make-signoff-3), with each tile
-drawing the closed tile's 8.821 mW.
-The release run measured the same on the recovered tile, and the sign-off
-run of the same recovered top with the main checks measured 0.375%
-(2.62 mV) on VDD and 0.468% (3.27 mV) on VSS.
+closed tile and the closed top (run record make-signoff-4), with each tile
+drawing the closed tile's 7.875 mW, and the candidate's those of run
+record make-signoff-3.
+The release run measured the same on the recovered tile, and 0.381%
+(2.67 mV) on VDD and 0.469% (3.28 mV) on VSS on the recovered top.
 Release 1.0's are from the whole sign-off runs of its recovered layouts
 (run record make-signoff-2), with each tile drawing its own measured
 power.
-The top's drop is 45% lower on VDD and 40% lower on VSS than release
-1.0's.
-Its current is lower too, because the tiles draw 21% and the top's own
-cells and SRAMs 54% less than release 1.0's recovered layouts.
+The candidate's top dropped 45% less on VDD and 40% less on VSS than
+release 1.0's, and release 1.1's tiles draw 10% less again than the
+candidate's.
 The share of each in the drop was not measured.
 
 The bump array was first centred on the die, so that the VSS pads were the
@@ -1227,57 +1300,58 @@ the core reset stay in step along the row, and the latency of
 `Clusterer specification`, section `Schedule and latency`, counts each hop
 as two.
 No budget changed in release 1.1.
-Its routed tile meets them with +15.5 ps of setup at SS and +10.6 ps of
+Its routed tile meets them with +11.5 ps of setup at SS and +11.6 ps of
 hold at FF (``make final-tile``, and the release run's sign-off, run
-record make-signoff-3).
-After its Vt recovery it keeps +4.9 and +10.6 ps in the release run's
-sign-off, where the worst path into an east port (clus_east) keeps
-+67.2 ps of setup at SS.
+record make-signoff-4).
+After its Vt recovery it keeps +5.0 and +11.6 ps in the release run's
+sign-off.
+The candidate's tile had +15.5 and +10.6 ps, and +4.9 and +10.6 ps after
+its recovery (run record make-signoff-3).
 Release 1.0's tile had +11.2 and +12.4 ps (run record make-signoff-1), and
 +9.3 and +12.4 ps after its recovery (run record eco-vt-1).
 
 Sign-off times the top with the tile's timing views rather than flat.
-The release run's closed top and the recovered top, in the sign-off run
-of the same recovered layout with the main checks, keep the following
-worst slack.
+The release run's closed and recovered tops keep the following worst
+slack (run record make-signoff-4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - egc_top (ps)
-     - closed (make-signoff-3)
-     - recovered (main checks)
+     - closed
+     - recovered
+     - candidate, closed (make-signoff-3)
    * - setup at SS, functional mode
-     - +34.2
+     - +54.7
      - +4.9
+     - +34.2
    * - hold at FF, functional mode
-     - +9.25
+     - +9.5
+     - +9.5
      - +9.25
    * - hold at SS, shift mode
-     - +11.1
+     - +34.4
+     - +34.4
      - +11.1
    * - hold at FF, shift mode
-     - -2.452, failed
+     - +9.5
+     - +9.5
      - -2.452, failed
 
-Hold in the shift mode misses at FF by 2.452 ps on one path, from
+The candidate missed hold in the shift mode at FF by 2.452 ps from
 scan_in[35] to the scan input of u_cfg_port.wdata_q[7], the first flop of
-chain 35, which is 1 of 28,239 endpoints.
-This miss fails the top's sign-off in the release run and the recovered
-top's goal that hold stays met.
-It is open, and ``signoff/pending`` lists it.
-Every other path of the top meets setup and hold in both modes at every
+chain 35, because the layout steps gave the scan inputs no hold check.
+They now give each scan input the shift mode's hold budget, 0 ps from its
+chain's clock (commit 9567b9f), so hold repair reaches the first flop of
+every chain, and the top meets setup and hold in both modes at every
 corner.
-The recovered top meets its setup goal of +4.5 ps.
+The recovered top meets its setup goal of +4.5 ps and its goal that hold
+stays met.
 
 Timed flat inside the top, with every tile's netlist and SPEF, the
-closed layouts of the working build keep the following worst slack by
-class of path (``make flat-timing``).
-Their tile is the release's, and their top is the earlier synthesis
-named at the start of this document, so the paths that touch the top
-change with the release run's flat timing, which also times the
-recovered layouts.
+release run's closed layouts keep the following worst slack by class of
+path (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -1287,31 +1361,31 @@ recovered layouts.
      - setup at SS
      - hold at FF
    * - inside a tile
-     - +15.5
-     - +10.6
+     - +11.5
+     - +11.6
    * - tile to tile, across a channel
-     - +407.4
-     - +54.8
+     - +397.8
+     - +62.0
    * - top to tile
-     - +117.9
-     - +78.4
+     - +129.6
+     - +78.6
    * - tile to top
-     - +124.7
-     - +29.6
+     - +220.3
+     - +28.9
    * - inside the top
-     - +43.1
-     - +8.8
+     - +54.6
+     - +9.5
    * - block ports
-     - +95.8
-     - +12.3
+     - +135.1
+     - +7.4
 
 The worst setup path lies inside the fit's determinant, away from the
 ports, as in release 1.0, whose worst flat setup path was +5.8 ps before
 the recovery and +5.0 ps after it (run record flat-timing-1).
-In the shift mode the worst hold at FF is +0.1 ps, from scan_in[35] into
-the first flop of chain 35 (u_cfg_port.wdata_q[12]).
-That top is not the release's, whose sign-off misses hold on the same
-kind of path, as given above.
+The worst hold at FF, +7.4 ps in both modes, is the path from the
+merger's register to the clus_data[103] port.
+The recovered layouts keep +5.0 ps of setup at SS, in the top, and the
+same +7.4 ps of hold.
 
 Threshold voltages
 ------------------
@@ -1379,23 +1453,40 @@ to leave room for the repairs after the clock tree.
      - 4.8%
      - 45.9%
      - 49.3%
-   * - release 1.1, tile, routed (make final-tile)
+   * - release 1.1 candidate, tile, routed (make-signoff-3)
      - 3.5%
      - 44.5%
      - 52.0%
-   * - release 1.1, top's own cells, routed (release run, make final-top)
+   * - release 1.1 candidate, top's own cells, routed (make-signoff-3)
      - 8.9%
      - 12.3%
      - 78.7%
-   * - release 1.1, tile, after Vt recovery (make eco-tile)
+   * - release 1.1 candidate, tile, after Vt recovery (make-signoff-3)
      - 3.0%
      - 20.6%
      - 76.4%
-   * - release 1.1, top's own cells, after Vt recovery (release run, make
-       eco-top)
+   * - release 1.1 candidate, top's own cells, after Vt recovery
+       (make-signoff-3)
      - 2.1%
      - 5.1%
      - 92.8%
+   * - release 1.1, tile, routed (release run, make final-tile)
+     - 3.6%
+     - 44.8%
+     - 51.6%
+   * - release 1.1, top's own cells, routed (release run, make final-top)
+     - 10.2%
+     - 14.2%
+     - 75.5%
+   * - release 1.1, tile, after Vt recovery (release run, make eco-tile)
+     - 3.2%
+     - 21.5%
+     - 75.3%
+   * - release 1.1, top's own cells, after Vt recovery (release run, make
+       eco-top)
+     - 1.8%
+     - 6.0%
+     - 92.2%
 
 Both routed levels already exceeded 35% RVT before the recovery, in both
 releases.
@@ -1403,16 +1494,19 @@ The Vt-recovery ECO (``make eco-tile`` and ``make eco-top``) moves every
 cell one Vt up whose move keeps setup and hold, in slack order, on the
 routed database (run record eco-vt-1).
 Its leakage at TT, from the reports of ``make eco-tile`` and ``make
-eco-top`` (for release 1.1, the tile's of the working build and the top's
-of the release run), is as follows.
+eco-top`` (for release 1.1, those of the release run, run record
+make-signoff-4; for its candidate, run record make-signoff-3), is as
+follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - leakage at TT (uW)
      - release 1.0, closed
      - release 1.0, recovered
+     - candidate, closed
+     - candidate, recovered
      - release 1.1, closed
      - release 1.1, recovered
    * - tile
@@ -1420,12 +1514,18 @@ of the release run), is as follows.
      - 31.7
      - 26.3
      - 19.4
+     - 26.6
+     - 19.9
    * - top's own cells
      - 47.2
      - 17.6
      - 46.5
      - 17.5
+     - 53.8
+     - 16.4
    * - SRAMs
+     - 1,031.2
+     - 1,031.2
      - 1,031.2
      - 1,031.2
      - 1,031.2
@@ -1435,17 +1535,19 @@ of the release run), is as follows.
      - 1,492.2
      - 1,446.6
      - 1,319.8
+     - 1,457.5
+     - 1,326.3
 
-In release 1.1 the ECO moved 9,099 of the tile's cells one Vt up (8,926
-of them from LVT to RVT) and 7,814 of the top's own cells, and no swap
+In release 1.1 the ECO moved 8,781 of the tile's cells one Vt up (8,628
+of them from LVT to RVT) and 9,522 of the top's own cells, and no swap
 touches the SRAMs.
 The cells that stay LVT or SLVT lie mostly on the refit loop's determinant
-and dividers in the tile, which keep 5,266 of the tile's 8,644, and in the
-replay unit in the top, which keeps 1,716 of 3,181.
-The recovered tile's setup at SS is +4.99 ps in the ECO's own timing and
-+4.92 ps in the release run's sign-off (see `Layout results`), and the
-recovered top's is +4.94 ps in a sign-off run of the same recovered
-layout with the main checks (see `Port budgets`).
+and dividers in the tile, which keep 5,462 of the tile's 8,961, and in the
+replay unit in the top, which keeps 1,538 of 3,455.
+The recovered tile's setup at SS is +5.00 ps in the ECO's own timing and
++4.96 ps in the release run's sign-off (see `Layout results`), and the
+recovered top's is +4.99 ps in the ECO's own timing and +4.94 ps in the
+release run's sign-off (see `Port budgets`).
 Because an SLVT cell leaks about 100 times as much as an RVT cell at TT,
 every 1% of the block's cells moved from SLVT to RVT saves about 33 uW
 (estimate).
@@ -1505,8 +1607,8 @@ in the tile and 115 in the top, ``make final-tile`` and ``make
 final-top``), drops the tie cells that drive nothing after it, and stops
 if a gate's test enable is on any net but a lone tie-low cell's.
 ``make scan-top`` shifted all 36 chains intact through the routed
-netlists of the working build, before and after the Vt recovery, and the
-release run repeats it on the release layouts.
-In the release's top, hold in the shift mode misses at FF by 2.452 ps
-from scan_in[35] into the first flop of chain 35 (see `Port budgets`),
-and the miss is open.
+netlists of the release run, before and after the Vt recovery (run record
+make-signoff-4).
+Hold in the shift mode is met at every corner (see `Port budgets`); the
+candidate missed it at FF by 2.452 ps from scan_in[35] into the first
+flop of chain 35.

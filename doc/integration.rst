@@ -20,19 +20,17 @@ Its ports, outline and budgets are those of release 1.0.
 You integrate egc_top alone; the egc_tile views are handed over so that
 you can time the block flat or inspect it, not to place tiles yourself.
 Release 1.1's sign-off figures below come from the release run of
-``make signoff`` on commit 5ff5206 (run record make-signoff-3), which ran
-every sign-off check on the closed tile, the closed top and the recovered
-tile.
-Both tiles miss on their mutants check alone, and the closed top's
-sign-off failed on one hold path of the shift mode (see `Scan` and `Open
-items`).
-The release run's sign-off of the recovered top had not ended, so its
-figures come from a sign-off run of the same recovered layout with the
-main checks, which leaves out DRC, LVS, the mutants, coverage and
-gate-level simulation.
-The top's layout figures come from the release run's own layout stages.
-The tile's come from a working build of the same commit, whose tile
-equals the release run's.
+``make signoff`` on commit cd96640 (run record make-signoff-4), which ran
+every sign-off check on the closed and the recovered tile and top.
+Both tiles miss on their mutants check alone, on a mutant that changes no
+output, and the tops on their levels check, which follows the tile's
+(see `Open items`).
+The layout figures come from the release run's own layout stages, and
+the power split from the runs that recorded the recovered configurations'
+figures on a pre-build of the same layouts (run record power-3).
+Release 1.1's candidate of commit 5ff5206 (run record make-signoff-3)
+kept the tile's clock tree of release 1.0 and missed hold in the shift
+mode; its figures are named as the candidate's.
 Each figure names the run or the make target that printed it, and the
 derivations behind them are in `Floorplan, power and budgets`.
 Release 1.0's figures name its run records (make-signoff-2 for the
@@ -96,17 +94,17 @@ Sign-off counts the block's power at 1.12 GHz and TT on the workload's
 activity as the top's own cells, each tile at the power of the tile's own
 sign-off run, and each SRAM at its Liberty power plus the 2.5 mW that the
 limits give it.
-In release 1.1 the recovered block draws 160.3 mW in a sign-off run of
-the same recovered layout with the main checks, with each tile at the
-recovered tile's 8.751 mW, which the release run also measured.
-That is within sign-off's goal of 189.1 mW and 25% below release 1.0's
-214.9 mW (run record make-signoff-2).
-The closed block of the release run draws 161.4 mW, with each tile at the
-closed tile's 8.821 mW (run record make-signoff-3).
-The recovered block's figure is made up of 17.7 mW for the top's own
-cells and the SRAMs' Liberty power, 122.5 mW for the 14 tiles and the
-SRAMs' allowance of 20.0 mW.
-The block's leakage at TT is 1.32 mW in release 1.1, 1.03 mW of it in the
+In release 1.1 the recovered block draws 147.5 mW in the release run's
+sign-off, with each tile at the recovered tile's 7.808 mW.
+That is within sign-off's goal of 189.1 mW and 31% below release 1.0's
+214.9 mW (run record make-signoff-2); the candidate drew 160.3 mW.
+The closed block of the release run draws 148.6 mW, with each
+tile at the closed tile's 7.875 mW (run record
+make-signoff-4).
+The recovered block's figure is made up of 18.2 mW for the top's own
+cells and the SRAMs' Liberty power, 109.3 mW for the 14 tiles and the
+SRAMs' allowance of 20.0 mW (run record power-3).
+The block's leakage at TT is 1.33 mW in release 1.1, 1.03 mW of it in the
 SRAMs, against 1.49 mW in release 1.0 (the release run's ``make eco-top``,
 and run record eco-vt-1).
 The SRAM model carries only the power that its Liberty states, so the
@@ -128,19 +126,18 @@ top at the bump pads.
      - VSS (measured)
    * - egc_tile, own grid
      - 0.4%
+     - 0.17%
      - 0.15%
-     - 0.11%
    * - egc_top, mesh from the pads to the tile pins
      - 1.6%
      - 0.38%
      - 0.47%
 
 The figures are those of the release run's sign-off of the closed tile
-and the closed top (run record make-signoff-3), with each tile drawing the
-closed tile's 8.821 mW.
-The release run measured the same on the recovered tile, and the sign-off
-run of the same recovered top with the main checks measured 0.375% on
-VDD and 0.468% on VSS.
+and the closed top (run record make-signoff-4), with each tile drawing the
+closed tile's 7.875 mW.
+The release run measured the same on the recovered tile, and 0.381% on
+VDD and 0.469% on VSS on the recovered top.
 Release 1.0's top dropped 0.69% on VDD and 0.78% on VSS (run record
 make-signoff-2).
 The two shares use the whole 2%, so nothing is left for the chip.
@@ -287,51 +284,45 @@ The timing views already hold the insertion delay in their arcs.
      - registers
    * - clk_core
      - SS
-     - 627.5 / 640.0 / 656.0
-     - 28.5
+     - 572.8 / 597.8 / 616.2
+     - 43.3
      - 9,056
    * - clk_core
      - FF
-     - 369.1 / 379.6 / 389.7
-     - 20.6
+     - 338.5 / 349.7 / 363.2
+     - 24.7
      - 9,056
    * - clk_cfg
      - SS
-     - mean 182.3, min and max not measured
-     - not measured
+     - 130.0 / 131.6 / 133.6
+     - 3.6
      - 89
    * - clk_cfg
      - FF
-     - mean 97.4, min and max not measured
-     - not measured
+     - 70.0 / 71.5 / 74.0
+     - 4.0
      - 89
 
-The clk_core figures are those that the final stage of the release run
-prints for the top's own registers (``make final-top``), and the
-Vt-recovery ECO keeps every clock tree.
-Release 1.0's means were 643.3 ps at SS and 384.8 ps at FF (``make
-clock-report``).
-The clk_cfg tree of release 1.1 also drives clock gates.
-Its means are those of the release run's sign-off (run record
-make-signoff-3), about twice release 1.0's 85.3 ps at SS and 47.5 ps at
-FF, and its spread was not measured, because ``make clock-report`` has
-not been run on the release layouts.
-The clk_cfg registers on port paths lie within 1.7 ps (SS) and 2.5 ps
-(FF) of that mean in the same sign-off.
-8,577 of the top's 9,145 flops now sit behind clock gates (counted on the
-routed netlist).
-The tiles' clock pins are clocked 264.5 to 277.0 ps ahead of the mean at
-SS, which the tile's own mean insertion of 278.0 ps brings back.
+The figures are those of ``make clock-report`` on the release run's
+closed top (run record make-signoff-4), and the Vt-recovery ECO keeps
+every clock tree.
+The candidate's clk_core means were 640.0 ps at SS and 379.6 ps at FF,
+and release 1.0's 643.3 ps and 384.8 ps (``make clock-report``).
+The clk_cfg tree of release 1.1 also drives clock gates, and its means
+are about one and a half times release 1.0's 85.3 ps at SS and 47.5 ps
+at FF.
+The tiles' clock pins are clocked 233.2 to 244.3 ps ahead of the mean at
+SS, which the tile's own mean insertion of 235.6 ps brings back.
 Each SRAM is clocked through its own clock gate, and its clock pin
-arrives 49.6 to 63.7 ps ahead of the registers' mean at SS and 31.2 to
-40.0 ps ahead at FF, on purpose, as in release 1.0.
-The block's setup and hold in the functional mode are met at these
-arrivals, and the SRAM paths are estimates, because the SRAM has a typical
-timing view only.
-Hold in the shift mode misses on one path (see `Scan`).
-The clk_core registers on port paths lie within 8.6 ps of the mean at SS
-in the release run's sign-off port skew check, against 44.6 ps allowed
-and 20.6 ps in release 1.0.
+arrives 24.0 to 64.4 ps ahead of the registers' mean at SS and 17.3 to
+42.0 ps ahead at FF, on purpose, as in release 1.0.
+The block's setup and hold in both modes are met at these arrivals, and
+the SRAM paths are estimates, because the SRAM has a typical timing view
+only.
+The clk_core registers on port paths lie within 21.6 ps of
+the mean at SS in the release run's sign-off port skew check, against
+44.6 ps allowed, 8.6 ps in the candidate and 20.6 ps in release 1.0, and
+the clk_cfg registers on port paths within 1.6 ps.
 
 Resets
 ------
@@ -379,21 +370,17 @@ Each port then has 4 ns in and 4 ns out of the 10 ns period.
 The longest chain needs 2,658 shift cycles, 26.6 us a load.
 Every clock gate, the SRAMs' among them, passes the clock while scan_en is
 1, so every flop shifts.
-Every chain shifted intact through the routed netlists of the working
-build, before and after the Vt recovery (``make scan-top``), and the
-release run repeats the check on the release layouts.
+Every chain shifted intact through the routed netlists of the release
+run, before and after the Vt recovery (``make scan-top``, run record
+make-signoff-4).
 Reset the block as in `Resets` before functional use after shifting.
 
-Hold in the shift mode is not met on one path of the release's top.
-At FF it misses by 2.452 ps from scan_in[35] to the scan input of
-u_cfg_port.wdata_q[7], the first flop of chain 35, which is 1 of 28,239
-endpoints.
-The release run's sign-off of the closed top failed on this path alone
-(run record make-signoff-3), and the sign-off run of the same recovered
-top with the main checks finds the same miss.
-The same path keeps +11.1 ps at SS and +2.8 ps at TT, and every other
-path meets hold in both modes at every corner.
-The miss is open, and ``signoff/pending`` lists it.
+Hold in the shift mode is met at every corner: the release run's
+sign-off reads +9.5 ps at FF and +34.4 ps at SS on the closed and the
+recovered top (run record make-signoff-4).
+The candidate missed it at FF by 2.452 ps from scan_in[35] to the first
+flop of chain 35, because its layout steps gave the scan inputs no hold
+check; they now give each scan input the shift mode's hold budget.
 
 Timing views
 ------------
@@ -428,65 +415,78 @@ clock-to-output arc and minimum period is faster at FF than at TT, and at
 TT than at SS.
 Both levels' SPEF now come from OpenROAD's extraction with the kit's
 rules, as sign-off's do.
-The recovered tile's and the recovered top's SPEF of the working build
-equal those that their sign-off wrote, line for line apart from the date.
+The candidate's recovered tile and top SPEF equal those that their
+sign-off wrote, line for line apart from the date (run record
+make-signoff-3).
 
-The tile's recovered views of release 1.1 (``make eco-tile`` on the
-working build) give the following, read at a clock slew of 0 ps, an input
-slew of 0 ps and the smallest load of the tables (3.8 fF), over the live,
-replay and cluster pins.
-Release 1.0's are those of its hand-off set.
-The top's views of release 1.1 were not written in the working build, so
-their figures come with the release run.
+The tile's recovered views of release 1.1 (``make eco-tile`` in the
+release run, read by ``make view-figures-tile``) give the following, at a
+clock slew of 0 ps, an input slew of 0 ps and the smallest load of each
+table, over the live, replay and cluster pins.
+Release 1.0's are those of its hand-off set, and the candidate's those of
+run record make-signoff-3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - egc_tile view (ps)
      - SS, release 1.0
+     - SS, candidate
      - SS, release 1.1
      - FF, release 1.0
+     - FF, candidate
      - FF, release 1.1
    * - clock pin insertion, min to max
      - 204.1 to 234.1
      - 234.6 to 269.0
+     - 188.0 to 229.1
      - 107.5 to 129.1
      - 128.4 to 148.2
+     - 101.0 to 125.0
    * - minimum period
      - 888.2
      - 888.2
+     - 888.8
      - 512.1
      - 504.2
+     - 503.1
    * - clock to east output, latest
      - 425.8
      - 491.6
+     - 450.0
      - 210.1
      - 246.7
+     - 224.4
    * - setup of west input, largest
      - -22.2
      - -48.5
+     - -2.5
      - -22.9
      - -38.7
+     - -17.0
    * - hold of west input, largest
      - 159.1
      - 181.9
+     - 138.1
      - 89.8
      - 108.7
+     - 84.7
 
-Every arc counts from the tile's clock pin, so the longer insertion of
-release 1.1 shows in each of them.
+Every arc counts from the tile's clock pin, so the tile's insertion shows
+in each of them: the candidate's longer tree lengthened them all, and the
+tree built for power shortened them again.
 
 Release 1.0's views came from the router's own extraction, which read
 about 10% more capacitance than sign-off's, so they were slightly
 optimistic for hold across the tile's ports (run record flat-timing-1).
 That no longer holds for release 1.1.
-Flat timing of the working build's closed layouts, which reads each
-tile's netlist and SPEF rather than its views, keeps +54.8 ps of hold at
-FF from tile to tile, +78.4 ps from the top into a tile and +29.6 ps from
-a tile into the top (``make flat-timing``).
-That build's top is an earlier synthesis than the release's, so the
-release run's flat timing replaces these figures.
+Flat timing of the release run's closed layouts, which reads each tile's
+netlist and SPEF rather than its views, keeps +62.0 ps of hold at FF from
+tile to tile, +78.6 ps from the top into a tile and +28.9 ps from a tile
+into the top (``make flat-timing``, run record make-signoff-4).
+Each view is written in a session of its own corner, so the fast view
+holds the fast corner's delays alone.
 The views were not compared arc by arc with flat timing.
 
 The views leave out the following, so you must allow for them:
@@ -501,14 +501,14 @@ The views leave out the following, so you must allow for them:
 - No crosstalk or noise analysis was run, and on-chip variation is a flat
   5% derate on cells and wires.
 - A view holds the block's boundary arcs only. The worst paths inside a
-  tile (+4.9 ps of setup at SS in the release run's sign-off of the
+  tile (+5.0 ps of setup at SS in the release run's sign-off of the
   recovered tile) show only in the tile's own sign-off and in flat timing
   of the top with every tile's netlist and SPEF (``make flat-timing``).
 - The views are written from the functional constraints with scan_en free
   and without the exceptions on the scan ports, so that they also hold the
   scan arcs. The setup arc of scan_en is longer than the functional period
-  (1,769 ps at SS in release 1.0's top view, and 1,206 ps in release 1.1's
-  recovered tile view at the slews above), so scan_en must stay at 0 in
+  (1,769 ps at SS in release 1.0's top view, and 1,206 ps in the
+  candidate's recovered tile view, not read again for release 1.1 at the slews above), so scan_en must stay at 0 in
   the functional mode, as the functional constraints hold it.
 - The constraint files source the sign-off command's script that places port budgets
   at the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not part
@@ -561,27 +561,22 @@ Check the MANIFEST for the commit of the set that you receive.
 Open items
 ----------
 
-- Hold in the shift mode misses at FF by 2.452 ps on one path of the
-  top, from scan_in[35] to the scan input of u_cfg_port.wdata_q[7] (see
-  `Scan`). It failed the release run's sign-off of the closed top (run
-  record make-signoff-3) and the recovered top's goal that hold stays
-  met. It is open and listed in ``signoff/pending``.
 - The tile's mutants check catches 25 of 30 mutants (83.3%) against a bar
   of 85%, which needs 26, in the release run's sign-off of both the
   closed and the recovered tile. Four survivors are those of release
-  1.0. The fifth holds the close term of the clock enable of the
-  pass-2 contribution register at 1, so the register loads in every cycle
-  as in release 1.0. Without a close the loaded and the held value are
-  both zero, so no output can change and no test can catch it. Sign-off's
-  proof of it ended without an answer. While the miss is listed, the
-  tile's release runs can't pass, and the top's levels check stays open.
+  1.0. The fifth holds a term of the clock enable of the pass-2
+  contribution registers at 1, so they load in every cycle as in release
+  1.0. ``make pass2-proof`` proves by induction that both registers are
+  zero whenever that enable is low, while the value on offer is zero
+  too, so no output can change and no test can catch it (run record
+  mutants-4). Sign-off's own proof of it ended without an answer. While
+  the miss is listed, the tile's release runs can't pass, and the top's
+  levels check stays open.
 - The sign-off DRC deck ran on sampled windows, 304 of the top's 1,518
   and 36 of the tile's 88 in the release run as in release 1.0, and found
   no violation in the rules that it judges. Markers in rules that stock
-  blocks also break were not judged (522,202 in 15 rules on the top and
-  22,487 in 12 rules on the tile). The recovered tile gave the same in
-  the release run. The release run's sign-off of the recovered top had
-  not ended, so no DRC figure of that top is given.
+  blocks also break were not judged (524,900 in 15 rules on the top and
+  22,282 in 12 rules on the tile).
 - The SRAM's timing is typical only, its power is only what its Liberty
   states, and its layout is not in the GDS. Its clock now arrives through
   its clock gate, and where the tree's tap search lands it depends on the
@@ -599,6 +594,5 @@ The SRAMs' clock gates drive the macros' clock pins.
 With ICGx1 gates a sign-off run of a working build's recovered top found
 387 ps of slew at SS on their outputs, against a limit of 320 ps.
 The release's top has ICGx4 gates, which hold the limit.
-Neither the release run's sign-off of the closed top nor the sign-off run
-of the same recovered top with the main checks found a pin over 320 ps at
-SS, and the worst slew of the layout is 215.2 ps, at a port buffer.
+Neither the release run's sign-off of the closed top nor that of the
+recovered top found a pin over 320 ps at SS (the worst, 215.5 ps, is at a port buffer).

@@ -150,6 +150,46 @@ clock tree it is with ideal clocks and estimated wires.
      - no new routing
      - not run
      - 686.0 x 216.3 um
+   * - clock-tree-1
+     - egc_tile
+     - 3b2f20e
+     - tree built for power, routed (kept)
+     - +11.5 ps (flow)
+     - 0
+     - +11.1 ps (FF, flow)
+     - 0
+     - not run
+     - 76.9 x 104.8 um
+   * - clock-tree-1
+     - egc_top
+     - 3b2f20e
+     - tree with clusters of 30 and a 50 ps slew aim, routed (rejected)
+     - +42.8 ps (flow)
+     - 0
+     - +9.6 ps (FF, flow)
+     - 0
+     - not run
+     - 686.0 x 216.3 um
+   * - make-signoff-4
+     - egc_tile
+     - cd96640
+     - tree built for power, routed, GDS, whole sign-off
+     - +11.5 ps (sign-off)
+     - 0
+     - +11.6 ps (FF)
+     - 0
+     - 0
+     - 76.9 x 104.8 um, 70.0%
+   * - make-signoff-4
+     - egc_top
+     - cd96640
+     - shift-mode hold budget at the scan inputs, routed, GDS, whole sign-off
+     - +54.7 ps (sign-off)
+     - 0
+     - +9.5 ps (FF, both modes)
+     - 0
+     - 0
+     - 686.0 x 216.3 um, 85.8%
 
 Records of runs that decided something:
 
@@ -187,4 +227,12 @@ Records of runs that decided something:
 - power-2: the power of release 1.1 by group and by unit, each change's
   expected and measured saving, and the sign-off misses of the release.
 - make-signoff-3: both levels and their Vt recovery rebuilt from a clean
+  checkout of release 1.1 and judged, with the project's own checks.
+- clock-tree-1: both levels' clock trees judged for power by the workload
+  estimate; the tile's rebuilt, the top's two attempts rejected.
+- mutants-4: the tile's new survivor 24, undecided by sign-off and the
+  equivalence checker, and its invariant proved by induction.
+- power-3: the power of release 1.1 by group and by unit after the tile's
+  tree was built for power.
+- make-signoff-4: both levels and their Vt recovery rebuilt from a clean
   checkout of release 1.1 and judged, with the project's own checks.

@@ -15,36 +15,46 @@ The design targets ASAP7 at 1.12 GHz.
 
 The picture is the routed top level of release 1.1 after its Vt recovery
 (686.0 x 216.3 um), made by `make image-top-vt readme-picture` on the
-release run of commit 5ff5206.
+release run of commit cd96640.
 
 ## Status
 
-**Release 1.1: dynamic power recovered at both levels; not signed off.**
-The tile draws 8.75 mW at TT on the workload after its Vt recovery
+**Release 1.1: dynamic power recovered at both levels; not signed off, on
+one mutant that no test can catch.**
+The tile draws 7.81 mW at TT on the workload after its Vt recovery
 (release 1.0: 11.17 mW, target at most 9.49 mW), and the block
-160.3 mW (1.0: 214.9 mW, target at most 189.1 mW).
+147.5 mW (1.0: 214.9 mW, target at most 189.1 mW).
 Register groups of both levels are clocked only while they may take a new
-value, each SRAM is clocked only in a cycle with an access, and the layout
-steps time and extract as sign-off does (`runs/power-2`).
-`make signoff` ran on a clean checkout of commit 5ff5206
-(`runs/make-signoff-3`); the commits after it up to the release record
-2738ba1 change only documents and run records, the picture and
-signoff/pending, and commit 9567b9f then changes the top's functional
-constraints for the layout steps (see Open).
-That run gave egc_tile SIGNOFF OPEN (every check passed but mutants,
-which stands in `signoff/pending`), egc_top SIGNOFF FAIL on one hold path
-in the shift mode at FF (-2.5 ps, now in `signoff/pending`), and
-egc_tile_vt and egc_top_vt SIGNOFF FAIL as releases, which allow nothing
-open.
-Every own check of the run passed but flat timing, which found the same
-hold miss at the closed top and stopped on the recovered top (see Open).
+value, each SRAM is clocked only in a cycle with an access, the tile's
+clock tree is built for power, and the layout steps time and extract as
+sign-off does (`runs/power-2`, `runs/power-3`, `runs/clock-tree-1`).
+`make signoff` ran on a clean checkout of commit cd96640
+(`runs/make-signoff-4`); the commits after it change only documents, run
+records and the picture.
+That run gave egc_tile SIGNOFF OPEN and egc_top SIGNOFF OPEN (every
+check passed but the tile's mutants and the top's levels check, which
+follows the tile), and egc_tile_vt and egc_top_vt SIGNOFF FAIL as
+releases, which allow nothing open, on the same two checks.
+The one miss is the tile's mutants check, 25 of 30 caught against a bar
+of 26: its fifth survivor holds a term of a clock enable at 1, which
+changes no output, as `make pass2-proof` proves by induction, while
+sign-off's own proof of it did not decide (`runs/mutants-4`,
+`signoff/pending`).
+With it listed, egc_tile is OPEN, egc_top is open at its levels check,
+and the recovered configurations, which run as releases, can't pass.
+Every own check of the run passed: scan shift through every chain, the
+four-state reset check, the Vt mix, the floorplan checks, leakage, flat
+timing of the closed and the recovered layouts, the proof of the tile's
+mutant survivor, the copies that each check must fail on, and the
+hand-off set.
 The continuous-integration run (`.ci/run`, which calls `make ci`) passed
-on commit 5ff5206 in a clean clone with an empty home folder.
+on commit cd96640 in a clean clone with an empty home folder, in 1,351 s.
 
 | release | commit | figures from | run record | sign-off |
 | --- | --- | --- | --- | --- |
 | 1.0 | a5e989a | `make signoff` on a clean checkout of 51f897e | `runs/make-signoff-2` | SIGNOFF PASS at egc_tile, egc_top, egc_tile_vt and egc_top_vt |
-| 1.1 | 2738ba1 | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
+| 1.1 candidate | 2738ba1 | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
+| 1.1 | the commit that first carries this row | `make signoff` on a clean checkout of cd96640 | `runs/make-signoff-4` | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt and egc_top_vt FAIL as releases on the same |
 
 Each release rebuilds from its commit with `git checkout COMMIT && make
 signoff`.
@@ -57,25 +67,25 @@ The repository carries no tags.
 | event interval | at most 560 cycles | 560 | bench workload run |
 | cells per event | at least 1,024 | 1,024 | bench workload run |
 | clusters per event | at least 12 | 14 | bench workload run |
-| power at TT on the workload, after Vt recovery | tile at most 9.49 mW, block at most 189.1 mW | tile 8.75 mW, block 160.3 mW (1.0: 11.17 and 214.9 mW) | sign-off power |
+| power at TT on the workload, after Vt recovery | tile at most 9.49 mW, block at most 189.1 mW | tile 7.81 mW, block 147.5 mW (1.0: 11.17 and 214.9 mW; candidate: 8.75 and 160.3 mW) | sign-off power |
 | coverage, lines and branches | 90% | tile 100%, 99.6%; top 100%, 99.8% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | tile **83.3%** (missed), 80%; top 93.3%, 90% | sign-off mutants |
-| tile setup at SS, hold at FF, after Vt recovery | met | +4.9 ps, +10.6 ps (before: +15.5 ps, +10.6 ps) | sign-off slack |
-| top setup at SS, hold at FF, after Vt recovery | met | +4.9 ps, **-2.5 ps** in the shift mode, missed (before: +34.2 ps, -2.5 ps) | sign-off slack |
-| flat timing, setup at SS and hold at FF | met | closed: setup +15.5 ps, **hold -2.5 ps** in the shift mode (the top's miss); recovered: stopped without figures | `make flat-timing` on each |
-| static IR drop | tile 0.4%, top 1.6% | tile 0.15%; top 0.38% VDD, 0.47% VSS | sign-off ir |
+| tile setup at SS, hold at FF, after Vt recovery | met | +5.0 ps, +11.6 ps (before: +11.5 ps, +11.6 ps) | sign-off slack |
+| top setup at SS, hold at FF, after Vt recovery | met | +4.9 ps, +9.5 ps in both modes (before: +54.7 ps, +9.5 ps) | sign-off slack |
+| flat timing, setup at SS and hold at FF | met | closed: setup +11.5 ps, hold +7.4 ps; recovered: setup +5.0 ps, hold +7.4 ps | `make flat-timing` on each |
+| static IR drop | tile 0.4%, top 1.6% | tile 0.17% VDD, 0.15% VSS; top 0.38% VDD, 0.47% VSS | sign-off ir |
 | DRC, LVS | clean | clean at both levels, DRC on sampled windows | sign-off drc and lvs |
-| tile starting utilization | 60% | 61.6% at the start, 71.2% routed | `make check-tile`, sign-off placement |
+| tile starting utilization | 60% | 61.6% at the start, 70.0% routed | `make check-tile`, sign-off placement |
 | channels between tiles | at most 12 um | 5.184 um | `make check-top` |
 | outline | about 3:1, frozen | 686.016 x 216.270 um, 3.17:1; tile 76.896 x 104.760 um | sign-off goals on die_area_um2 |
-| SLVT share, each level | at most 28% of cells | tile 3.0%, top 2.1% (before: 3.5%, 8.9%) | `make vt-tile vt-top` |
-| RVT share after Vt recovery | at least 35% of cells | tile 76.4%, top 92.8% (before: 52.0%, 78.7%) | `make eco-tile eco-top` |
-| leakage at TT, before and after Vt recovery | reported | tile 26.3 to 19.4 uW; top's own cells 46.5 to 17.5 uW | `make eco-tile eco-top` |
+| SLVT share, each level | at most 28% of cells | tile 3.2%, top 1.8% (before: 3.6%, 10.2%) | `make vt-tile vt-top` |
+| RVT share after Vt recovery | at least 35% of cells | tile 75.3%, top 92.2% (before: 51.6%, 75.5%) | `make eco-tile eco-top` |
+| leakage at TT, before and after Vt recovery | reported | tile 26.6 to 19.9 uW; top's own cells 53.8 to 16.4 uW | `make eco-tile eco-top` |
 | scan shift through every chain | intact | the tile's 2 chains and all 36 chains of the routed top pass, before and after Vt recovery | `make scan-tile scan-top` |
 | four-state reset | no unknown control output, registers at their defaults | pass, both reset orders, unknown and 16 random starts | `make fourstate` |
 
-The figures come from the `make signoff` run on commit 5ff5206
-(`runs/make-signoff-3`), and the power split from `runs/power-2`.
+The figures come from the `make signoff` run on commit cd96640
+(`runs/make-signoff-4`), and the power split from `runs/power-3`.
 Release 1.0's figures are in its own README at commit a5e989a.
 
 ### RTL freeze and the changes after it
@@ -92,35 +102,33 @@ rst_cfg_n released and the request low (review case C5, commit 1aff327,
 Release 1.1 adds clock enables to register groups of both levels and a
 clock gate to each SRAM (`Clusterer specification`, section `Clock
 gating`, review cases G1 to G5); the outlines and ports are unchanged.
+The checks in the merger, the replay and the cell map now start once
+their module has seen its reset (commit 07a1f56), which synthesis drops
+with the checks.
 
 ### Open
 
 - The tile's mutants check misses its bar by one draw: 25 of 30 caught
   (83.3%, bar 85%). Four survivors are those of release 1.0, and the
-  fifth holds a term of the clock enable of `u_pass2.contribution_s7` at
-  1, which makes the register load in every cycle as in release 1.0 and
-  changes no output; sign-off's proof of it ran out of the command's
-  20 s of CPU, and no test can catch it (`signoff/pending`). With it
-  listed, egc_tile is OPEN, egc_top is open at its levels check, and the
-  recovered configurations can't pass as releases.
-- The top misses hold in the shift mode at FF by 2.5 ps, from scan_in[35]
-  to the register port's first scan flop (`u_cfg_port.wdata_q[7]`). The
-  functional constraints left the scan inputs without a hold check in the
-  layout steps, so no step repaired that path; release 1.0 kept +8.2 ps
-  there, and the register port's data flops now sit behind an inferred
-  clock gate, whose clock arrives later.
-  Commit 9567b9f, after the release record, gives the scan inputs the
-  shift mode's hold budget in the layout steps; on a build of it with the
-  release's tile, sign-off's slack check of the closed top gave setup
-  +39.6 ps and hold +10.0 ps, and flat timing passed with hold +10.0 ps.
-  No whole `make signoff` has run on it, so it is not part of release 1.1.
-- Flat timing of the recovered layouts stopped without figures: the worst
-  setup path of its port class runs to scan_out[33] under a bound with no
-  capture clock (+35.2 ps), which the script takes as a fault. The
-  script was not changed in this release (`signoff/pending`).
-- The tile's clock tree draws 2.47 mW of its 8.75 mW with 541 BUFx12
-  buffers, and the top's clk_core tree 3.64 mW; neither tree was rebuilt
-  for power (`runs/power-2`, section `What limits more`).
+  fifth holds a term of the clock enable of `u_pass2.contribution_s7` and
+  `counted_s7` at 1, which makes them load in every cycle as in release
+  1.0. `make pass2-proof` proves by induction that both are zero whenever
+  that enable is low, so no output changes and no test can catch it; the
+  sign-off command's proof, which would replace such a mutant, did not
+  decide it within its time, and the equivalence checker left it
+  undecided after 815 s (`runs/mutants-4`). The item stands in
+  `signoff/pending` as a row of the command, with the proof in its place.
+  With it listed, egc_tile is OPEN, egc_top is open at its levels check,
+  and the recovered configurations can't pass as releases.
+- The top's own cells draw 0.41 mW more than the candidate's, most of it
+  in a clock tree of 469 buffers that the tree builder made on the top's
+  new synthesis over the new tile view; two attempts to build the top's
+  tree for power took more buffers and more power and were not kept
+  (`runs/clock-tree-1`).
+- The power estimate that judged the tree attempts (`make
+  power-estimate-tile`, `power-estimate-top`) equals sign-off's figure at
+  the tile, but reads the top's own cells 1.04 mW (5.9%) high, mostly on
+  port buffers, for a reason not found.
 - Equivalence with release 1.0 is proved for 4 of the 16 changed modules;
   the others differ on data fields while their valid is low, can't be
   compared at the gated SRAM clock pin, or were undecided in 600 s
@@ -166,7 +174,10 @@ like.
 | `make scan-tile scan-top fourstate` | scan shift through every chain, and the four-state reset check |
 | `make vt-tile vt-top check-tile check-top leakage-tile leakage-top` | Vt mix, utilization, outline, channels and leakage at TT |
 | `make mutant-proofs-tile mutant-proofs-top` | equivalence proofs of the mutants check's survivors |
+| `make pass2-proof pass2-proof-broken` | proof by induction that the tile's mutant survivor 24 changes no output, and the same script on a false claim, which must fail |
 | `make power-report-tile power-report-top` | power by group and by unit from a sign-off run's power check, with each flop's clock-pin share |
+| `make power-estimate-tile power-estimate-top` | a layout's power at TT on an earlier sign-off run's workload activity (`POWER_EST_FROM`), in a minute or two |
+| `make view-figures-tile` | the recovered tile's boundary figures from its SS and FF timing views |
 | `make enable-duty` | the share of cycles in which each register group takes a new value, from the RTL on the workload |
 | `make rtl-equivalence` | equivalence of each module changed since release 1.0 with that release's RTL |
 | `signoff run signoff/egc_tile.toml` | the tile's whole sign-off; likewise egc_top, egc_tile_vt and egc_top_vt |
@@ -178,5 +189,5 @@ like.
 - `doc/floorplan.rst`: floorplan, clock trees, power and budgets of the routed design.
 - `doc/integration.rst`: the integrator's guide to the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `runs/`: the runs table and the records of runs that decided something; `runs/eco-vt-1.rst` is the Vt-mix and leakage report of both levels, `runs/power-1.rst` and `runs/power-2.rst` the power of releases 1.0 and 1.1 by group and by unit.
+- `runs/`: the runs table and the records of runs that decided something; `runs/eco-vt-1.rst` is the Vt-mix and leakage report of both levels, `runs/power-1.rst`, `runs/power-2.rst` and `runs/power-3.rst` the power of release 1.0, of release 1.1's candidate and of release 1.1 by group and by unit.
 - `tools/README.rst`: the tools, their versions and which one runs each step.
