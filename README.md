@@ -54,7 +54,7 @@ on commit cd96640 in a clean clone with an empty home folder, in 1,351 s.
 | --- | --- | --- | --- | --- |
 | 1.0 | a5e989a | `make signoff` on a clean checkout of 51f897e | `runs/make-signoff-2` | SIGNOFF PASS at egc_tile, egc_top, egc_tile_vt and egc_top_vt |
 | 1.1 candidate | 2738ba1 | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
-| 1.1 | the commit that first carries this row | `make signoff` on a clean checkout of cd96640 | `runs/make-signoff-4` | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt and egc_top_vt FAIL as releases on the same |
+| 1.1 | d7daeaa | `make signoff` on a clean checkout of cd96640 | `runs/make-signoff-4` | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt and egc_top_vt FAIL as releases on the same |
 
 Each release rebuilds from its commit with `git checkout COMMIT && make
 signoff`.
