@@ -95,7 +95,7 @@ The RTL was frozen at commit d756299, with the die outline of egc_top at
 76.896 x 104.760 um (0.0081 mm2).
 The floorplan scripts state these sizes, and the floorplan check and the
 sign-off goals fail on any other.
-Two changes came after the freeze.
+Three changes came after the freeze.
 The register port serves a request only once its clk_core side has seen
 rst_cfg_n released and the request low (review case C5, commit 1aff327,
 `runs/bench-reset-order`).
@@ -103,8 +103,8 @@ Release 1.1 adds clock enables to register groups of both levels and a
 clock gate to each SRAM (`Clusterer specification`, section `Clock
 gating`, review cases G1 to G5); the outlines and ports are unchanged.
 The checks in the merger, the replay and the cell map now start once
-their module has seen its reset (commit 07a1f56), which synthesis drops
-with the checks.
+their module has seen its reset (commit 07a1f56), through a flag that
+synthesis drops with the checks, so the netlist is unchanged.
 
 ### Open
 
@@ -129,6 +129,10 @@ with the checks.
   power-estimate-tile`, `power-estimate-top`) equals sign-off's figure at
   the tile, but reads the top's own cells 1.04 mW (5.9%) high, mostly on
   port buffers, for a reason not found.
+- The recovered tile's leakage goal (0.03349 mW) was set from the
+  estimate of the closed tile, 0.1% under sign-off's figure of 0.03353 mW
+  for it, so it is slightly tighter than the closed tile's leakage that
+  its comment names; the recovered tile's 0.02503 mW meets it.
 - Equivalence with release 1.0 is proved for 4 of the 16 changed modules;
   the others differ on data fields while their valid is low, can't be
   compared at the gated SRAM clock pin, or were undecided in 600 s
