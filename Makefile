@@ -56,8 +56,8 @@ export SPEF_EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit $(C
 # when the content of an input changes and never for its date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)) && echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ sha256sum $(sort $(1)) && echo '$(2)'; } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm -f $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # A stage's command with its log in the folder of $(2), whose tail is shown if the stage fails

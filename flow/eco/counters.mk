@@ -23,13 +23,26 @@ eco-counters-copy: $(CNT_DESIGN)
 $(CNT)/stamps/copy.sha: FORCE
 	$(call stamp,$(CNT_PATCH) $(CNT_BASE) flow/eco/copy_design.py)
 
+# Two makes that start together both find the copy out of date: the lock
+# lets one make it, and the other then finds it made from the same stamp
+# and leaves it alone, so that no copy is rewritten while another make
+# reads it.
 $(CNT_DESIGN): $(CNT)/stamps/copy.sha
+	@mkdir -p $(CNT)/stamps
+	flock $(CNT)/stamps/copy.lock sh -c 'if [ -f $@ ] && cmp -s $< $(CNT)/stamps/copy.made; then \
+	  echo "eco-counters-copy: the copy was already made from these inputs"; \
+	  else $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cnt-copy-locked; fi'
+
+.PHONY: cnt-copy-locked
+cnt-copy-locked:
+	rm -f $(CNT)/stamps/copy.made $(CNT_DESIGN)
 	rm -rf $(CNT_SRC) && mkdir -p $(CNT_SRC)
 	git archive HEAD $(CNT_SOURCES) | tar -x -C $(CNT_SRC)
 	@git diff --quiet HEAD -- $(CNT_SOURCES) || { echo "eco-counters-copy: the sources differ from HEAD, commit them first"; exit 1; }
 	patch -d $(CNT_SRC) -p1 --quiet --no-backup-if-mismatch < $(CNT_PATCH)
 	$(PYTHON) flow/eco/copy_design.py --design $(CNT_SRC)/designs/egc_top.json --copy $(CNT_SRC) \
-	  --spec doc/specification.rst --out $@
+	  --spec doc/specification.rst --out $(CNT_DESIGN)
+	cp $(CNT)/stamps/copy.sha $(CNT)/stamps/copy.made
 
 # the patched bench and the model's own tests, on the copy
 eco-counters-bench: $(CNT_DESIGN)
