@@ -97,6 +97,7 @@ step fourstate-counters 'fourstate: (PASS|FAIL),' $make_cmd eco-counters-foursta
 step vt-counters 'SLVT' $make_cmd VT_TOP_DEF=$build/egc_top_counters/6_final.def vt-top
 step flat-timing-counters '^flat-timing: (PASS|FAIL)' $make_cmd THREADS=$threads eco-counters-flat
 step equiv-counters 'equivalence: (PASS|FAIL)' $make_cmd THREADS=$threads eco-counters-equiv
+step equiv-counters-broken 'eco-counters-equiv-broken' $make_cmd THREADS=$threads eco-counters-equiv-broken
 
 # hand-off views from the recovered databases, and from the ECO's
 step handoff 'handoff: ' $make_cmd TOP_THREADS=$threads abstract-top handoff

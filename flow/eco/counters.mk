@@ -1,6 +1,6 @@
 # Event counters ECO on the recovered top
 
-.PHONY: eco-counters eco-counters-copy eco-counters-bench eco-counters-model eco-counters-equiv \
+.PHONY: eco-counters eco-counters-copy eco-counters-bench eco-counters-model eco-counters-equiv eco-counters-equiv-broken \
         eco-counters-scan eco-counters-figures
 
 CNT := $(BUILD)/egc_top_counters
@@ -156,6 +156,16 @@ eco-counters-equiv: $(CNT)/6_final.v $(CNT_DESIGN)
 	$(EQUIV_RUN) --top egc_top --rtl $(CNT_RTL) --netlist $(CNT)/6_final.v --folder $(CNT)/equivalence \
 	  --clock clk_core --clock clk_cfg --hold scan_en=0 --drop-output scan_out --wall 3000 \
 	  --libs $(SS_LIBS) $(TOP_SRAM_LIB) $(TILE_VT)/egc_tile_ss.lib
+
+# the same proof on a copy of the netlist in which one gate of the patch is
+# an AND in place of an OR, which must end proved different (exit 1)
+CNT_EQUIV_BROKEN_CELL := counters_patch._440_=AND2x2_ASAP7_75t_R
+eco-counters-equiv-broken: $(CNT)/6_final.v $(CNT_DESIGN)
+	@$(EQUIV_RUN) --top egc_top --rtl $(CNT_RTL) --netlist $(CNT)/6_final.v --folder $(CNT)/equivalence_broken \
+	  --clock clk_core --clock clk_cfg --hold scan_en=0 --drop-output scan_out --wall 3000 \
+	  --swap-master $(CNT_EQUIV_BROKEN_CELL) --libs $(SS_LIBS) $(TOP_SRAM_LIB) $(TILE_VT)/egc_tile_ss.lib; \
+	code=$$?; if [ $$code -eq 1 ]; then echo "eco-counters-equiv-broken: proved different, as it must"; \
+	else echo "eco-counters-equiv-broken: FAIL, exit $$code where a proved difference (1) was due"; exit 1; fi
 
 # every chain of the patched top, through the recovered tile's netlist
 eco-counters-scan: $(CNT)/6_final.v $(TILE_VT)/6_final.v
