@@ -191,6 +191,17 @@ clock tree it is with ideal clocks and estimated wires.
      - 0
      - 686.0 x 216.3 um, 85.8%
 
+   * - make-signoff-5
+     - egc_top_counters
+     - 7ef7000
+     - event counters ECO on the recovered top, routed, GDS, whole sign-off as a release
+     - +4.3 ps (sign-off)
+     - 0
+     - +9.5 ps (FF, both modes)
+     - 0
+     - 0
+     - 686.0 x 216.3 um
+
 Records of runs that decided something:
 
 - tile-place-1: SLVT held under its cap by a swap step after repair.
@@ -236,3 +247,8 @@ Records of runs that decided something:
   tree was built for power.
 - make-signoff-4: both levels and their Vt recovery rebuilt from a clean
   checkout of release 1.1 and judged, with the project's own checks.
+- eco-counters-1: release 1.2's event counters as a functional ECO on the
+  recovered top, its sign-off, and its mutant survivors.
+- make-signoff-5: release 1.1's four configurations and the event
+  counters' ECO rebuilt from a clean checkout and judged, with the
+  project's own checks and the ECO netlist's equivalence proof.

@@ -175,23 +175,90 @@ row. Mutants caught 28 of 30 (93.3%, bar 85%) and 17 of 20 in control
 logic (85%, bar 70%). Frozen: 448 cells added, 0 removed, 0 moved, 188
 resized, 989 nets rerouted.
 
+Mutant survivors
+----------------
+
+The mutants check of egc_top_counters passes its bars with five
+survivors, the same in the release run and in a later run of the check
+alone (``signoff run signoff/egc_top_counters.toml --only mutants``,
+2026-12-22, 1,111 s). No test was added for them: each was read in the
+RTL, and four were also run by hand as an edit of a copy of the patched
+sources through the patched bench's ten runs. What was found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - draw
+     - change
+     - finding
+   * - 94 (control)
+     - ``egc_cfg_port``: the counters' held read data is never cleared
+       while the request is low
+     - New logic. The held read data reaches cfg_rdata only when cfg_ack
+       rises, and cfg_ack rises only after the synchronized acknowledge
+       rises, which only an access does, in the same cycle as it loads the
+       held read data afresh. A stale value could be sampled only if the
+       requester dropped cfg_req before cfg_ack and raised it again while
+       the old acknowledge was still seen, or after a register port reset
+       shorter than the 4 clk_cfg cycles that the interface asks for; the
+       interface's handshake forbids both, so no test within it can catch
+       the change. Found by reading the RTL; not proved by a tool.
+   * - 11 (all)
+     - ``egc_replay``: bit 1 of one queue entry's wait count left out of
+       that entry's clock enable
+     - Release 1.1 logic. An entry then stops at a wait of 2. Run by hand
+       on every entry, the change fails nine of the ten runs; on entry 1,
+       2 or 3 alone, all ten pass. An entry behind the head reaches the
+       head at the next start and counts its last 2 cycles there, while
+       the next start needs at least 31 cycles (the replay's end beat and
+       a gap of 30), so the start is never later. Found by reading the RTL
+       and the hand runs; not proved by a tool.
+   * - 104 (control)
+     - a tile's replay register enable with the term for valid cells
+       inverted (tile row 1, column 0)
+     - Release 1.1 tile logic, as the tile's survivor 96 of release 1.0.
+       With the change in every tile, all ten runs pass. It would lose a
+       beat only where a beat without first, last or close flags follows
+       an idle beat within an event, which the replay stream does not
+       send. Not proved.
+   * - 30 (all), 105 (control)
+     - a tile's pass 2: ``pending_fresh``'s hold term inverted (row 1,
+       column 6); the ``closed_s7`` term of the clock enable of
+       ``contribution_s7`` inverted (row 1, column 5)
+     - Release 1.1 tile logic, like the tile's survivor 24. With either
+       change in every tile, all ten runs pass. Not analysed further in
+       this release, and not proved.
+
 Not run or not met
 ------------------
 
 - 188 cells of the start were taken one Vt down on the port's read path.
   That is repair outside the new logic, which the plan limits repair to.
   It moves no cell and changes no wire.
-- ``make signoff`` on a clean checkout of the final commit was not run.
+- ``make signoff`` on a clean checkout of the final commit was not run in
+  the session of this record; it ran later, on commit 7ef7000 (run record
+  make-signoff-5).
 - The equivalence checker did not prove the ECO netlist equal to the
-  patched RTL: ``make eco-counters-equiv`` ended INCONCLUSIVE (exit 2)
-  after about nine minutes, having found no relation between the
-  registers, and it asks for the reset to be named; the job names none.
-  This is a miss of the plan's step and stands open. The sign-off
-  command's equiv check (the netlist against the patched top's synthesis)
-  and its rtl check (the netlist against the patched RTL) both passed.
+  patched RTL in the session of this record: ``make eco-counters-equiv``
+  ended INCONCLUSIVE (exit 2) after about nine minutes, having found no
+  relation between the registers. The cause, found later: with two clocks
+  in the job, the checker's rule against pulses on clocks and resets
+  refused the design, as a gate of cells counts as a clock of its own.
+  With that rule turned off, as the equivalence script now does for any
+  job with several clocks (``tools/README.rst``, section Equivalence), the
+  same netlist and RTL were proved equal in 46 s: 163 outputs and 9,994
+  tile and SRAM pins compared, 9,539 registers of the RTL against 9,586 of
+  the netlist, glitches on clocks and resets not looked for. Tries that
+  kept the rule, with the reset named, with the patched top's synthesis
+  stages as hints, and with both, stayed inconclusive. Run record
+  make-signoff-5 gives the proof on the clean checkout, and the copy with
+  one patch gate changed from OR to AND that it must fail on.
 - The hand-off views were built from the ECO database by ``make
   eco-counters-handoff`` on a clean tree of commit d4098d4
   (``build/handoff_counters``, MANIFEST "tree clean").
 - The first whole sign-off run was stopped: two makes started together
   each applied the patch to the copy that it was reading. The run above
-  started again from a clean copy.
+  started again from a clean copy. Since commit acaa556 the copy is made
+  under a lock, and a make that finds it made from the same inputs leaves
+  it alone; two makes started together were seen to make it once.
