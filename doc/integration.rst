@@ -608,3 +608,6 @@ SPEF and SDC) are built again from the ECO database by ``make
 eco-counters-handoff``, into ``build/handoff_counters``, with a MANIFEST
 that names the commit. Its timing at the boundary changes only by the Vt
 swaps on the register port's read path, which the views carry.
+The set of release 1.2 was written by ``make signoff`` on a clean checkout
+of commit 7ef7000, whose MANIFEST names that commit and a clean tree (run
+record make-signoff-5).
