@@ -30,18 +30,28 @@ repair beside the register port with every cell of the start locked,
 stitches the 69 new flops into a clk_core chain, routes the nets of the
 new cells, and takes 188 cells of the port's read path one Vt down, which
 moves no cell and no wire (`runs/eco-counters-1`).
-The whole sign-off of egc_top_counters on that database gave SIGNOFF
-OPEN (29 checks passed, only its levels check open, which follows the
-recovered tile's mutants row in `signoff/pending`), and its release run
-on commit a21ab60 gave SIGNOFF FAIL on the levels check alone, 30
-passed, mutants 93.3% and 85%.
+`make signoff` ran on a clean checkout of commit 7ef7000
+(`runs/make-signoff-5`), rebuilding release 1.1's four configurations
+and the ECO from the sources; the commits after it change only documents,
+run records and a log excerpt.
+That run gave egc_top_counters, as a release, SIGNOFF FAIL on its levels
+check alone (30 passed, the record check among them), which follows the
+recovered tile's mutants row in `signoff/pending`, and release 1.1's
+configurations the same verdicts as in its own release run.
+Every own check passed, among them the equivalence checker's proof of the
+ECO netlist against the patched RTL (now conclusive, and failing as it
+must on a copy with one gate changed), scan shift through all 36 chains,
+the four-state check of the patched RTL (which reads both counters),
+flat timing with the recovered tiles, and the hand-off sets, written from
+a clean tree.
 Setup is +4.3 ps at SS and hold +9.5 ps at FF in both modes, the block
 draws 147.49 mW at TT on the workload (release 1.1: 147.46 mW), and the
 top's own cells are 1.9% SLVT and 91.9% RVT.
-Flat timing with the recovered tiles, scan shift through all 36 chains,
-and the four-state check of the patched RTL (which now reads both
-counters) pass. The interface's Event counters section and review
-findings E1 to E8 give the rules and their tests.
+The interface's Event counters section and review findings E1 to E8 give
+the rules and their tests.
+The continuous-integration run (`.ci/run`, which now installs the system
+packages that the build uses and calls `make ci`) passed on commit 8a5f47e
+in a clean clone with an empty home folder, in 795 s.
 
 **Release 1.1: dynamic power recovered at both levels; not signed off, on
 one mutant that no test can catch.**
@@ -79,7 +89,7 @@ on commit cd96640 in a clean clone with an empty home folder, in 1,351 s.
 | 1.0 | a5e989a | `make signoff` on a clean checkout of 51f897e | `runs/make-signoff-2` | SIGNOFF PASS at egc_tile, egc_top, egc_tile_vt and egc_top_vt |
 | 1.1 candidate | 2738ba1 | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
 | 1.1 | d7daeaa | `make signoff` on a clean checkout of cd96640 | `runs/make-signoff-4` | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt and egc_top_vt FAIL as releases on the same |
-| 1.2 | a21ab60 | `make eco-counters` and `signoff run signoff/egc_top_counters.toml --record` at commit a21ab60, on the build of cd96640's release run | `runs/eco-counters-1` | not signed off: egc_top_counters OPEN, and FAIL as a release, on its levels check alone (the tile's mutants) |
+| 1.2 | 7ef7000 | `make signoff` on a clean checkout of 7ef7000 | `runs/make-signoff-5` (the ECO: `runs/eco-counters-1`) | not signed off: egc_top_counters FAIL as a release on its levels check alone (the tile's mutants); release 1.1's four configurations as in 1.1 |
 
 Each release rebuilds from its commit with `git checkout COMMIT && make
 signoff`.
@@ -101,6 +111,7 @@ The repository carries no tags.
 | release 1.2 ECO: block power at TT | within 0.05 mW of 147.461 mW | 147.49 mW | sign-off power of egc_top_counters |
 | release 1.2 ECO: Vt mix of the top's own cells | SLVT at most 28%, RVT at least 35% | SLVT 1.9%, RVT 91.9% of 44,947 | `make vt-top` on the ECO's DEF |
 | release 1.2 ECO: flat timing | met | setup +4.2 ps, hold +7.0 ps | `make eco-counters-flat` |
+| release 1.2 ECO: equivalence of the ECO netlist with the patched RTL | proved | proved equal (163 outputs, 9,994 tile and SRAM pins); a copy with one gate changed proved different | `make eco-counters-equiv eco-counters-equiv-broken` |
 | release 1.2 ECO: cells added, removed, moved; nets rerouted | estimate 398 cells and 42 taps; no cell removed or moved | 448 added, 0 removed, 0 moved and 188 resized (Vt) in the layout stage; 989 nets rerouted (goal at most 1,100), 511 of them routed for the ECO |  sign-off frozen of egc_top_counters |
 | flat timing, setup at SS and hold at FF | met | closed: setup +11.5 ps, hold +7.4 ps; recovered: setup +5.0 ps, hold +7.4 ps | `make flat-timing` on each |
 | static IR drop | tile 0.4%, top 1.6% | tile 0.17% VDD, 0.15% VSS; top 0.38% VDD, 0.47% VSS | sign-off ir |
@@ -115,7 +126,9 @@ The repository carries no tags.
 | four-state reset | no unknown control output, registers at their defaults | pass, both reset orders, unknown and 16 random starts | `make fourstate` |
 
 The figures come from the `make signoff` run on commit cd96640
-(`runs/make-signoff-4`), and the power split from `runs/power-3`.
+(`runs/make-signoff-4`), and the power split from `runs/power-3`; the
+rows of release 1.2's ECO from the `make signoff` run on commit 7ef7000
+(`runs/make-signoff-5`), which gave release 1.1's rows the same values.
 Release 1.0's figures are in its own README at commit a5e989a.
 
 ### RTL freeze and the changes after it
@@ -144,19 +157,19 @@ synthesis drops with the checks, so the netlist is unchanged.
   every footprint, place and wire, but it is timing repair outside the new
   logic, which the plan limits repair to; the alternative found, taps on
   nets without slack, had none better.
-- `make signoff` on a clean checkout of the final commit, with release
-  1.1's four configurations and the ECO's, was not run in this session;
-  the ECO's figures come from its stages and sign-off runs on the build of
-  release 1.1's release run. CI (`.ci/run`) passed on commit f4bcf9a in
-  1,462 s.
-- The equivalence checker left the ECO netlist against the patched RTL
-  INCONCLUSIVE (no relation between the registers found, with no reset
-  named in its job); sign-off's own equiv and rtl checks of the same
-  netlist passed (`runs/eco-counters-1`).
-- The patched copy's make rule is not safe under two concurrent makes:
-  two started together each applied the patch, which corrupted the copy
-  and the sign-off run that was reading it, which was stopped and run
-  again.
+- The mutants check of egc_top_counters passes its bars with five
+  survivors, and no test was added for them (`runs/eco-counters-1`,
+  section Mutant survivors). The one in the new logic (94, the counters'
+  held read data never cleared while the request is low) can show only to
+  a requester that breaks the interface's handshake or its reset width;
+  one in the replay queue (11) is absorbed by the 31 cycles between two
+  starts; three in tile instances (30, 104, 105) pass all ten runs even
+  with the change in every tile. These are readings of the RTL and hand
+  runs, not proofs.
+- The equivalence proof of the ECO netlist turns off the checker's rule
+  against pulses on clocks and resets, which refuses any job with two
+  clocks, so glitches on clk_core, clk_cfg and the resets are not looked
+  for by it (`tools/README.rst`, section Equivalence).
 - The tile's mutants check misses its bar by one draw: 25 of 30 caught
   (83.3%, bar 85%). Four survivors are those of release 1.0, and the
   fifth holds a term of the clock enable of `u_pass2.contribution_s7` and
@@ -165,10 +178,11 @@ synthesis drops with the checks, so the netlist is unchanged.
   that enable is low, so no output changes and no test can catch it; the
   sign-off command's proof, which would replace such a mutant, did not
   decide it within its time, and the equivalence checker left it
-  undecided after 815 s (`runs/mutants-4`). The item stands in
+  undecided after 815 s (`runs/mutants-4`). A second try with the
+  command's version 1.6d gave the same result. The item stands in
   `signoff/pending` as a row of the command, with the proof in its place.
   With it listed, egc_tile is OPEN, egc_top is open at its levels check,
-  and the recovered configurations can't pass as releases.
+  and the recovered configurations and the ECO's can't pass as releases.
 - The top's own cells draw 0.41 mW more than the candidate's, most of it
   in a clock tree of 469 buffers that the tree builder made on the top's
   new synthesis over the new tile view; two attempts to build the top's
@@ -236,6 +250,7 @@ like.
 | `make eco-counters` | release 1.2's event counters as an ECO on the recovered top, in `build/egc_top_counters`: patched copy, synthesis, placement, routing, extraction, timing, GDS and a picture of the new cells |
 | `make eco-counters-bench eco-counters-model` | the patched testbench's ten runs and the patched model's self-test, on the copy |
 | `make eco-counters-scan eco-counters-equiv eco-counters-figures` | scan shift through every chain of the patched top, its equivalence with the patched RTL, and its Vt mix and leakage |
+| `make eco-counters-equiv-broken` | the same equivalence proof on a copy of the ECO netlist with one gate changed, which must end proved different |
 | `signoff run signoff/egc_tile.toml` | the tile's whole sign-off; likewise egc_top, egc_tile_vt and egc_top_vt |
 
 ## Documents
