@@ -39,6 +39,29 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# Time the start on placement estimates, so that the taps and the scan
+# splice can be put on nets with slack. The start's extracted wires are
+# left out: read after the estimates, they left the new nets with no wires
+# at all, and the patch looked 300 ps better than routed.
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_sdc $::env(SDC_FILE)
+set_false_path -setup -from [get_ports scan_en]
+source $::env(TIMING_TABLES)
+source $::env(FLOW_DIR)/common/wire_rc.tcl
+estimate_parasitics -placement
+
+# the least setup slack at the slow corner over a net's loads, in ps
+proc net_slack {net} {
+    set worst 1e9
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 # every cell of the start, with its placement status
 set start_status [dict create]
 foreach inst [$block getInsts] { dict set start_status $inst [$inst getPlacementStatus] }
@@ -97,16 +120,69 @@ set patch_scan_en [odb::dbNet_create $block counters_patch.scan_enable]
 [$scan_en_buffer findITerm Y] connect $patch_scan_en
 dict set bind scan_en $patch_scan_en
 
-# Place the patch around the register port's read register, between the
-# receiver and the port.
+# Place the patch in the least crowded square of rows near the register
+# port, which most of its nets join. A square amid the port's read logic,
+# where it stood first, made the router move that logic's wires, and paths
+# with 5 to 7 ps to spare lost up to 16 ps.
 set anchors {}
-foreach name {u_cfg_port.rdata_q[0]$_DFFE_PP_ u_cfg_port.cfg_rdata[15]$_DFFE_PP_ u_receiver.malformed_q$_SDFFE_PP0P_
-              u_seed_dispatch.status_overflow$_SDFF_PP0_ u_cfg_port.addr_q[0]$_DFFE_PP_} {
+foreach name {u_cfg_port.rdata_q[0]$_DFFE_PP_ u_cfg_port.cfg_rdata[15]$_DFFE_PP_ u_cfg_port.addr_q[0]$_DFFE_PP_} {
     lappend anchors [centre [inst_of $name]]
 }
-set target_x [expr {[tcl::mathop::+ {*}[lmap point $anchors { lindex $point 0 }]] / [llength $anchors]}]
-set target_y [expr {[tcl::mathop::+ {*}[lmap point $anchors { lindex $point 1 }]] / [llength $anchors]}]
-puts [format "counters: patch centred at (%.1f, %.1f) um" $target_x $target_y]
+set port_x [expr {[tcl::mathop::+ {*}[lmap point $anchors { lindex $point 0 }]] / [llength $anchors]}]
+set port_y [expr {[tcl::mathop::+ {*}[lmap point $anchors { lindex $point 1 }]] / [llength $anchors]}]
+
+# cell area and row area in bins of 2 um
+set bin 2.0
+set cell_area [dict create]
+set row_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+    lassign [centre $inst] x y
+    dict incr cell_area "[expr {int($x / $bin)}],[expr {int($y / $bin)}]" \
+        [expr {[$master getWidth] * [$master getHeight]}]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set j [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin)}]
+    set height [$box dy]
+    for {set i [expr {int([$box xMin] / $dbu / $bin)}]} {$i * $bin * $dbu < [$box xMax]} {incr i} {
+        set left [expr {max([$box xMin], int($i * $bin * $dbu))}]
+        set right [expr {min([$box xMax], int(($i + 1) * $bin * $dbu))}]
+        if {$right > $left} { dict incr row_area "$i,$j" [expr {($right - $left) * $height}] }
+    }
+}
+# Score each centre on a 2 um grid within 40 um of the port: the share of
+# the square's rows that cells take, plus 0.2 points a um of distance. A
+# square must be rows for nine tenths of its area.
+set cells_per_side [expr {int(2 * $window_half / $bin)}]
+set square [expr {(2 * $window_half * $dbu) ** 2}]
+set best_score 1e9
+for {set dx -40} {$dx <= 40} {incr dx 2} {
+    for {set dy -40} {$dy <= 40} {incr dy 2} {
+        set x0 [expr {int(($port_x + $dx - $window_half) / $bin)}]
+        set y0 [expr {int(($port_y + $dy - $window_half) / $bin)}]
+        set used 0
+        set rows 0
+        for {set i $x0} {$i < $x0 + $cells_per_side} {incr i} {
+            for {set j $y0} {$j < $y0 + $cells_per_side} {incr j} {
+                if {[dict exists $cell_area "$i,$j"]} { incr used [dict get $cell_area "$i,$j"] }
+                if {[dict exists $row_area "$i,$j"]} { incr rows [dict get $row_area "$i,$j"] }
+            }
+        }
+        if {$rows < 0.9 * $square} continue
+        set score [expr {double($used) / $rows + 0.002 * (abs($dx) + abs($dy))}]
+        if {$score < $best_score} {
+            set best_score $score
+            set target_x [expr {($x0 * $bin) + $window_half}]
+            set target_y [expr {($y0 * $bin) + $window_half}]
+            set best_share [expr {100.0 * $used / $rows}]
+        }
+    }
+}
+if {$best_score == 1e9} { error "counters: no square of rows near the register port" }
+puts [format "counters: register port at (%.1f, %.1f) um, patch centred at (%.1f, %.1f) um, where cells take %.1f%% of the rows" \
+    $port_x $port_y $target_x $target_y $best_share]
 
 # Take the clock from the nearest clk_core leaf with room: the tree's own
 # largest leaf bounds the sinks that a leaf may drive.
@@ -173,6 +249,35 @@ foreach name $taps {
         set buffered [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
         puts "counters: $name taken behind [[[lindex $sinks 0] getInst] getName]"
         set net $buffered
+    }
+
+    # Take the tap further down the net's buffer tree, to the branch with
+    # the most setup slack, where its load slows no path with little to
+    # spare. A buffer's output carries its input's value, so the term is
+    # unchanged.
+    set candidates [list $net]
+    set best_net $net
+    set best_slack [net_slack $net]
+    for {set k 0} {$k < [llength $candidates]} {incr k} {
+        foreach iterm [[lindex $candidates $k] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $master_name] && ![string match HB* $master_name]} continue
+            if {[$iterm getInst] in [dict keys $tap_places]} continue
+            set branch [[[$iterm getInst] findITerm Y] getNet]
+            if {$branch eq "NULL"} continue
+            lappend candidates $branch
+            # A branch to a port, such as a chain's scan output, or one
+            # whose loads are all untimed, is no place for a tap.
+            if {[llength [$branch getBTerms]]} continue
+            set slack [net_slack $branch]
+            if {$slack < 1e8 && $slack > $best_slack} { set best_slack $slack; set best_net $branch }
+        }
+    }
+    if {$best_net ne $net} {
+        puts [format "counters: %s tapped on %s, %.1f ps of slack against %.1f ps on %s" \
+            $name [$best_net getName] $best_slack [net_slack $net] [$net getName]]
+        set net $best_net
     }
 
     # place the tap at the net's driver when that is a buffer, else at its register
@@ -342,6 +447,8 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 lappend new_insts {*}[dict keys $tap_places]
+set new_names_set [dict create]
+foreach inst $new_insts { dict set new_names_set $inst 1 }
 dict for {inst status} $start_status { $inst setPlacementStatus LOCKED }
 detailed_placement -max_displacement $max_displacement
 set moved 0
@@ -353,9 +460,40 @@ foreach inst $new_insts {
 }
 puts [format "counters: new cells legalized, the farthest %.1f um from its start" $moved]
 
-# Stitch the new flops into the clk_core chain of the read register, in
-# front of its bit 0, in the order of a walk from nearest to nearest.
-set splice [inst_of {u_cfg_port.rdata_q[0]$_DFFE_PP_}]
+# Stitch the new flops into a clk_core chain, in front of the flop nearest
+# to the patch whose scan input comes from another top flop on an ungated
+# clk_core leaf, on a net with at least 100 ps of setup slack, and neither
+# of which is a synchronizer's. Spliced in front of the port's read
+# register, the chain's new wire loaded a read path with 7 ps to spare by
+# 5 fF. The new flops then shift in the order of a walk from nearest to
+# nearest.
+proc on_core_leaf {inst} {
+    set clock [[$inst findITerm CLK] getNet]
+    expr {$clock ne "NULL" && [string match clknet_leaf_*_clk_core [$clock getName]]}
+}
+set splice ""
+set nearest 1e30
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_names_set $inst]} continue
+    if {[string match *sync* [$inst getName]] || ![on_core_leaf $inst]} continue
+    set si_net [[$inst findITerm SI] getNet]
+    if {$si_net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$si_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} continue
+    if {[string match *sync* [$driver getName]] || ![on_core_leaf $driver]} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$distance >= $nearest} continue
+    if {[net_slack $si_net] < 100.0} continue
+    set nearest $distance
+    set splice $inst
+}
+if {$splice eq ""} { error "counters: no flop to splice the chain at" }
+puts [format "counters: chain spliced in front of %s, %.1f um from the patch's centre, its scan input net with %.1f ps of slack" \
+    [$splice getName] $nearest [net_slack [[$splice findITerm SI] getNet]]]
 set splice_si [$splice findITerm SI]
 set chain_net [$splice_si getNet]
 set chain_enable $patch_scan_en
@@ -384,15 +522,8 @@ $splice_si connect $chain_net
 puts "counters: [llength $chain] flops stitched in front of [$splice getName]"
 
 
-# Time the patch on placement estimates of every net. The start's
-# extracted wires are left out: read after the estimates, they left the new
-# nets with no wires at all, and the patch looked 300 ps better than routed.
-set ::clock_tree_built 1
-set ::scan_en_free 1
-read_sdc $::env(SDC_FILE)
-set_false_path -setup -from [get_ports scan_en]
-source $::env(TIMING_TABLES)
-source $::env(FLOW_DIR)/common/wire_rc.tcl
+# Time the patch on placement estimates of every net, the constraints
+# loaded at the start.
 estimate_parasitics -placement
 
 proc report_slack {label} {

@@ -167,65 +167,11 @@ foreach corner {slow fast} {
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
-# The taps load nets on the register port's read path, which had 5 to 7 ps
-# to spare at SS. Take each cell of a path under 3 ps of setup one Vt down,
-# a cell's footprint being the same in every Vt, so that no cell moves and
-# no wire changes, and keep a round only if the worst slack improves.
-proc faster {master} {
-    set name [$master getName]
-    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} down] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} down]} {
-        return [$::db findMaster $down]
-    }
-    return ""
-}
-set setup_margin 3.0
-set swapped [dict create]
-for {set round 1} {$round <= 6} {incr round} {
-    set before [worst_slack -max -corner slow]
-    if {$before >= $setup_margin} break
-    set cells [dict create]
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [$inst getMaster]
-            if {[$master isSequential] || [string match ICG* [$master getName]]} continue
-            if {[faster $master] ne ""} { dict set cells $inst [$master getName] }
-        }
-    }
-    if {![dict size $cells]} break
-    dict for {inst name} $cells { $inst swapMaster [faster [$inst getMaster]] }
-    set after [worst_slack -max -corner slow]
-    set hold [worst_slack -min -corner fast]
-    if {$after <= $before || $hold < 0.0} {
-        dict for {inst name} $cells { $inst swapMaster [$db findMaster $name] }
-        puts [format "counters: Vt round %d of %d cells undone, setup %.2f to %.2f ps, hold %.2f ps" \
-            $round [dict size $cells] $before $after $hold]
-        break
-    }
-    dict for {inst name} $cells {
-        if {![dict exists $swapped [$inst getName]]} { dict set swapped [$inst getName] $name }
-    }
-    puts [format "counters: Vt round %d, %d cells one Vt down, setup %.2f to %.2f ps" $round [dict size $cells] $before $after]
-}
-set handle [open $reports/counters_vt_swaps.txt w]
-dict for {name master} $swapped { puts $handle "$name $master [[[$block findInst $name] getMaster] getName]" }
-close $handle
-puts "counters: [dict size $swapped] cells of the start taken to a faster Vt"
-
-# write the views again with the swapped masters; the wires and the
-# extraction are those of the route
-if {[dict size $swapped]} {
-    write_db $results/6_final.odb
-    write_def $results/6_final.def
-    write_verilog $results/6_final.v
-}
-foreach corner {slow fast} {
-    puts [format "counters: final %s setup WNS %.2f ps TNS %.2f ps, hold WNS %.2f ps TNS %.2f ps" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+# No cell of the start is repaired: the plan limits repair to the new
+# logic, which the placement stage did on estimates. The worst paths of the
+# whole block are kept beside those through the patch.
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+    > $reports/counters_routed_worst_setup.txt
 
 set patch_pins [get_pins -of_objects [get_cells [lmap inst $new_insts { $inst getName }]]]
 report_checks -path_delay max -corner slow -through $patch_pins -group_path_count 5 -digits 1 \
