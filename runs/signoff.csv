@@ -52,19 +52,19 @@ egc_top_counters,bench_cells_per_event,1024
 egc_top_counters,bench_clusters_per_event,14
 egc_top_counters,bench_cycles_per_event,560
 egc_top_counters,bench_latency_cycles,872
-egc_top_counters,cell_area_um2,7053.79
+egc_top_counters,cell_area_um2,7053.09
 egc_top_counters,core_area_um2,146210
 egc_top_counters,die_area_um2,148365
 egc_top_counters,excepted_endpoints,9528
 egc_top_counters,exceptions,22
-egc_top_counters,hold_slack_ns,0.009485
+egc_top_counters,hold_slack_ns,0.00795
 egc_top_counters,max_delays_ns,10.8928
 egc_top_counters,period_ns,0.89285
-egc_top_counters,power_mw,147.486
-egc_top_counters,setup_slack_ns,0.004297
+egc_top_counters,power_mw,147.48
+egc_top_counters,setup_slack_ns,0.002441
 egc_top_counters,synth_cells,30659
 egc_top_counters,timed_endpoints,57170
-egc_top_counters,wire_length_um,411630
+egc_top_counters,wire_length_um,409549
 egc_top_vt,bench_cells_per_event,1024
 egc_top_vt,bench_clusters_per_event,14
 egc_top_vt,bench_cycles_per_event,560
