@@ -606,8 +606,9 @@ order and outline are those of release 1.1, and so are the recovered
 tiles. The top's views (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF and SDC) are built again from the ECO database by ``make
 eco-counters-handoff``, into ``build/handoff_counters``, with a MANIFEST
-that names the commit. Its timing at the boundary changes only by the Vt
-swaps on the register port's read path, which the views carry.
+that names the commit. No cell of release 1.1 moves or changes master,
+so the views' boundary timing changes only by the new loads and wires of
+the patch.
 The set of release 1.2 was written by ``make signoff`` on a clean checkout
 of commit 7ef7000, whose MANIFEST names that commit and a clean tree (run
 record make-signoff-5).
