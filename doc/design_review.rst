@@ -344,11 +344,12 @@ patched testbench passing; the layout rows rest on the ECO's run record.
      - Every new flop is a clk_core scan flop on an ungated clk_core leaf
        with room, directly or behind one of the patch's own clock gates,
        whose enables are a count, a write, a read or the reset. All join
-       the clk_core chain of the port's read data.
+       one clk_core chain, in front of a flop on an ungated clk_core leaf
+       (chain 32, ``u_seed_dispatch.tag_row1[11]``).
      - the ``counters`` run on RTL and the ECO's netlist, sign-off's
        crossing and clock checks of egc_top_counters, scan shift through
        every chain of the patched top
-     - see the ECO's run record
+     - pass (run record eco-counters-2)
    * - E2
      - A counter clear marks every cluster in flight as
        configuration-changed.
@@ -373,7 +374,8 @@ patched testbench passing; the layout rows rest on the ECO's run record.
        the seed dispatch, so only new cells enter the layout.
      - the ECO's run record (cells added against the estimate),
        equivalence of the patched netlist, flat timing after the ECO
-     - see the ECO's run record
+     - 444 cells added against 398 and 42 taps; no cell of the start
+       moved, removed or resized (run record eco-counters-2)
    * - E5
      - Saturation of OVERFLOW_COUNT needs 36.7 million cycles, so a
        counter that wraps survives.
