@@ -201,6 +201,16 @@ clock tree it is with ideal clocks and estimated wires.
      - 0
      - 0
      - 686.0 x 216.3 um
+   * - make-signoff-6
+     - egc_top_counters
+     - 5d3df87
+     - event counters ECO placed in free rows with no cell of the start repaired, routed, GDS, whole sign-off as a release
+     - +2.4 ps (sign-off)
+     - 0
+     - +8.0 ps (FF, both modes)
+     - 0
+     - 0
+     - 686.0 x 216.3 um
 
 Records of runs that decided something:
 
@@ -252,3 +262,8 @@ Records of runs that decided something:
 - make-signoff-5: release 1.1's four configurations and the event
   counters' ECO rebuilt from a clean checkout and judged, with the
   project's own checks and the ECO netlist's equivalence proof.
+- eco-counters-2: why the first ECO's read path lost 22 ps, and the ECO
+  placed again so that no cell of the start is repaired.
+- make-signoff-6: release 1.1's four configurations and the reworked
+  event counters' ECO rebuilt from a clean checkout and judged, with the
+  project's own checks.
