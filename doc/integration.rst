@@ -610,5 +610,7 @@ that names the commit. No cell of release 1.1 moves or changes master,
 so the views' boundary timing changes only by the new loads and wires of
 the patch.
 The set of release 1.2 was written by ``make signoff`` on a clean checkout
-of commit 7ef7000, whose MANIFEST names that commit and a clean tree (run
-record make-signoff-5).
+of commit 5d3df87, whose MANIFEST names that commit and a clean tree (run
+record make-signoff-6). The set of the earlier candidate, commit 7ef7000
+(run record make-signoff-5), came from an ECO that had taken 188 cells of
+release 1.1 one Vt down, and is replaced.
