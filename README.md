@@ -25,33 +25,39 @@ tile's mutant alone.**
 The RTL, model and testbench changes are a patch (`eco/counters.patch`)
 that `make eco-counters` applies to a copy of the sources, so that `make`
 still rebuilds release 1.1 unchanged. The stage synthesizes the patched
-top and the patch, adds the patch's 398 cells, 42 tap buffers and their
-repair beside the register port with every cell of the start locked,
-stitches the 69 new flops into a clk_core chain, routes the nets of the
-new cells, and takes 188 cells of the port's read path one Vt down, which
-moves no cell and no wire (`runs/eco-counters-1`).
-`make signoff` ran on a clean checkout of commit 7ef7000
-(`runs/make-signoff-5`), rebuilding release 1.1's four configurations
+top and the patch, adds the patch's cells, 42 tap buffers and their
+repair in the least crowded square of rows beside the register port with
+every cell of the start locked, stitches the 69 new flops into a clk_core
+chain where its scan input net has slack, and routes the nets of the new
+cells. No cell of release 1.1 moves, goes or changes master: repair is
+limited to the new logic (`runs/eco-counters-2`). The release candidate
+before it, at commit 7ef7000, needed 188 cells of the port's read path
+taken one Vt down (`runs/eco-counters-1`).
+`make signoff` ran on a clean checkout of commit 5d3df87
+(`runs/make-signoff-6`), rebuilding release 1.1's four configurations
 and the ECO from the sources; the commits after it change only documents,
-run records and a log excerpt.
+run records and a tools log excerpt.
 That run gave egc_top_counters, as a release, SIGNOFF FAIL on its levels
 check alone (30 passed, the record check among them), which follows the
 recovered tile's mutants row in `signoff/pending`, and release 1.1's
 configurations the same verdicts as in its own release run.
 Every own check passed, among them the equivalence checker's proof of the
-ECO netlist against the patched RTL (now conclusive, and failing as it
-must on a copy with one gate changed), scan shift through all 36 chains,
-the four-state check of the patched RTL (which reads both counters),
-flat timing with the recovered tiles, and the hand-off sets, written from
-a clean tree.
-Setup is +4.3 ps at SS and hold +9.5 ps at FF in both modes, the block
-draws 147.49 mW at TT on the workload (release 1.1: 147.46 mW), and the
-top's own cells are 1.9% SLVT and 91.9% RVT.
+ECO netlist against the patched RTL (and its failure, as it must, on a
+copy with one gate changed), scan shift through all 36 chains, the
+four-state check of the patched RTL (which reads both counters), flat
+timing with the recovered tiles, and the hand-off sets, written from a
+clean tree.
+The ECO adds 444 cells, removes, moves and resizes none, and reroutes 574
+nets. Setup is +2.4 ps at SS in the functional mode and hold +8.0 ps at
+FF in both modes, the
+block draws 147.48 mW at TT on the workload (release 1.1: 147.46 mW), and
+the top's own cells are 1.8% SLVT and 92.2% RVT.
 The interface's Event counters section and review findings E1 to E8 give
 the rules and their tests.
-The continuous-integration run (`.ci/run`, which now installs the system
-packages that the build uses and calls `make ci`) passed on commit 8a5f47e
-in a clean clone with an empty home folder, in 795 s.
+The continuous-integration run (`.ci/run`, which installs the system
+packages that the build uses and calls `make ci`) passed on commit 48f280f
+in a clean clone with an empty home folder, in 703 s; the commits after it
+change only documents, run records and a tools log excerpt.
 
 **Release 1.1: dynamic power recovered at both levels; not signed off, on
 one mutant that no test can catch.**
@@ -89,7 +95,8 @@ on commit cd96640 in a clean clone with an empty home folder, in 1,351 s.
 | 1.0 | a5e989a | `make signoff` on a clean checkout of 51f897e | `runs/make-signoff-2` | SIGNOFF PASS at egc_tile, egc_top, egc_tile_vt and egc_top_vt |
 | 1.1 candidate | 2738ba1 | `make signoff` on a clean checkout of 5ff5206 | `runs/make-signoff-3` | not signed off: egc_tile OPEN (mutants), egc_top FAIL (hold -2.5 ps in the shift mode), egc_tile_vt and egc_top_vt FAIL as releases |
 | 1.1 | d7daeaa | `make signoff` on a clean checkout of cd96640 | `runs/make-signoff-4` | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt and egc_top_vt FAIL as releases on the same |
-| 1.2 | 7ef7000 | `make signoff` on a clean checkout of 7ef7000 | `runs/make-signoff-5` (the ECO: `runs/eco-counters-1`) | not signed off: egc_top_counters FAIL as a release on its levels check alone (the tile's mutants); release 1.1's four configurations as in 1.1 |
+| 1.2 candidate | 7ef7000 | `make signoff` on a clean checkout of 7ef7000 | `runs/make-signoff-5` (the ECO: `runs/eco-counters-1`) | not signed off: egc_top_counters FAIL as a release on its levels check alone (the tile's mutants); its ECO took 188 cells of release 1.1 one Vt down, repair outside the new logic |
+| 1.2 | 5d3df87 | `make signoff` on a clean checkout of 5d3df87 | `runs/make-signoff-6` (the ECO: `runs/eco-counters-2`) | not signed off: egc_top_counters FAIL as a release on its levels check alone (the tile's mutants); release 1.1's four configurations as in 1.1 |
 
 Each release rebuilds from its commit with `git checkout COMMIT && make
 signoff`.
@@ -107,12 +114,12 @@ The repository carries no tags.
 | mutants caught, all and control | 85%, 70% | tile **83.3%** (missed), 80%; top 93.3%, 90% | sign-off mutants |
 | tile setup at SS, hold at FF, after Vt recovery | met | +5.0 ps, +11.6 ps (before: +11.5 ps, +11.6 ps) | sign-off slack |
 | top setup at SS, hold at FF, after Vt recovery | met | +4.9 ps, +9.5 ps in both modes (before: +54.7 ps, +9.5 ps) | sign-off slack |
-| release 1.2 ECO: setup at SS, hold at FF, both modes | met | +4.3 ps, +9.5 ps (release 1.1: +4.9 ps, +9.5 ps) | sign-off slack of egc_top_counters |
-| release 1.2 ECO: block power at TT | within 0.05 mW of 147.461 mW | 147.49 mW | sign-off power of egc_top_counters |
-| release 1.2 ECO: Vt mix of the top's own cells | SLVT at most 28%, RVT at least 35% | SLVT 1.9%, RVT 91.9% of 44,947 | `make vt-top` on the ECO's DEF |
-| release 1.2 ECO: flat timing | met | setup +4.2 ps, hold +7.0 ps | `make eco-counters-flat` |
+| release 1.2 ECO: setup at SS, hold at FF, both modes | met | +2.4 ps, +8.0 ps (release 1.1: +4.9 ps, +9.5 ps) | sign-off slack of egc_top_counters |
+| release 1.2 ECO: block power at TT | within 0.05 mW of 147.461 mW | 147.48 mW | sign-off power of egc_top_counters |
+| release 1.2 ECO: Vt mix of the top's own cells | SLVT at most 28%, RVT at least 35% | SLVT 1.8%, RVT 92.2% of 44,943 | `make vt-top` on the ECO's DEF |
+| release 1.2 ECO: flat timing | met | setup +2.4 ps, hold +7.4 ps | `make eco-counters-flat` |
 | release 1.2 ECO: equivalence of the ECO netlist with the patched RTL | proved | proved equal (163 outputs, 9,994 tile and SRAM pins); a copy with one gate changed proved different | `make eco-counters-equiv eco-counters-equiv-broken` |
-| release 1.2 ECO: cells added, removed, moved; nets rerouted | estimate 398 cells and 42 taps; no cell removed or moved | 448 added, 0 removed, 0 moved and 188 resized (Vt) in the layout stage; 989 nets rerouted (goal at most 1,100), 511 of them routed for the ECO |  sign-off frozen of egc_top_counters |
+| release 1.2 ECO: cells added, removed, moved, resized; nets rerouted | estimate 398 cells and 42 taps; none removed, moved or resized; nets few | 444 added (397 of the patch, 42 taps, a scan enable buffer, 4 of repair), 0 removed, 0 moved, 0 resized; 574 nets rerouted (goal at most 700), 508 of them routed for the ECO | sign-off frozen and goals of egc_top_counters |
 | flat timing, setup at SS and hold at FF | met | closed: setup +11.5 ps, hold +7.4 ps; recovered: setup +5.0 ps, hold +7.4 ps | `make flat-timing` on each |
 | static IR drop | tile 0.4%, top 1.6% | tile 0.17% VDD, 0.15% VSS; top 0.38% VDD, 0.47% VSS | sign-off ir |
 | DRC, LVS | clean | clean at both levels, DRC on sampled windows | sign-off drc and lvs |
@@ -127,8 +134,8 @@ The repository carries no tags.
 
 The figures come from the `make signoff` run on commit cd96640
 (`runs/make-signoff-4`), and the power split from `runs/power-3`; the
-rows of release 1.2's ECO from the `make signoff` run on commit 7ef7000
-(`runs/make-signoff-5`), which gave release 1.1's rows the same values.
+rows of release 1.2's ECO from the `make signoff` run on commit 5d3df87
+(`runs/make-signoff-6`), which gave release 1.1's rows the same values.
 Release 1.0's figures are in its own README at commit a5e989a.
 
 ### RTL freeze and the changes after it
@@ -151,12 +158,11 @@ synthesis drops with the checks, so the netlist is unchanged.
 
 ### Open
 
-- Release 1.2's ECO took 188 cells of the start one Vt down on the
-  register port's read path, whose slack the tap buffers' loads and the
-  rerouted tapped nets had cut from +5 ps to -17.2 ps. The swap keeps
-  every footprint, place and wire, but it is timing repair outside the new
-  logic, which the plan limits repair to; the alternative found, taps on
-  nets without slack, had none better.
+- Release 1.2's ECO keeps 2.4 ps of setup at SS, against release 1.1's
+  4.9 ps: its worst path starts at the receiver's discard flag, whose tap
+  has no buffer branch with more slack. Hold at FF fell from 9.5 to
+  8.0 ps, into a scan input on the clock leaf that the new clock gates
+  joined (`runs/eco-counters-2`).
 - The mutants check of egc_top_counters passes its bars with five
   survivors, and no test was added for them (`runs/eco-counters-1`,
   section Mutant survivors). The one in the new logic (94, the counters'
@@ -178,8 +184,8 @@ synthesis drops with the checks, so the netlist is unchanged.
   that enable is low, so no output changes and no test can catch it; the
   sign-off command's proof, which would replace such a mutant, did not
   decide it within its time, and the equivalence checker left it
-  undecided after 815 s (`runs/mutants-4`). A second try with the
-  command's version 1.6d gave the same result. The item stands in
+  undecided after 815 s (`runs/mutants-4`). Two more tries with the
+  command's version 1.6d, on 2026-12-22, gave the same result. The item stands in
   `signoff/pending` as a row of the command, with the proof in its place.
   With it listed, egc_tile is OPEN, egc_top is open at its levels check,
   and the recovered configurations and the ECO's can't pass as releases.
