@@ -185,8 +185,9 @@ synthesis drops with the checks, so the netlist is unchanged.
   sign-off command's proof, which would replace such a mutant, did not
   decide it within its time, and the equivalence checker left it
   undecided after 815 s (`runs/mutants-4`). Two more tries with the
-  command's version 1.6d, on 2026-12-22, gave the same result. The item stands in
-  `signoff/pending` as a row of the command, with the proof in its place.
+  command's version 1.6d, on 2026-12-22, gave the same result. The item
+  stands in `signoff/pending` as a row of the command, with the proof in
+  its place.
   With it listed, egc_tile is OPEN, egc_top is open at its levels check,
   and the recovered configurations and the ECO's can't pass as releases.
 - The top's own cells draw 0.41 mW more than the candidate's, most of it
