@@ -462,9 +462,18 @@ start plus that replay's length plus 31 cycles (`Clusterer specification`,
 section `Event flow`).
 A replay takes one cycle for each row of four cells, one more for each row
 whose present cells span more than two layer runs, and one for the end
-beat.
+beat, but never more than 272 cycles.
+A row that spans more than two runs is sent as two beats.
 The replay of a discarded event, or of an event with no cells, is the end
 beat alone.
+
+An event in layer order has at most 32 layer runs and so at most 15 split
+rows, and its replay fits in 272 cycles.
+Only an event that breaks the layer order (bit 0) can need more.
+Its replay is cut: it sends the first 271 beats of cells, then the end
+beat at once, and the cells that it did not send count in none of its
+words.
+The event still returns one word for each seed, malformed as before.
 
 The queue has five places, and any event can take the first four.
 A discarded event gets a place only if fewer than four events hold one in
@@ -474,16 +483,24 @@ It is judged then, not at its cell_first.
 A discarded event that gets no place returns no word, so its sequence
 number does not appear in the cluster stream, and only STATUS bit 5 and
 MALFORMED_COUNT record it.
+A discarded event that gets a place waits behind at most three events and
+the replay in progress, so its replay starts at most 1,217 cycles after its
+close (5 + 4 x (272 + 31)).
 
-An accepted event always gets a place.
-When it asks, at most four discarded events wait, and the accepted event
-before it has started its replay, because a replay starts at most 559
-cycles after its event's cell_first.
-That bound holds while every accepted event keeps the layer order (bit 0),
-because such an event has at most 32 layer runs and so at most 15 split
-rows, and its replay takes at most 272 cycles.
-An accepted event that breaks the layer order can replay for up to 513
-cycles, and the bound is not shown for a run of such events.
+An accepted event always gets a place, and its replay starts at most 559
+cycles after its cell_first.
+Its cell map set and each tile's final axis are therefore still its own
+when the replay reads them, and its words are the same as if it had come
+alone.
+The bound follows from the rules above.
+The accepted event before it started its replay by cycle 559 of its own,
+which is cycle -1 of the new event at the latest, and its replay and gap
+are over by cycle 302 (272 + 31 - 1).
+Every discarded event ahead of the new one asks by its cycle 4, and at most
+four of them wait, each for 32 cycles, so the queue ahead is empty by cycle
+430.
+It starts at the later of that cycle and its close plus 48, and it closes
+by cycle 511, so it starts by cycle 559.
 
 Event counters
 --------------

@@ -11,6 +11,7 @@ EVENT_INTERVAL = 560
 LAYER_SPACING = 16
 REPLAY_DELAY = 48
 REPLAY_GAP = 32
+REPLAY_CYCLES_MAX = 272
 # replay queue: an event asks for a place this many cycles after its close;
 # any event can take the first DISCARD_PLACES of the QUEUE_PLACES places
 ASK_DELAY = 5
@@ -455,14 +456,20 @@ def event_words(event, config):
 # replay
 
 def replay_length(event):
-    """Return the replay beats of an event, end beat included."""
+    """Return the replay beats of an event, end beat included.
+
+    A replay is cut at REPLAY_CYCLES_MAX cycles. Only an event with more
+    than 32 layer runs needs more, and such an event breaks the layer order,
+    so its words are malformed and their energy and depth are undefined:
+    the model does not work out which cells the cut replay still sends.
+    """
     if not event.accepted or not event.cells:
         return 1
     beats = 1
     for row in range(0, len(event.cells), 4):
         present = event.cells[row:row + 4]
         beats += 2 if len({cell.run for cell in present}) > 2 else 1
-    return beats
+    return min(beats, REPLAY_CYCLES_MAX)
 
 
 # top

@@ -8,6 +8,10 @@ package egc_pkg;
   localparam int EVENT_INTERVAL = 560;
   localparam int REPLAY_DELAY = 48;
   localparam int REPLAY_GAP = 32;
+  // A replay lasts at most this many cycles, end beat included: 256 rows,
+  // 15 split rows and the end beat, the most that an event in layer order
+  // can need.
+  localparam int REPLAY_CYCLES_MAX = 272;
   localparam int TOKEN_DELAY = 16;
 
   // number formats

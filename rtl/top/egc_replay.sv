@@ -53,6 +53,7 @@ module egc_replay
   localparam int WAIT_W = 6;
   localparam int GAP_W = 5;
   localparam int TOKEN_W = 4;
+  localparam int CYCLE_W = 9;
 
   // A close record reaches the queue 5 cycles after the last beat is at the
   // pins, and the first read follows the start by one cycle, so these counts
@@ -60,6 +61,10 @@ module egc_replay
   localparam logic [WAIT_W-1:0] START_WAIT = WAIT_W'(REPLAY_DELAY - 6);
   localparam logic [GAP_W-1:0] START_GAP = GAP_W'(REPLAY_GAP - 2);
   localparam logic [TOKEN_W-1:0] TOKEN_WAIT = TOKEN_W'(TOKEN_DELAY - 1);
+  // Counted from the start, a replay reads its last row in cycle 271 at the
+  // latest and issues its end beat in cycle 272 at the latest.
+  localparam logic [CYCLE_W-1:0] LAST_ROW_CYCLE = CYCLE_W'(REPLAY_CYCLES_MAX - 1);
+  localparam logic [CYCLE_W-1:0] END_CYCLE = CYCLE_W'(REPLAY_CYCLES_MAX);
 
   typedef struct packed {
     logic               set;
@@ -96,6 +101,9 @@ module egc_replay
   logic [ROW_W-1:0]    row_q;
   logic [ROW_W-1:0]    last_row_q;
   logic [GAP_W-1:0]    gap_q;
+  logic [CYCLE_W-1:0]  cycle_q;
+  logic                cut;
+  logic                end_due;
   logic                first_pending_q;
   logic                current_set;
   logic [1:0]          current_tail;
@@ -219,7 +227,12 @@ module egc_replay
   assign issue_row = state_q == ROWS;
   assign issue_end = state_q == FINISH;
   assign repeat_read = read_valid & split;
-  assign advance = (issue_row | issue_end) & !repeat_read;
+  // A replay that reaches its cycle limit is cut: the row read in cycle 271
+  // is its last, and the end beat leaves in cycle 272 even where that row is
+  // split, so the end beat replaces the row's second beat.
+  assign cut = issue_row & (cycle_q == LAST_ROW_CYCLE);
+  assign end_due = cycle_q == END_CYCLE;
+  assign advance = (issue_row & !repeat_read) | (issue_end & (!repeat_read | end_due));
 
   assign read_enable = issue_row;
   assign read_set = current_set;
@@ -253,11 +266,21 @@ module egc_replay
         if (issue_end) begin
           state_q <= IDLE;
           gap_q <= START_GAP;
-        end else if (row_q == last_row_q) begin
+        end else if ((row_q == last_row_q) | cut) begin
           state_q <= FINISH;
         end
+      end else if (cut) begin
+        state_q <= FINISH;
       end
     end
+  end
+
+  // cycles since the start
+  always_ff @(posedge clk) begin
+    if (start)
+      cycle_q <= CYCLE_W'(1);
+    else if (state_q != IDLE)
+      cycle_q <= cycle_q + CYCLE_W'(1);
   end
 
   always_ff @(posedge clk) begin
