@@ -350,7 +350,7 @@ pass2-proof-broken:
 bench:
 	VERILATE="$(SIM_VERILATE)" bash tests/run_bench.sh
 
-# the replay_queue case on egc_top with 12 and with 16 tiles
+# the replay_queue and late_replay cases on egc_top with 12 and with 16 tiles
 .PHONY: queue-tiles
 queue-tiles:
 	VERILATE="$(SIM_VERILATE)" bash tests/queue_tiles.sh --build $(BUILD)/queue_tiles

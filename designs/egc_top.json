@@ -72,6 +72,7 @@
       "+test=fits",
       "+test=malformed",
       "+test=replay_queue",
+      "+test=late_replay",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",

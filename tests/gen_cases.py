@@ -1503,12 +1503,285 @@ def run_replay_queue(n_tiles=model.N_TILES, steps=None):
     return case
 
 
+def dense_event(case, cells, last=True):
+    """Drive cells two a beat in back-to-back beats, whatever their layers."""
+    start = case.now
+    for number in range(0, len(cells), 2):
+        pair = cells[number:number + 2]
+        final = number + 2 >= len(cells)
+        case.beat(3 if len(pair) == 2 else 1, int(number == 0), int(last and final),
+                  pair[0], pair[1] if len(pair) == 2 else 0)
+    return start
+
+
+def layout_cells(layers):
+    """Low cells on the given layers, with a seed in layer 0 every 256 cells."""
+    cells = []
+    for number, layer in enumerate(layers):
+        seed = layer == 0 and number % 256 == 64
+        cells.append(cell_word(1500 if seed else 20 + number % 7, layer,
+                               -6000 + 11 * (number // 2), 3000 - 7 * (number % 50)))
+    return cells
+
+
+def alternating_cells(beats=512, lead=0):
+    """Layer 0 in lane 0 and layer 1 in lane 1, so every row holds four layer
+    runs, after lead rows of layer 0."""
+    layers = [0] * (4 * lead) + [number % 2 for number in range(2 * beats - 4 * lead)]
+    return layout_cells(layers)
+
+
+def split_rows_at_end_cells(step_back):
+    """1,024 cells: layers 0 and 1, then rows 241 to 255 each split by a
+    lone cell, which brings in layers 2 to 31 in order. With step_back, row
+    240 holds a lone layer-0 cell between layer-1 cells and is split too."""
+    layers = [0] * 500 + [1] * 460
+    layers += [1, 0, 1, 1] if step_back else [1] * 4
+    for pair in range(15):
+        layers += [1 + 2 * pair, 2 + 2 * pair, 3 + 2 * pair, 3 + 2 * pair]
+    return layout_cells(layers)
+
+
+def split_rows_at_start_cells():
+    """1,024 cells: rows 0 to 15 each split by a lone layer-1 cell amid
+    layer 0, then 32 cells of each of layers 2 to 31."""
+    layers = [0, 1, 0, 0] * 16
+    for layer in range(2, 32):
+        layers += [layer] * 32
+    return layout_cells(layers)
+
+
+def three_layer_cells():
+    """A seed of 8,000 in layer 0 with an excluded neighbour outside its
+    cylinder, and one cell in each of layers 1 and 2."""
+    return [cell_word(8000, 0, 2000, -3000), cell_word(200, 0, 2100, -3000),
+            cell_word(700, 1, 2010, -2990), cell_word(300, 2, 2020, -2980)]
+
+
+def replay_cycles(event):
+    """Cycles that an event's replay needs before any cut, from its layers."""
+    layers = [cell.layer for cell in event.cells]
+    if not event.accepted or not layers:
+        return 1
+    runs = [0]
+    for previous, layer in zip(layers, layers[1:]):
+        runs.append(runs[-1] + (layer != previous))
+    return 1 + sum(2 if len(set(runs[row:row + 4])) > 2 else 1
+                   for row in range(0, len(runs), 4))
+
+
+def check_replays(case, start, expected):
+    """Check each accepted event of the step against the start bound and the
+    length rule, and its (cycles from first beat to replay start, cycles
+    needed) against expected; return the events."""
+    accepted = [event for event in queued(case, start) if event.accepted]
+    found = []
+    for event in accepted:
+        offset = event.replay_start - event.first_time
+        needed = replay_cycles(event)
+        length = event.replay_end - event.replay_start + 1
+        assert offset <= model.EVENT_INTERVAL - 1, "replay starts at %d" % offset
+        assert length == min(needed, model.REPLAY_CYCLES_MAX), "replay of %d cycles" % length
+        if needed > model.REPLAY_CYCLES_MAX:
+            assert model.ERR_LAYER_ORDER in event.errors, "cut event in layer order"
+        found.append((offset, needed))
+    assert found == expected, "replays %s" % found
+    return accepted
+
+
+def discards_after(case, start, offsets):
+    for offset in offsets:
+        discard_at(case, start + offset)
+
+
+def words_of(case, event):
+    config = case.model.config_at(event.replay_start)
+    return [model.unpack_word(word) for word, _ in model.event_words(event, config)]
+
+
+def set_a_next(case):
+    """Send a short event first where the next accepted event would take set B."""
+    if case.model.next_set:
+        case.event([cell_word(100, 0, -1000, -1000)])
+        settle(case)
+
+
+def behind_a_cut_replay(case, n_tiles):
+    # The queue ahead of the short event empties 430 cycles after its first
+    # beat, which sets its start. Uncut, it would start at 671, after the
+    # three-layer event's pass 1 has replaced the tile's final axis.
+    start = dense_event(case, alternating_cells())
+    discards_after(case, start, (512, 513, 514, 559))
+    case.idle_until(start + 560)
+    case.event(three_axes_cells())
+    case.idle_until(start + 1120)
+    case.event(three_layer_cells())
+    _, short, three = check_replays(case, start, [(559, 513), (430, 3), (80, 3)])
+    words = words_of(case, short)
+    assert [(word["energy"], word["depth"]) for word in words] \
+        == [(5900, 2), (6900, 2), (7900, 2)]
+    assert [words[0][name] for name in ("x0", "y0", "dxdz", "dydz")] == [70, -38, -64716, 16384]
+    assert [(word["energy"], word["depth"]) for word in words_of(case, three)] == [(9000, 3)]
+    settle(case)
+
+
+def full_event_after_two_cut_replays(case, n_tiles):
+    # The second cut event and the full event share set B, so the cut
+    # replay must end before the full event's first beat writes the set.
+    set_a_next(case)
+    start = dense_event(case, alternating_cells())
+    discards_after(case, start, (512, 513, 514, 559))
+    case.idle_until(start + 560)
+    dense_event(case, alternating_cells())
+    case.idle_until(start + 1120)
+    case.event([cell_word(100, 0, 0, 0), cell_word(100, 1, 0, 0)])
+    case.idle_until(start + 1680)
+    full_event(case, n_tiles)
+    _, second, _, full = check_replays(case, start,
+                                       [(559, 513), (559, 513), (302, 2), (559, 257)])
+    assert second.replay_end < full.first_time
+    assert case.model.set_owner[1] is full
+    settle(case)
+
+
+def cut_replays_in_a_row(case, n_tiles):
+    # Only the first four discards behind each cut event get a place.
+    set_a_next(case)
+    start = case.now
+    for _ in range(3):
+        first = dense_event(case, alternating_cells())
+        discards_after(case, first, range(512, 560))
+    full_event(case, n_tiles)
+    check_replays(case, start, [(559, 513)] * 3 + [(559, 257)])
+    placed = [event for event in queued(case, start) if not event.accepted]
+    assert len(placed) == 12
+    settle(case)
+
+
+def ask_near_start_after_long_replay(case, n_tiles, cells, needed, offset):
+    # A fourth discard asks offset cycles from the first discard's start,
+    # which the end of the long replay ahead sets. Its word appears only
+    # where it asks after that start, so the case pins the replay's length.
+    start = dense_event(case, cells)
+    discards_after(case, start, (512, 513, 514))
+    case.idle_until(start + 560)
+    case.event([cell_word(800, 0, 3000, -3000), cell_word(50, 0, 3040, -3000)])
+    ahead, first = queued(case, start)[:2]
+    leave = first.replay_start
+    assert leave == ahead.replay_end + model.REPLAY_GAP > first.close_time + model.REPLAY_DELAY
+    discard_at(case, leave + offset - model.ASK_DELAY)
+    assert case.model.closed[-1].lost == (offset <= 0)
+    case.idle_until(start + 1120)
+    case.event(three_axes_cells())
+    check_replays(case, start, [(559, needed), (398, 2), (65, 3)])
+    settle(case)
+
+
+def cut_event_closed_by_the_time_limit(case, n_tiles):
+    start = dense_event(case, alternating_cells(), last=False)
+    discards_after(case, start, (512, 513, 514, 559))
+    case.idle_until(start + 560)
+    case.event(three_axes_cells())
+    case.idle_until(start + 1120)
+    case.event(three_layer_cells())
+    cut, _, _ = check_replays(case, start, [(559, 513), (430, 3), (80, 3)])
+    assert cut.errors >= {model.ERR_LAYER_ORDER, model.ERR_NO_LAST}
+    settle(case)
+
+
+def cut_event_closed_by_a_cell_first(case, n_tiles):
+    # One whole row leads, so the cut falls on the second beat of a split
+    # row. The discarded event at 300 closes the cut event, and its replay
+    # start, which the cut replay's end sets, is asked for at and one cycle
+    # after by two more discards. Only the second gets a place.
+    start = dense_event(case, alternating_cells(300, lead=1), last=False)
+    discards_after(case, start, (300, 301, 302))
+    case.idle_until(start + 560)
+    case.event(three_axes_cells())
+    ahead, closing = queued(case, start)[:2]
+    leave = closing.replay_start
+    assert leave == ahead.replay_end + model.REPLAY_GAP
+    discard_at(case, leave - model.ASK_DELAY)
+    discard_at(case, leave + 1 - model.ASK_DELAY)
+    assert [event.lost for event in case.model.closed[-2:]] == [True, False]
+    case.idle_until(start + 1120)
+    case.event(three_layer_cells())
+    cut, _, _ = check_replays(case, start, [(347, 300), (186, 3), (80, 3)])
+    assert model.ERR_FIRST_IN_EVENT in cut.errors
+    settle(case)
+
+
+def time_limit_behind_a_cut_replay(case, n_tiles):
+    # With no cell_last the short event closes at 511, so the bound is met
+    # exactly.
+    start = dense_event(case, alternating_cells())
+    discards_after(case, start, (512, 513, 514, 559))
+    case.idle_until(start + 560)
+    case.event(three_axes_cells(), last=False)
+    case.idle_until(start + 1120)
+    case.event(three_layer_cells())
+    check_replays(case, start, [(559, 513), (559, 3), (80, 3)])
+    settle(case)
+
+
+def cell_first_behind_a_cut_replay(case, n_tiles):
+    # A discarded event at 200 closes the short event, whose start the queue
+    # ahead then sets.
+    start = dense_event(case, alternating_cells())
+    discards_after(case, start, (512, 513, 514, 559))
+    case.idle_until(start + 560)
+    case.event(three_axes_cells(), last=False)
+    discard_at(case, start + 760)
+    case.idle_until(start + 1120)
+    case.event(three_layer_cells())
+    check_replays(case, start, [(559, 513), (430, 3), (80, 3)])
+    settle(case)
+
+
+LATE_REPLAY_STEPS = [
+    ("accepted_events_behind_a_cut_replay", behind_a_cut_replay, ()),
+    ("full_event_after_two_cut_replays", full_event_after_two_cut_replays, ()),
+    ("three_cut_replays_with_a_discard_every_cycle", cut_replays_in_a_row, ()),
+] + [
+    ("discard_asks_%s_a_start_after_a_cut_in_a_split_row" % name,
+     ask_near_start_after_long_replay, (split_rows_at_end_cells(True), 273, offset))
+    for name, offset in (("before", -1), ("at", 0), ("after", 1))
+] + [
+    ("discard_asks_%s_a_start_after_a_cut_at_a_whole_row" % name,
+     ask_near_start_after_long_replay, (split_rows_at_start_cells(), 273, offset))
+    for name, offset in (("before", -1), ("at", 0), ("after", 1))
+] + [
+    ("discard_asks_%s_a_start_after_an_uncut_272_cycle_replay" % name,
+     ask_near_start_after_long_replay, (split_rows_at_end_cells(False), 272, offset))
+    for name, offset in (("before", -1), ("at", 0), ("after", 1))
+] + [
+    ("cut_event_closed_by_the_time_limit", cut_event_closed_by_the_time_limit, ()),
+    ("cut_event_closed_by_a_cell_first", cut_event_closed_by_a_cell_first, ()),
+    ("time_limit_closes_an_event_behind_a_cut_replay", time_limit_behind_a_cut_replay, ()),
+    ("cell_first_closes_an_event_behind_a_cut_replay", cell_first_behind_a_cut_replay, ()),
+]
+
+
+def run_late_replay(n_tiles=model.N_TILES, steps=None):
+    """The late replay steps, or only those named in steps."""
+    case = Case("late_replay", 11011, n_tiles)
+    for name, scenario, args in LATE_REPLAY_STEPS:
+        if steps is None or name in steps:
+            case.step(name)
+            scenario(case, n_tiles, *args)
+    case.step("end")
+    case.drain()
+    case.read(model.STATUS)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "findings": run_findings,
     "fits": run_fits,
     "malformed": run_malformed,
     "replay_queue": run_replay_queue,
+    "late_replay": run_late_replay,
     "registers": run_registers,
     "reset_core": run_reset_core,
     "reset_cfg": run_reset_cfg,

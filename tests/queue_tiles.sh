@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Replay queue case at other tile counts
+# Replay cases at other tile counts
 
 set -u
 cd "$(dirname "$0")/.."
@@ -8,6 +8,7 @@ root=$(pwd)
 build=build/queue_tiles
 rtl=rtl
 tiles="12 16"
+cases="replay_queue late_replay"
 each=0
 period_ns=0.89285
 while [ $# -gt 0 ]; do
@@ -15,29 +16,47 @@ while [ $# -gt 0 ]; do
     --build) build=$2; shift 2 ;;
     --rtl) rtl=$2; shift 2 ;;
     --tiles) tiles=$2; shift 2 ;;
+    --cases) cases=$2; shift 2 ;;
     --each) each=1; shift ;;
     *) echo "queue_tiles: unknown argument $1"; exit 2 ;;
+  esac
+done
+for name in $cases; do
+  case $name in
+    replay_queue|late_replay) ;;
+    *) echo "queue_tiles: case $name takes no tile count"; exit 2 ;;
   esac
 done
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
-# write the case files of the named steps (all when none) for N_TILES $1
-write_case() {
-  python3 - "$1" "$2" "${3:-}" <<'EOF'
+# list the steps of case $1
+steps_of() {
+  python3 - "$1" <<'EOF'
 import sys
 sys.path.insert(0, ".")
 from tests import gen_cases
-n_tiles, out, step = int(sys.argv[1]), sys.argv[2], sys.argv[3]
-case = gen_cases.run_replay_queue(n_tiles, [step] if step else None)
+steps = {"replay_queue": gen_cases.QUEUE_STEPS, "late_replay": gen_cases.LATE_REPLAY_STEPS}
+print(" ".join(name for name, _, _ in steps[sys.argv[1]]))
+EOF
+}
+
+# write the files of case $1 for N_TILES $2 into $3, only step $4 if given
+write_case() {
+  python3 - "$1" "$2" "$3" "${4:-}" <<'EOF'
+import sys
+sys.path.insert(0, ".")
+from tests import gen_cases
+name, n_tiles, out, step = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
+case = gen_cases.RUNS[name](n_tiles, [step] if step else None)
 gen_cases.write_case(case, out)
 EOF
 }
 
-# run the bench binary $1 in folder $2, which holds tests/cases; print the verdict
+# run case $3 on the bench binary $1 in folder $2, which holds tests/cases; print the verdict
 run_case() {
-  local log="$2/replay_queue.log" last
-  (cd "$2" && "$1" +test=replay_queue +period_ns=$period_ns > replay_queue.log 2>&1)
+  local log="$2/$3.log" last
+  (cd "$2" && "$1" "+test=$3" +period_ns=$period_ns > "$3.log" 2>&1)
   local status=$?
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] \
@@ -73,22 +92,33 @@ for n in $tiles; do
     failed=$(( failed + 1 ))
     continue
   fi
-  if [ $each -eq 0 ]; then
-    mkdir -p "$dir/case/tests/cases"
-    write_case "$n" "$dir/case/tests/cases" | sed 's/^/  /'
-    run_case "$dir/obj/Vegc_tb" "$dir/case" | sed 's/^/  /'
-    [ "${PIPESTATUS[0]}" -eq 0 ] || failed=$(( failed + 1 ))
-  else
-    steps=$(python3 -c 'import sys; sys.path.insert(0, "."); from tests import gen_cases
-print(" ".join(name for name, _, _ in gen_cases.QUEUE_STEPS))')
-    for step in $steps; do
-      mkdir -p "$dir/each/$step/tests/cases"
-      write_case "$n" "$dir/each/$step/tests/cases" "$step" > /dev/null
-      printf '  %-52s ' "$step"
-      run_case "$dir/obj/Vegc_tb" "$dir/each/$step"
-      [ $? -eq 0 ] || failed=$(( failed + 1 ))
-    done
-  fi
+
+  # A case that the generator cannot write counts as a failure.
+  for name in $cases; do
+    if [ $each -eq 0 ]; then
+      mkdir -p "$dir/case/tests/cases"
+      if ! write_case "$name" "$n" "$dir/case/tests/cases" > "$dir/$name.gen.txt" 2>&1; then
+        echo "  FAIL  the case $name could not be written, see $dir/$name.gen.txt"
+        failed=$(( failed + 1 ))
+        continue
+      fi
+      sed 's/^/  /' "$dir/$name.gen.txt"
+      run_case "$dir/obj/Vegc_tb" "$dir/case" "$name" | sed 's/^/  /'
+      [ "${PIPESTATUS[0]}" -eq 0 ] || failed=$(( failed + 1 ))
+    else
+      for step in $(steps_of "$name"); do
+        mkdir -p "$dir/each/$name/$step/tests/cases"
+        printf '  %-60s ' "$step"
+        if ! write_case "$name" "$n" "$dir/each/$name/$step/tests/cases" "$step" > /dev/null 2>&1; then
+          echo "FAIL  the generator stopped"
+          failed=$(( failed + 1 ))
+          continue
+        fi
+        run_case "$dir/obj/Vegc_tb" "$dir/each/$name/$step" "$name"
+        [ $? -eq 0 ] || failed=$(( failed + 1 ))
+      done
+    fi
+  done
 done
 
 if [ $failed -ne 0 ]; then
