@@ -56,6 +56,9 @@ Parameters
    * - replay delay
      - 48
      - cycles from an event's close to the earliest start of its replay
+   * - replay length
+     - 272
+     - cycles, at most, from the start of a replay to its end beat's cycle
 
 Size
 ----
@@ -352,6 +355,16 @@ The replay then sends one end beat without cells, which carries the
 event's sequence number and flags, and which every tile takes as the end of
 pass 2.
 An event that had no cells replays as the end beat alone.
+A replay is cut at 272 cycles, the most that an event in layer order needs
+(256 rows, 15 split rows and the end beat).
+A counter from the start ends the row reads in cycle 271 and issues the end
+beat in cycle 272, so a row read in cycle 271 that is split loses its second
+beat to the end beat.
+Only an event that breaks the layer order is cut, and its words are
+malformed.
+The cut keeps every accepted event's replay start within 559 cycles of its
+first beat, however many malformed and discarded events come before it
+(`Interface of egc_top`, section `Replay queue`).
 A discarded event keeps its place in the replay order but sends no beat
 to the rows, only its token, 16 cycles after the time its end beat would
 have left.
@@ -560,18 +573,21 @@ with seven columns.
      - 511
    * - last beat at the last column (receiver 6, route 2, six hops of 2)
      - 531
-   * - replay starts (close plus 48)
+   * - replay starts (close plus 48), at the latest
      - 559
    * - final axis ready in the last column (43 after its last beat)
      - 574
-   * - last replay beat at the last column, with 16 split rows
+   * - last replay beat at the last column, with 15 split rows or a cut
+       replay
      - about 850
    * - last word at the east pins, measured in the bench's workload run
      - 872
    * - requirement
      - 1,120
 
-A set is busy from cycle 0 to about 832 and is next written at 1,120.
+A set is busy from cycle 0 to about 832 and is next written at 1,120,
+because no accepted event's replay starts after cycle 559 or lasts more
+than 272 cycles.
 Pass 1 of one event ends in column c by 562 + 2c, before the next event
 reaches that column at 568 + 2c.
 A short event that follows a full one waits for that replay to end and the
@@ -851,6 +867,15 @@ runs together.
        discarded event that asks one cycle before, at and after the replay
        start of the event ahead, and more discarded events than the queue
        holds
+   * - late_replay
+     - replays cut at 272 cycles ahead of accepted and discarded events:
+       an event whose layers alternate between the lanes followed by four
+       discarded events and two accepted ones, then by a full event in the
+       same cell map set, and with a discarded event in every cycle from
+       512 to 559; a replay of 273 cycles cut in a split row and at a whole
+       row and one of 272 cycles left whole, each with a discarded event
+       that asks one cycle before, at and after the next start; cut events
+       closed by the time limit and by a cell_first
    * - registers
      - reads and writes of every register and of unmapped addresses, a
        write during an event
@@ -882,8 +907,8 @@ Release 1.2 adds MALFORMED_COUNT (0x06) and OVERFLOW_COUNT (0x07) to the
 register file. The interface gives their counting rules and timing under
 Registers and Event counters. They are a functional ECO on the routed,
 Vt-recovered top, so the sources without the counters stay as they are and
-make applies the change to a copy (see the ECO's run records). From
-release 1.3 that top is laid out from the mended replay queue.
+make applies the change to a copy (see the ECO's run records). The ECO is
+made on the top that the current sources give.
 
 .. list-table::
    :header-rows: 1
