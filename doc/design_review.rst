@@ -476,3 +476,62 @@ replay-queue-1).
        item failing without its listing
      - miss, listed: 61.6% (`Floorplan, power and budgets`, section
        `Tile outline`)
+
+Late replay review
+------------------
+
+These cases were found in the RTL of release 1.3, where a replay could
+take 513 cycles, and each is mended by cutting a replay at 272 cycles
+(`Interface of egc_top`, section `Replay queue`). The bench rows rest on
+the current RTL with all eleven runs of the test plan passing, and on
+release 1.3's RTL, on which 9 of the 16 steps of late_replay fail (run
+record late-replay-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - test or run
+     - result
+   * - L1
+     - An accepted event behind an event whose layers alternate between the
+       lanes and four discarded events starts its replay 671 cycles after
+       its first beat. The next event's pass 1 has by then replaced the
+       pending final axis in the tile that holds its first seed, so one
+       word carries the next event's axis and the next event returns an
+       empty word.
+     - high
+     - A replay is cut at 272 cycles, so an accepted event's replay starts
+       by cycle 559 of its event whatever comes before it.
+     - late_replay, step accepted_events_behind_a_cut_replay and the steps
+       with events closed by the time limit or a cell_first; ``make
+       queue-tiles`` at N_TILES 12 and 16
+     - pass; release 1.3's RTL gives the reported words
+   * - L2
+     - A well-formed event in the same cell map set as such a late replay
+       writes the set while the replay still reads it, and the cell map
+       drops its writes in those cycles, so its energies and depths are
+       wrong.
+     - high
+     - As L1. The set is read by cycle 831 of its event and next written
+       at 1,120.
+     - late_replay, steps full_event_after_two_cut_replays and
+       three_cut_replays_with_a_discard_every_cycle
+     - pass; release 1.3's RTL stops on the cell map's assertion that a
+       set was read and written in one cycle
+   * - L3
+     - The cut itself must take exactly 272 cycles and leave a replay that
+       fits whole, since the next start and the places of discarded
+       events follow from its length.
+     - medium
+     - The end beat is issued in cycle 272 of a cut replay, and a replay
+       of 272 cycles or less is not cut.
+     - late_replay, the nine discard_asks steps, with a discarded event
+       that asks one cycle before, at and after the start that the cut
+       sets
+     - pass; the uncut replay of 272 cycles breaks the spacing rule, so
+       only its length is compared, not its cells

@@ -250,6 +250,8 @@ sector can skip a number that another returns.
 Pair words by their sequence number, treat a number that one sector skips
 as that sector's empty word, and never wait for a word that may not come.
 An accepted event always returns its words in every block.
+Its replay starts within 559 cycles of its first beat, so malformed and
+discarded events ahead of it never change its words.
 
 Register port
 ~~~~~~~~~~~~~
