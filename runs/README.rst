@@ -306,3 +306,6 @@ Records of runs that decided something:
   down to three Vt swaps on the register port's read path.
 - make-signoff-7: release 1.3's five configurations rebuilt from a clean
   checkout and judged, with the project's own checks.
+- late-replay-1: replays cut at 272 cycles, so that an accepted event's
+  replay starts by cycle 559; a bench run that fails on release 1.3's RTL
+  and passes on the new.
