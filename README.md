@@ -162,10 +162,15 @@ unchanged.
   point: release 1.1's clock gating grew the synthesized area by 3.4%
   after the outline was frozen. `make check-tile` lists this miss and
   fails if it ever passes.
-- That an accepted event always finds a place in the replay queue is an
-  argument, given in the interface, for accepted events that keep the
-  layer order. For a run of accepted events that break it, whose replays
-  can take up to 513 cycles, no bound is shown and no test drives it.
+- That an accepted event's replay starts by cycle 559 of its event is
+  derived in the interface (section `Replay queue`) and driven by the
+  late_replay run's steps; no formal proof covers every stream.
+- No bench run compares which cells a cut replay sends, nor that a replay
+  of exactly 272 cycles sends all of its cells. An event that needs 272
+  cycles or more breaks the layer order or the spacing rule, so its words
+  are malformed and the bench compares only their sequence and flags, and
+  the model does not work out the cut's cells. The replay's length is
+  checked through the discarded events behind it (`runs/late-replay-1`).
 - The event counters' ECO on the new top takes three cells of the start
   on the register port's read path one Vt faster, where release 1.2's
   took none, and keeps +2.9 ps of setup at SS (`runs/eco-counters-3`).
@@ -236,9 +241,9 @@ like.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, design, testbench and coverage checks at both levels and mutants at the top, the replay_queue run with 12 and 16 tiles, the event counters' patched copy with its model self-test and its lock, design and bench checks, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks with the copies that they must fail on, and the early sign-off of both levels |
-| `make bench` | the testbench's ten runs |
-| `make queue-tiles` | the replay_queue run on the RTL built with 12 and with 16 tiles |
+| `make ci` | the test command: model self-test, design, testbench and coverage checks at both levels and mutants at the top, the replay_queue and late_replay runs with 12 and 16 tiles, the event counters' patched copy with its model self-test and its lock, design and bench checks, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks with the copies that they must fail on, and the early sign-off of both levels |
+| `make bench` | the testbench's eleven runs |
+| `make queue-tiles` | the replay_queue and late_replay runs on the RTL built with 12 and with 16 tiles |
 | `python3 tests/gen_cases.py` | regenerates the case files in `tests/cases/` with the reference model |
 | `make signoff` | both levels from the sources to GDS, both Vt-recovery ECOs and the event counters' ECO, the whole sign-off of the five configurations (the recovered ones and the ECO's as releases), and every own check below, with a summary in `build/signoff_all/summary.txt`; `SIGNOFF_ARGS=--record` records the closed levels' figures |
 | `make final-tile gds-tile` then `make abstract-tile` | the tile to GDS and its routed views |
@@ -257,7 +262,7 @@ like.
 | `make enable-duty` | the share of cycles in which each register group takes a new value, from the RTL on the workload |
 | `make rtl-equivalence` | equivalence of each module changed since release 1.0 with that release's RTL |
 | `make eco-counters` | release 1.2's event counters as an ECO on the recovered top, in `build/egc_top_counters`: patched copy, synthesis, placement, routing, extraction, timing, GDS and a picture of the new cells |
-| `make eco-counters-bench eco-counters-model` | the patched testbench's ten runs and the patched model's self-test, on the copy |
+| `make eco-counters-bench eco-counters-model` | the patched testbench's twelve runs and the patched model's self-test, on the copy |
 | `make eco-counters-scan eco-counters-equiv eco-counters-figures` | scan shift through every chain of the patched top, its equivalence with the patched RTL, and its Vt mix and leakage |
 | `make eco-counters-equiv-broken` | the same equivalence proof on a copy of the ECO netlist with one gate changed, which must end proved different |
 | `signoff run signoff/egc_tile.toml` | the tile's whole sign-off; likewise egc_top, egc_tile_vt, egc_top_vt and egc_top_counters |
