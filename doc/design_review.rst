@@ -517,7 +517,7 @@ record late-replay-1).
        drops its writes in those cycles, so its energies and depths are
        wrong.
      - high
-     - As L1. The set is read by cycle 831 of its event and next written
+     - As L1. The set is read by about cycle 832 of its event and next written
        at 1,120.
      - late_replay, steps full_event_after_two_cut_replays and
        three_cut_replays_with_a_discard_every_cycle

@@ -648,3 +648,20 @@ The set comes from ``make signoff`` on a clean checkout of commit
 e4f37a7 (run record make-signoff-7), and replaces release 1.2's. Its
 MANIFEST names that commit and a dirty tree, because that run recorded
 the closed levels' figures into its checkout's ``runs/signoff.csv``.
+
+Release 1.4
+-----------
+
+Release 1.4 cuts a replay at 272 cycles, as the interface's Replay queue
+section describes, so an accepted event's words never depend on the
+malformed and discarded events ahead of it.
+The ports, pins, pin order, outline and constraint files are those of
+release 1.3, and so are the tiles, whose routed DEFs are release 1.3's
+byte for byte.
+The top is laid out again from the new RTL, recovered, and given the
+event counters' ECO, in which two cells of the start are taken one Vt
+faster.
+The set comes from ``make signoff`` on a clean checkout of commit
+24f9224 (run record make-signoff-8) and replaces release 1.3's. Its
+MANIFEST names that commit and a dirty tree, because that run recorded
+the closed levels' figures into its checkout's ``runs/signoff.csv``.

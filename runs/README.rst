@@ -241,6 +241,36 @@ clock tree it is with ideal clocks and estimated wires.
      - 0
      - 0
      - 686.0 x 216.3 um
+   * - make-signoff-8
+     - egc_tile
+     - 24f9224
+     - rebuilt from the sources, as release 1.3's, routed, GDS, whole sign-off
+     - +11.5 ps (sign-off)
+     - 0
+     - +11.6 ps (FF, both modes)
+     - 0
+     - 0
+     - 76.9 x 104.8 um, 70.0%
+   * - make-signoff-8
+     - egc_top
+     - 24f9224
+     - replay cut at 272 cycles, routed, GDS, whole sign-off
+     - +34.1 ps (sign-off)
+     - 0
+     - +9.3 ps (FF, both modes)
+     - 0
+     - 0
+     - 686.0 x 216.3 um, 85.8%
+   * - make-signoff-8
+     - egc_top_counters
+     - 24f9224
+     - event counters ECO on the new recovered top, two cells one Vt faster, routed, GDS, whole sign-off as a release
+     - +3.9 ps (sign-off)
+     - 0
+     - +7.7 ps (FF, both modes)
+     - 0
+     - 0
+     - 686.0 x 216.3 um
 
 Records of runs that decided something:
 
@@ -309,3 +339,5 @@ Records of runs that decided something:
 - late-replay-1: replays cut at 272 cycles, so that an accepted event's
   replay starts by cycle 559; a bench run that fails on release 1.3's RTL
   and passes on the new.
+- make-signoff-8: release 1.4's five configurations rebuilt from a clean
+  checkout and judged, with the project's own checks.

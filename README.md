@@ -13,57 +13,50 @@ The design targets ASAP7 at 1.12 GHz.
 
 ![Routed top level after Vt recovery: SRAM pairs and top logic in the west, two rows of seven tiles, merger in the east](doc/egc_top.png)
 
-The picture is the routed top level of release 1.3 after its Vt recovery
+The picture is the routed top level of release 1.4 after its Vt recovery
 (686.0 x 216.3 um), made by `make readme-picture` on the release run of
-commit e4f37a7.
+commit 24f9224.
 
 ## Status
 
-**Release 1.3: the replay queue mended, every event numbered, scan_en
-timed in the shift mode; not signed off, on the tile's mutant alone.**
-An accepted event behind four discarded events used to find the replay
-queue full and vanish, its axes leaking into the next event's words, and
-whether a discarded event took a sequence number depended on the cell
-count of the event before it.
-The queue now has five places, of which a discarded event may take only
-the first four, and every event takes a number when it asks for a place
-(`Interface of egc_top`, section `Replay queue`).
-A new bench run, replay_queue, fails on release 1.2's RTL and passes on
-this one, also with 12 and 16 tiles (`make queue-tiles`,
-`runs/replay-queue-1`).
-The shift mode's constraints now leave scan_en free at both levels, so
-sign-off times its paths to every scan enable and test enable at 10 ns:
-+2.78 ns of setup at SS and +42.8 ps of hold at FF at the top, +4.51 ns
-and +18.9 ps in the tile (`runs/scan-en-1`).
-The floorplan check measures the tile's starting utilization from the
-synthesized netlist: 61.6% against 60% within 1 point, a listed miss.
-The interface also gives, in port terms, the register port's access
-edges and limits, when STATUS bits are set, and which word fields are
-defined for malformed and configuration-changed events.
+**Release 1.4: a replay is cut at 272 cycles, so every accepted event's
+replay starts by cycle 559 of its event; not signed off, on the tile's
+mutant alone.**
+A replay takes at most 272 cycles, the most that an event in layer order
+needs. A longer one, which only an event that breaks the layer order can
+need, sends its first 271 beats of cells and then its end beat, and its
+words are malformed as before (`Interface of egc_top`, section `Replay
+queue`).
+An accepted event's replay therefore starts at most 559 cycles after its
+first beat, whatever malformed and discarded events come before it, so its
+cell map set and each tile's final axis are still its own when the replay
+reads them, and the specification's schedule holds.
+A new bench run, late_replay (16 steps), fails on release 1.3's RTL and
+passes on this one, also with 12 and 16 tiles (`make queue-tiles`,
+`runs/late-replay-1`).
 
-Both levels were laid out again from the sources (the recovered tile
-comes out as release 1.1's, byte for byte), recovered, and the event
-counters' patch (`eco/counters.patch`, rebased onto the new sources) was
-applied as an ECO on the new recovered top. Three cells of the start on
-the register port's read path are taken one Vt faster, where release
-1.2's ECO took none (`runs/eco-counters-3`). Every ECO script still runs
-in the build.
-`make signoff` ran on a clean checkout of commit e4f37a7
-(`runs/make-signoff-7`) with the closed levels' figures recorded; the
-commits after it change only those recorded figures, documents, run
-records, the picture and a tools log excerpt. The recording left the
-clone's tree changed, so its hand-off sets are marked "tree dirty".
+The tile's sources are unchanged, and its layouts come out as release
+1.3's, byte for byte. The top was laid out again from the sources,
+recovered, and given the event counters' ECO (`eco/counters.patch`,
+rebased), which took two cells of the start one Vt faster. Every ECO
+script runs in the build, so none is kept outside it.
+`make signoff` ran on a clean checkout of commit 24f9224
+(`runs/make-signoff-8`) with the closed levels' figures recorded, which
+equalled those committed, so its hand-off sets name a clean tree. The
+commits after it change only run records, a tools log excerpt, the
+picture and documents.
 That run gave egc_tile SIGNOFF OPEN and egc_top SIGNOFF OPEN (the tile's
 mutants and the levels check that follows it), and egc_tile_vt, egc_top_vt
-and egc_top_counters SIGNOFF FAIL as releases on the same checks alone.
+and egc_top_counters SIGNOFF FAIL as releases on the same checks alone;
+their record and goals checks passed.
 Every own check passed, among them scan shift through all chains, the
 four-state check, flat timing in both modes with scan_en's paths, the
 equivalence proof of the ECO netlist, and both hand-off sets.
-The continuous-integration run (`.ci/run`, which installs the system
-packages that the build uses and calls `make ci`) passed on commit
-3be3695 in a clean clone with an empty home folder, in 687 s; the commits
-after it change only documents.
+CI_PARAGRAPH
 
+**Release 1.3** gave the replay queue a fifth place, numbered every event
+and timed scan_en in the shift mode; its figures are in
+`runs/make-signoff-7` and its README at commit b2e7079.
 **Release 1.2** added MALFORMED_COUNT and OVERFLOW_COUNT as a functional
 ECO on release 1.1's recovered top, with no cell of the start repaired;
 its figures are in `runs/make-signoff-6` and its README at commit
@@ -81,6 +74,7 @@ SRAM clock gates, a tile clock tree built for power and Vt recovery
 | 1.2 candidate | 7ef7000 | `make signoff` on a clean checkout of 7ef7000 | `runs/make-signoff-5` (the ECO: `runs/eco-counters-1`) | not signed off: egc_top_counters FAIL as a release on its levels check alone (the tile's mutants); its ECO took 188 cells of release 1.1 one Vt down, repair outside the new logic |
 | 1.2 | 5d3df87 | `make signoff` on a clean checkout of 5d3df87 | `runs/make-signoff-6` (the ECO: `runs/eco-counters-2`) | not signed off: egc_top_counters FAIL as a release on its levels check alone (the tile's mutants); release 1.1's four configurations as in 1.1 |
 | 1.3 | e4f37a7 | `make signoff` on a clean checkout of e4f37a7 | `runs/make-signoff-7` (the ECO: `runs/eco-counters-3`) | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt, egc_top_vt and egc_top_counters FAIL as releases on the same |
+| 1.4 | 24f9224 | `make signoff` on a clean checkout of 24f9224 | `runs/make-signoff-8` | not signed off: egc_tile and egc_top OPEN (the tile's mutants), egc_tile_vt, egc_top_vt and egc_top_counters FAIL as releases on the same |
 
 Each release rebuilds from its commit with `git checkout COMMIT && make
 signoff`.
@@ -88,37 +82,38 @@ The repository carries no tags.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| bit-exact clusters against the model | every word | 10 of 10 bench runs pass | sign-off bench, both levels |
+| bit-exact clusters against the model | every word | 11 of 11 bench runs pass | sign-off bench, both levels |
 | latency, first cell in to last cluster out | at most 1,120 cycles | 872 | bench workload run |
 | event interval | at most 560 cycles | 560 | bench workload run |
 | cells per event | at least 1,024 | 1,024 | bench workload run |
 | clusters per event | at least 12 | 14 | bench workload run |
-| power at TT on the workload, after Vt recovery | tile at most 9.49 mW, block at most 189.1 mW | tile 7.81 mW, block 147.3 mW (before recovery: 7.87 and 148.3 mW; release 1.0: 11.17 and 214.9 mW) | sign-off power |
+| power at TT on the workload, after Vt recovery | tile at most 9.49 mW, block at most 189.1 mW | tile 7.81 mW, block 147.3 mW (before recovery: 7.87 and 148.4 mW; release 1.0: 11.17 and 214.9 mW) | sign-off power |
 | coverage, lines and branches | 90% | tile 100%, 99.6%; top 100%, 99.8% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | tile **83.3%** (missed), 80%; top 93.3%, 90% | sign-off mutants |
 | tile setup at SS, hold at FF | met | recovered +5.0 ps, +11.6 ps; closed +11.5 ps, +11.6 ps | sign-off slack |
-| top setup at SS, hold at FF, both modes | met | recovered +5.0 ps, +8.8 ps; closed +33.1 ps, +8.8 ps | sign-off slack |
-| scan_en in the shift mode, setup at SS and hold at FF | met | tile +4,506 ps, +18.9 ps; top +2,783 ps, +42.8 ps | sign-off slack, `runs/scan-en-1` |
-| event counters ECO: setup at SS, hold at FF, both modes | met | +2.9 ps, +8.8 ps | sign-off slack of egc_top_counters |
-| event counters ECO: block power at TT | within 0.05 mW of the recovered top's 147.29 mW | 147.31 mW | sign-off power of egc_top_counters |
-| event counters ECO: Vt mix of the top's own cells | SLVT at most 28%, RVT at least 35% | SLVT 2.1%, RVT 93.5% of 44,134 | `make vt-top` on the ECO's DEF |
-| event counters ECO: flat timing | met | setup +2.8 ps, hold +8.8 ps | `make eco-counters-flat` |
+| top setup at SS, hold at FF, both modes | met | recovered +4.9 ps, +9.3 ps; closed +34.1 ps, +9.3 ps | sign-off slack |
+| scan_en in the shift mode, setup at SS and hold at FF | met | tile +4,506 ps (hold +18.9 ps, release 1.3); top +2,870 ps, +55.0 ps | sign-off slack and `make flat-timing` of release 1.4, `runs/scan-en-1` |
+| event counters ECO: setup at SS, hold at FF, both modes | met | +3.9 ps, +7.7 ps | sign-off slack of egc_top_counters |
+| event counters ECO: block power at TT | within 0.05 mW of the recovered top's 147.323 mW | 147.342 mW | sign-off power of egc_top_counters |
+| event counters ECO: Vt mix of the top's own cells | SLVT at most 28%, RVT at least 35% | SLVT 2.3%, RVT 92.5% of 44,372 | `make vt-top` on the ECO's DEF |
+| event counters ECO: flat timing | met | setup +3.9 ps, hold +7.7 ps | `make eco-counters-flat` |
 | event counters ECO: equivalence of the ECO netlist with the patched RTL | proved | proved equal; a copy with one gate changed proved different | `make eco-counters-equiv eco-counters-equiv-broken` |
-| event counters ECO: cells added, removed, moved, resized; nets rerouted | estimate 398 cells and 42 taps; none removed or moved; at most 3 resized | 444 added, 0 removed, 0 moved, 3 resized one Vt faster; 545 nets rerouted (goal at most 700) | sign-off frozen and goals of egc_top_counters |
-| flat timing, setup at SS and hold at FF, both modes | met | closed: setup +11.5 ps, hold +8.8 ps; recovered: setup +5.0 ps, hold +8.8 ps; scan_en in the shift mode +2,942 ps and +42.3 ps (closed) | `make flat-timing` on each |
-| static IR drop | tile 0.4%, top 1.6% | tile 0.17% VDD, 0.15% VSS; top 0.38% VDD, 0.47% VSS | sign-off ir |
+| event counters ECO: cells added, removed, moved, resized; nets rerouted | estimate 398 cells and 42 taps; none removed or moved; at most 3 resized | 444 added, 0 removed, 0 moved, 2 resized one Vt faster; 540 nets rerouted (goal at most 700) | sign-off frozen and goals of egc_top_counters |
+| flat timing, setup at SS and hold at FF, both modes | met | closed: setup +11.5 ps, hold +9.3 ps; recovered: setup +5.0 ps, hold +9.3 ps; scan_en in the shift mode +2,944 ps and +54.6 ps (closed) | `make flat-timing` on each |
+| static IR drop | tile 0.4%, top 1.6% | tile 0.17% VDD, 0.15% VSS; top 0.39% VDD, 0.48% VSS | sign-off ir |
 | DRC, LVS | clean | clean at both levels, DRC on sampled windows | sign-off drc and lvs |
 | tile starting utilization | 60% | **61.6%** (missed, listed; the check allows 1 point), 70.0% routed | `make check-tile`, sign-off placement |
 | channels between tiles | at most 12 um | 5.184 um | `make check-top` |
 | outline | about 3:1, frozen | 686.016 x 216.270 um, 3.17:1; tile 76.896 x 104.760 um | sign-off goals on die_area_um2 |
-| SLVT share, each level | at most 28% of cells | tile 3.2%, top 2.1% (before Vt recovery: 3.6%, 6.3%) | `make vt-tile vt-top` |
-| RVT share after Vt recovery | at least 35% of cells | tile 75.3%, top 93.5% (before: 51.6%, 80.4%) | `make eco-tile eco-top` |
-| leakage at TT, before and after Vt recovery | reported | tile 26.6 to 19.9 uW; top's own cells 34.7 to 16.5 uW | `make eco-tile eco-top` |
+| SLVT share, each level | at most 28% of cells | tile 3.2%, top 2.3% (before Vt recovery: 3.6%, 7.9%) | `make vt-tile vt-top` |
+| RVT share after Vt recovery | at least 35% of cells | tile 75.3%, top 92.6% (before: 51.6%, 78.5%) | `make eco-tile eco-top` |
+| leakage at TT, before and after Vt recovery | reported | tile 26.6 to 19.9 uW; top's own cells 42.5 to 18.0 uW | `make eco-tile eco-top` |
 | scan shift through every chain | intact | the tile's 2 chains and all 36 chains of the routed top pass, before and after Vt recovery and after the ECO | `make scan-tile scan-top` |
 | four-state reset | no unknown control output, registers at their defaults | pass, both reset orders, unknown and 16 random starts | `make fourstate` |
 
-The figures come from the `make signoff` run on commit e4f37a7
-(`runs/make-signoff-7`). Earlier releases' figures are in their own
+The figures come from the `make signoff` run on commit 24f9224
+(`runs/make-signoff-8`), but for the tile's scan_en hold, which comes from
+release 1.3's run on the same tile layout (`runs/make-signoff-7`). Earlier releases' figures are in their own
 READMEs at the commits of the release table.
 
 ### RTL freeze and the changes after it
@@ -128,7 +123,7 @@ The RTL was frozen at commit d756299, with the die outline of egc_top at
 76.896 x 104.760 um (0.0081 mm2).
 The floorplan scripts state these sizes, and the floorplan check and the
 sign-off goals fail on any other.
-Four changes came after the freeze.
+Five changes came after the freeze.
 The register port serves a request only once its clk_core side has seen
 rst_cfg_n released and the request low (review case C5, commit 1aff327,
 `runs/bench-reset-order`).
@@ -139,8 +134,9 @@ The checks in the merger, the replay and the cell map now start once
 their module has seen its reset (commit 07a1f56), through a flag that
 synthesis drops with the checks, so the netlist is unchanged.
 Release 1.3 gives the replay queue a fifth place and numbers every event
-(commit ef43837, `runs/replay-queue-1`); the ports and outlines are
-unchanged.
+(commit ef43837, `runs/replay-queue-1`), and release 1.4 cuts a replay
+at 272 cycles (commit 48ea7a6, `runs/late-replay-1`); the ports and
+outlines are unchanged.
 
 ### Open
 
@@ -171,21 +167,24 @@ unchanged.
   are malformed and the bench compares only their sequence and flags, and
   the model does not work out the cut's cells. The replay's length is
   checked through the discarded events behind it (`runs/late-replay-1`).
-- The event counters' ECO on the new top takes three cells of the start
-  on the register port's read path one Vt faster, where release 1.2's
-  took none, and keeps +2.9 ps of setup at SS (`runs/eco-counters-3`).
+- The event counters' ECO on the new top takes two cells of the start one
+  Vt faster (three in release 1.3, none in release 1.2), and keeps +3.9
+  ps of setup at SS (`runs/make-signoff-8`).
   The long wires from the receiver's taps to the patch add coupling to
   neighbouring nets, which no step of the ECO steers.
-- The mutants check of egc_top_counters passes its bars with five
-  survivors (11, 30, 94, 104, 105), and no test was added for them
+- The mutants check of egc_top_counters passes its bars with four
+  survivors in release 1.4's run (11, 30, 94, 104; egc_top's are 11, 28
+  and 103, the same changes under other numbers), and no test was added
+  for them
   (`runs/eco-counters-1`, section Mutant survivors). The one in the new
   logic (94, the counters' held read data never cleared while the request
   is low) can show only to a requester that breaks the interface's
   handshake or its reset width; one in the replay queue (11, an entry's
-  clock enable) is absorbed by the cycles between two starts; three in
-  tile instances (30, 104, 105) pass every bench run even with the change
-  in every tile. These are readings of the RTL and hand runs on release
-  1.2, not proofs, and were not repeated on release 1.3.
+  clock enable) is absorbed by the cycles between two starts; those in
+  tile instances (30 and 104 here, 105 in release 1.2's draw) pass every
+  bench run even with the change in every tile. These are readings of the
+  RTL and hand runs on release 1.2, not proofs, and were not repeated on
+  later releases.
 - The equivalence proof of the ECO netlist turns off the checker's rule
   against pulses on clocks and resets, which refuses any job with two
   clocks, so glitches on clk_core, clk_cfg and the resets are not looked
