@@ -48,11 +48,15 @@ picture and documents.
 That run gave egc_tile SIGNOFF OPEN and egc_top SIGNOFF OPEN (the tile's
 mutants and the levels check that follows it), and egc_tile_vt, egc_top_vt
 and egc_top_counters SIGNOFF FAIL as releases on the same checks alone;
-their record and goals checks passed.
+their record checks passed, and so did the ECO's goals, whose power bound
+now follows the new recovered top (147.323 mW, so at most 147.37 mW).
 Every own check passed, among them scan shift through all chains, the
 four-state check, flat timing in both modes with scan_en's paths, the
 equivalence proof of the ECO netlist, and both hand-off sets.
-CI_PARAGRAPH
+The continuous-integration run (`.ci/run`, which installs the system
+packages that the build uses and calls `make ci`) passed on commit
+a6ba02c in a clean clone with an empty home folder, in 855 s; the commits
+after it change only documents.
 
 **Release 1.3** gave the replay queue a fifth place, numbered every event
 and timed scan_en in the shift mode; its figures are in
