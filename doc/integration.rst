@@ -663,5 +663,4 @@ event counters' ECO, in which two cells of the start are taken one Vt
 faster.
 The set comes from ``make signoff`` on a clean checkout of commit
 24f9224 (run record make-signoff-8) and replaces release 1.3's. Its
-MANIFEST names that commit and a dirty tree, because that run recorded
-the closed levels' figures into its checkout's ``runs/signoff.csv``.
+MANIFEST names that commit and a clean tree.

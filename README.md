@@ -31,14 +31,13 @@ An accepted event's replay therefore starts at most 559 cycles after its
 first beat, whatever malformed and discarded events come before it, so its
 cell map set and each tile's final axis are still its own when the replay
 reads them, and the specification's schedule holds.
-A new bench run, late_replay (16 steps), fails on release 1.3's RTL and
-passes on this one, also with 12 and 16 tiles (`make queue-tiles`,
-`runs/late-replay-1`).
+The late_replay bench run passes, also with 12 and 16 tiles (`make
+queue-tiles`).
 
 The tile's sources are unchanged, and its layouts come out as release
 1.3's, byte for byte. The top was laid out again from the sources,
 recovered, and given the event counters' ECO (`eco/counters.patch`,
-rebased), which took two cells of the start one Vt faster. Every ECO
+rebased), which takes two cells of the start one Vt faster. Every ECO
 script runs in the build, so none is kept outside it.
 `make signoff` ran on a clean checkout of commit 24f9224
 (`runs/make-signoff-8`) with the closed levels' figures recorded, which
@@ -49,7 +48,7 @@ That run gave egc_tile SIGNOFF OPEN and egc_top SIGNOFF OPEN (the tile's
 mutants and the levels check that follows it), and egc_tile_vt, egc_top_vt
 and egc_top_counters SIGNOFF FAIL as releases on the same checks alone;
 their record checks passed, and so did the ECO's goals, whose power bound
-now follows the new recovered top (147.323 mW, so at most 147.37 mW).
+is the recovered top's 147.323 mW within 0.05 mW (at most 147.37 mW).
 Every own check passed, among them scan shift through all chains, the
 four-state check, flat timing in both modes with scan_en's paths, the
 equivalence proof of the ECO netlist, and both hand-off sets.
@@ -171,9 +170,8 @@ outlines are unchanged.
   are malformed and the bench compares only their sequence and flags, and
   the model does not work out the cut's cells. The replay's length is
   checked through the discarded events behind it (`runs/late-replay-1`).
-- The event counters' ECO on the new top takes two cells of the start one
-  Vt faster (three in release 1.3, none in release 1.2), and keeps +3.9
-  ps of setup at SS (`runs/make-signoff-8`).
+- The event counters' ECO on the top takes two cells of the start one
+  Vt faster, and keeps +3.9 ps of setup at SS (`runs/make-signoff-8`).
   The long wires from the receiver's taps to the patch add coupling to
   neighbouring nets, which no step of the ECO steers.
 - The mutants check of egc_top_counters passes its bars with four
