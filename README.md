@@ -152,7 +152,9 @@ outlines are unchanged.
   sign-off command's proof, which would replace such a mutant, did not
   decide it within its time, and the equivalence checker left it
   undecided after 815 s (`runs/mutants-4`). Tries with the command's
-  version 1.6d on 2026-12-22 and 2026-12-23 gave the same result. The
+  version 1.6d on 2026-12-22 and 2026-12-23, the last a whole egc_tile
+  run of the release 1.4 sources built again in an empty build folder,
+  gave the same result. The
   item stands in `signoff/pending` as a row of the command, with the
   proof in its place.
   With it listed, egc_tile is OPEN, egc_top is open at its levels check,
