@@ -54,7 +54,7 @@ four-state check, flat timing in both modes with scan_en's paths, the
 equivalence proof of the ECO netlist, and both hand-off sets.
 The continuous-integration run (`.ci/run`, which installs the system
 packages that the build uses and calls `make ci`) passed on commit
-a6ba02c in a clean clone with an empty home folder, in 855 s; the commits
+7397445 in a clean clone with an empty home folder, in 787 s; the commits
 after it change only documents.
 
 **Release 1.3** gave the replay queue a fifth place, numbered every event
