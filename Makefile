@@ -355,15 +355,22 @@ bench:
 queue-tiles:
 	VERILATE="$(SIM_VERILATE)" bash tests/queue_tiles.sh --build $(BUILD)/queue_tiles
 
+# The masked_rows run on a copy of the RTL whose tile holds a beat of valid
+# cells at its east edge while a masked row follows, which it must fail.
+.PHONY: masked-rows-broken
+masked-rows-broken:
+	VERILATE="$(SIM_VERILATE)" bash tests/masked_rows_broken.sh --build $(BUILD)/masked_rows_broken
+
 FORCE:
 
 # ---------------------------------------------------------------- continuous integration
 # The test command: model self-test, the bench and its sign-off groups at
-# both levels, the tile's flow through placement with its guard, the
+# both levels, the masked_rows run on a faulty copy, the tile's flow
+# through placement with its guard, the
 # equivalence proof of its placed netlist, the floorplan and Vt checks
 # with their doctored copies, and the early sign-off of each level.
 .PHONY: ci model-test signoff-function
-ci: model-test signoff-function queue-tiles place-tile abstract-tile check-views-tile check-views-broken check-tile vt-tile vt-broken check-broken equiv-tile early-tile ci-top ci-counters
+ci: model-test signoff-function queue-tiles masked-rows-broken place-tile abstract-tile check-views-tile check-views-broken check-tile vt-tile vt-broken check-broken equiv-tile early-tile ci-top ci-counters
 	@echo "ci: all steps passed"
 
 model-test:

@@ -60,6 +60,7 @@
       "+test=findings",
       "+test=fits",
       "+test=malformed",
+      "+test=masked_rows",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",

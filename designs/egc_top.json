@@ -73,6 +73,7 @@
       "+test=malformed",
       "+test=replay_queue",
       "+test=late_replay",
+      "+test=masked_rows",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",

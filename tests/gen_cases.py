@@ -1321,6 +1321,49 @@ def random_event_cells(rng, z_of):
             return cells, spacing
 
 
+def masked_rows_cells():
+    """Cells of one event in which whole rows of the cell map are masked, each
+    after a row of another kind: the first row, a row of valid cells inside a
+    run, a row that closes one run, one that closes two and a split row. The
+    masked cells lie on the showers' lines, so that any that a tile took as
+    valid would change its word."""
+    showers = [(-40 + 12 * k, 20 - 6 * k, 0.3 - 0.07 * k, 0.1 + 0.02 * k) for k in range(8)]
+
+    def block(layer, count, masked, first_shower=0):
+        z = default_z(layer)
+        cells = []
+        for k in range(count):
+            x0, y0, slope_x, slope_y = showers[(first_shower + k) % len(showers)]
+            energy = 3000 + 100 * k if layer == 0 and not masked else 300 + 10 * k
+            cells.append(cell_word(energy, layer, projective(x0 + slope_x * z, z),
+                                   projective(y0 + slope_y * z, z), masked))
+        return cells
+
+    # layer 0: a masked first row and a masked row before the eight seeds
+    cells = block(0, 8, 1) + block(0, 8, 0)
+    # layer 1: a row of valid cells, two masked rows and a closing row
+    cells += block(1, 4, 0, 2) + block(1, 8, 1) + block(1, 4, 0, 4)
+    # layers 2 and 3: a masked row that closes layer 2, then two masked rows
+    cells += block(2, 4, 1) + block(3, 8, 1) + block(3, 4, 0, 2)
+    # layers 4 to 6: a masked row that closes two runs, then two masked rows
+    cells += block(4, 2, 1) + block(5, 2, 1) + block(6, 8, 1) + block(6, 4, 0, 4)
+    # layers 7 to 10: a masked row of three runs, which replays as two beats
+    cells += block(7, 1, 1) + block(8, 1, 1) + block(9, 2, 1) + block(10, 8, 1) + block(10, 4, 0, 2)
+    assert len(cells) == 80
+    return cells
+
+
+def run_masked_rows():
+    case = Case("masked_rows", 12012)
+    case.step("masked_rows_after_each_kind_of_row")
+    start = case.now
+    case.event(masked_rows_cells())
+    case.idle_until(start + model.EVENT_INTERVAL)
+    case.step("end")
+    case.drain()
+    return case
+
+
 def run_random():
     case = Case("random", 8008)
     rng = case.rng
@@ -1782,6 +1825,7 @@ RUNS = {
     "malformed": run_malformed,
     "replay_queue": run_replay_queue,
     "late_replay": run_late_replay,
+    "masked_rows": run_masked_rows,
     "registers": run_registers,
     "reset_core": run_reset_core,
     "reset_cfg": run_reset_cfg,
