@@ -355,8 +355,9 @@ bench:
 queue-tiles:
 	VERILATE="$(SIM_VERILATE)" bash tests/queue_tiles.sh --build $(BUILD)/queue_tiles
 
-# The masked_rows run on a copy of the RTL whose tile holds a beat of valid
-# cells at its east edge while a masked row follows, which it must fail.
+# The late_replay run on a copy of the RTL whose tiles hold a beat of valid
+# cells at their east edge while a masked row follows, which its masked rows
+# step must fail.
 .PHONY: masked-rows-broken
 masked-rows-broken:
 	VERILATE="$(SIM_VERILATE)" bash tests/masked_rows_broken.sh --build $(BUILD)/masked_rows_broken
@@ -365,7 +366,7 @@ FORCE:
 
 # ---------------------------------------------------------------- continuous integration
 # The test command: model self-test, the bench and its sign-off groups at
-# both levels, the masked_rows run on a faulty copy, the tile's flow
+# both levels, the masked rows step on a faulty copy, the tile's flow
 # through placement with its guard, the
 # equivalence proof of its placed netlist, the floorplan and Vt checks
 # with their doctored copies, and the early sign-off of each level.

@@ -60,7 +60,7 @@
       "+test=findings",
       "+test=fits",
       "+test=malformed",
-      "+test=masked_rows",
+      "+test=late_replay",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -73,7 +73,6 @@
       "+test=malformed",
       "+test=replay_queue",
       "+test=late_replay",
-      "+test=masked_rows",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_cfg",

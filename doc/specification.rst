@@ -875,12 +875,11 @@ runs together.
        512 to 559; a replay of 273 cycles cut in a split row and at a whole
        row and one of 272 cycles left whole, each with a discarded event
        that asks one cycle before, at and after the next start; cut events
-       closed by the time limit and by a cell_first
-   * - masked_rows
-     - one event with eight seeds in which whole rows of the cell map are
-       masked, each after a row of another kind: the first row, a row of
-       valid cells inside a run, and rows that close one run, two runs and
-       three runs (a split row); the masked cells lie on the showers' lines
+       closed by the time limit and by a cell_first; and an event with
+       eight seeds in which whole rows of the cell map are masked, each
+       after a row of another kind (the first row, a row of valid cells
+       inside a run, and rows that close one, two and three runs), with the
+       masked cells on the showers' lines
    * - registers
      - reads and writes of every register and of unmapped addresses, a
        write during an event

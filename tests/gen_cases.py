@@ -1353,17 +1353,6 @@ def masked_rows_cells():
     return cells
 
 
-def run_masked_rows():
-    case = Case("masked_rows", 12012)
-    case.step("masked_rows_after_each_kind_of_row")
-    start = case.now
-    case.event(masked_rows_cells())
-    case.idle_until(start + model.EVENT_INTERVAL)
-    case.step("end")
-    case.drain()
-    return case
-
-
 def run_random():
     case = Case("random", 8008)
     rng = case.rng
@@ -1781,6 +1770,17 @@ def cell_first_behind_a_cut_replay(case, n_tiles):
     settle(case)
 
 
+def masked_rows_event(case, n_tiles):
+    # Settle first, so that the event is accepted and replays alone.
+    settle(case)
+    start = case.now
+    case.event(masked_rows_cells())
+    case.idle_until(start + model.EVENT_INTERVAL)
+    event = case.model.closed[-1]
+    assert event.first_time == start and not event.lost and not event.malformed
+    settle(case)
+
+
 LATE_REPLAY_STEPS = [
     ("accepted_events_behind_a_cut_replay", behind_a_cut_replay, ()),
     ("full_event_after_two_cut_replays", full_event_after_two_cut_replays, ()),
@@ -1802,6 +1802,7 @@ LATE_REPLAY_STEPS = [
     ("cut_event_closed_by_a_cell_first", cut_event_closed_by_a_cell_first, ()),
     ("time_limit_closes_an_event_behind_a_cut_replay", time_limit_behind_a_cut_replay, ()),
     ("cell_first_closes_an_event_behind_a_cut_replay", cell_first_behind_a_cut_replay, ()),
+    ("masked_rows_after_each_kind_of_row", masked_rows_event, ()),
 ]
 
 
@@ -1825,7 +1826,6 @@ RUNS = {
     "malformed": run_malformed,
     "replay_queue": run_replay_queue,
     "late_replay": run_late_replay,
-    "masked_rows": run_masked_rows,
     "registers": run_registers,
     "reset_core": run_reset_core,
     "reset_cfg": run_reset_cfg,

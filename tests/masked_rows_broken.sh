@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# masked_rows run on a copy of the RTL with a faulty tile
+# late_replay run on a copy of the RTL with a faulty tile
 
 set -u
 cd "$(dirname "$0")/.."
@@ -30,18 +30,21 @@ if [ "$(grep -cF -- '&& replay_east[REPLAY_SLOT_INFO_LSB + SLOT_CLOSE_OFF]' "$fi
 fi
 echo "masked-rows-broken: copy in $build/rtl, one term of replay_load changed from || to &&"
 
-# run masked_rows, which must fail on its words and not on the build
-bash tests/run_bench.sh --rtl "$build/rtl" --build "$build" --runs masked_rows > "$build/bench.txt" 2>&1
+# run late_replay, which must fail on the words of its masked rows step
+# and not on the build
+step=masked_rows_after_each_kind_of_row
+bash tests/run_bench.sh --rtl "$build/rtl" --build "$build" --runs late_replay > "$build/bench.txt" 2>&1
 status=$?
 sed 's/^/    /' "$build/bench.txt"
-log=$build/masked_rows.log
+log=$build/late_replay.log
 if [ $status -eq 0 ]; then
-  echo "masked-rows-broken: FAIL, the masked_rows run passed on the faulty copy"
+  echo "masked-rows-broken: FAIL, the late_replay run passed on the faulty copy"
   exit 1
 fi
-errors=$(grep -c "ERROR in step masked_rows" "$log" 2>/dev/null)
+errors=$(grep -c "ERROR in step $step:" "$log" 2>/dev/null)
+others=$(grep "ERROR in step" "$log" 2>/dev/null | grep -vc "ERROR in step $step:")
 if [ -z "$errors" ] || [ "$errors" -eq 0 ]; then
-  echo "masked-rows-broken: FAIL, the run failed without a word error, see $log"
+  echo "masked-rows-broken: FAIL, the run failed without a word error in step $step, see $log"
   exit 1
 fi
-echo "masked-rows-broken: the masked_rows run fails on the faulty copy with $errors word errors, as it must"
+echo "masked-rows-broken: the late_replay run fails on the faulty copy with $errors word errors in step $step and $others in other steps, as it must"

@@ -8,7 +8,7 @@ build=build/bench
 rtl=rtl
 period_ns=0.89285
 budget_s=40
-runs="workload findings fits malformed replay_queue late_replay masked_rows registers reset_core reset_cfg reset_order random"
+runs="workload findings fits malformed replay_queue late_replay registers reset_core reset_cfg reset_order random"
 while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2 ;;
