@@ -341,3 +341,6 @@ Records of runs that decided something:
   and passes on the new.
 - make-signoff-8: release 1.4's five configurations rebuilt from a clean
   checkout and judged, with the project's own checks.
+- masked-rows-1: masked rows of the cell map after each kind of replay
+  beat, a late_replay step that fails on a tile whose east replay
+  register holds a beat of valid cells over them.

@@ -57,6 +57,21 @@ packages that the build uses and calls `make ci`) passed on commit
 7397445 in a clean clone with an empty home folder, in 787 s; the commits
 after it change only documents.
 
+Since release 1.4, late_replay ends with a step of masked rows (commit
+5f2edc6): whole rows of the cell map are masked after each other kind of
+row, which no case had before. A tile whose east replay register held a
+beat of valid cells over such a row, so that every tile east of it counted
+those cells twice, passed every step of `make ci` before; the step fails
+it with four wrong words (`make masked-rows-broken`, part of `make ci`),
+and the tile's sign-off bench now runs late_replay too (`runs/masked-rows-1`).
+On commit 5f2edc6 the sign-off bench and coverage groups pass at both
+levels and the mutants group at the top (`make signoff-function`), with
+egc_top's mutants at 93.3% and 95.0%: the control draw's 103, the tile's
+replay register enable with the valid term of its west beat inverted,
+which survived release 1.4's run, is now caught.
+The tile's mutants check, run alone on the same commit, still catches 25
+of 30 (the same five survivors) and 85.0% of its control draw.
+
 **Release 1.3** gave the replay queue a fifth place, numbered every event
 and timed scan_en in the shift mode; its figures are in
 `runs/make-signoff-7` and its README at commit b2e7079.
@@ -154,7 +169,8 @@ outlines are unchanged.
   undecided after 815 s (`runs/mutants-4`). Tries with the command's
   version 1.6d on 2026-12-22 and 2026-12-23, the last a whole egc_tile
   run of the release 1.4 sources built again in an empty build folder,
-  gave the same result. The
+  gave the same result, and so did a run of the check alone on commit
+  5f2edc6, whose tile bench also runs late_replay. The
   item stands in `signoff/pending` as a row of the command, with the
   proof in its place.
   With it listed, egc_tile is OPEN, egc_top is open at its levels check,
@@ -177,18 +193,27 @@ outlines are unchanged.
   The long wires from the receiver's taps to the patch add coupling to
   neighbouring nets, which no step of the ECO steers.
 - The mutants check of egc_top_counters passes its bars with four
-  survivors in release 1.4's run (11, 30, 94, 104; egc_top's are 11, 28
-  and 103, the same changes under other numbers), and no test was added
-  for them
-  (`runs/eco-counters-1`, section Mutant survivors). The one in the new
-  logic (94, the counters' held read data never cleared while the request
-  is low) can show only to a requester that breaks the interface's
-  handshake or its reset width; one in the replay queue (11, an entry's
-  clock enable) is absorbed by the cycles between two starts; those in
-  tile instances (30 and 104 here, 105 in release 1.2's draw) pass every
-  bench run even with the change in every tile. These are readings of the
-  RTL and hand runs on release 1.2, not proofs, and were not repeated on
-  later releases.
+  survivors in a run of its function groups on commit 5f2edc6 (11, 30,
+  94, 105; egc_top's are 11, 28 and 104, the same changes under other
+  numbers), and no test was added for them (`runs/eco-counters-1`,
+  section Mutant survivors). The one in the new logic (94, the counters'
+  held read data never cleared while the request is low) can show only to
+  a requester that breaks the interface's handshake or its reset width;
+  one in the replay queue (11, an entry's clock enable) is absorbed by the
+  cycles between two starts; the two in tile instances (30, the hold term
+  of pass 2's pending_fresh inverted, and 105, the closed_s7 term of the
+  clock enable of contribution_s7 inverted) passed every bench run with
+  the change in every tile. These are readings of the RTL and hand runs on
+  release 1.2, not proofs, and were not repeated on later releases.
+- A tile without the slot-0 close term of its own beat in the load of its
+  east replay register holds a beat whose only mark is that close while
+  masked rows follow, and the tiles east of it see the close again. The
+  repeat finds the open run at zero and no cell inside, so no word
+  changes: on such a copy every port of egc_top matched the RTL's in all
+  31,409 cycles of late_replay (`runs/masked-rows-1`). No test can catch
+  that copy; this rests on a reading of the RTL and that one hand run, not
+  on a proof. No case has a row of valid cells that closes a run ahead of
+  a masked row.
 - The equivalence proof of the ECO netlist turns off the checker's rule
   against pulses on clocks and resets, which refuses any job with two
   clocks, so glitches on clk_core, clk_cfg and the resets are not looked
@@ -244,9 +269,10 @@ like.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, design, testbench and coverage checks at both levels and mutants at the top, the replay_queue and late_replay runs with 12 and 16 tiles, the event counters' patched copy with its model self-test and its lock, design and bench checks, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks with the copies that they must fail on, and the early sign-off of both levels |
+| `make ci` | the test command: model self-test, design, testbench and coverage checks at both levels and mutants at the top, the replay_queue and late_replay runs with 12 and 16 tiles, late_replay on a copy of the RTL with a faulty tile, the event counters' patched copy with its model self-test and its lock, design and bench checks, the tile through placement with its flow guard, its views, equivalence of the placed tile, floorplan and Vt checks with the copies that they must fail on, and the early sign-off of both levels |
 | `make bench` | the testbench's eleven runs |
 | `make queue-tiles` | the replay_queue and late_replay runs on the RTL built with 12 and with 16 tiles |
+| `make masked-rows-broken` | the late_replay run on a copy of the RTL whose tiles hold a beat of valid cells at their east edge while a masked row follows, which its masked rows step must fail |
 | `python3 tests/gen_cases.py` | regenerates the case files in `tests/cases/` with the reference model |
 | `make signoff` | both levels from the sources to GDS, both Vt-recovery ECOs and the event counters' ECO, the whole sign-off of the five configurations (the recovered ones and the ECO's as releases), and every own check below, with a summary in `build/signoff_all/summary.txt`; `SIGNOFF_ARGS=--record` records the closed levels' figures |
 | `make final-tile gds-tile` then `make abstract-tile` | the tile to GDS and its routed views |
