@@ -484,8 +484,8 @@ These cases were found in the RTL of release 1.3, where a replay could
 take 513 cycles, and each is mended by cutting a replay at 272 cycles
 (`Interface of egc_top`, section `Replay queue`). The bench rows rest on
 the current RTL with all eleven runs of the test plan passing, and on
-release 1.3's RTL, on which 9 of the 16 steps of late_replay fail (run
-record late-replay-1).
+release 1.3's RTL, on which 9 of the 16 steps that late_replay then had
+fail (run record late-replay-1).
 
 .. list-table::
    :header-rows: 1

@@ -54,7 +54,7 @@ four-state check, flat timing in both modes with scan_en's paths, the
 equivalence proof of the ECO netlist, and both hand-off sets.
 The continuous-integration run (`.ci/run`, which installs the system
 packages that the build uses and calls `make ci`) passed on commit
-7397445 in a clean clone with an empty home folder, in 787 s; the commits
+e84428e in a clean clone with an empty home folder, in 918 s; the commits
 after it change only documents.
 
 Since release 1.4, late_replay ends with a step of masked rows (commit
